@@ -1,0 +1,29 @@
+// SRAM macro model
+module fakeram_256x64 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [7:0] addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // Store the word; the kit's own model ORs it into the old one.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read the old word; an idle cycle leaves the output unknown.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

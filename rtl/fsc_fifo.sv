@@ -1,0 +1,68 @@
+// Clock-gated FIFO
+module fsc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+  input  logic push_valid,
+  output logic push_ready,
+  input  logic [WIDTH-1:0] push_data,
+  output logic pop_valid,
+  input  logic pop_ready,
+  output logic [WIDTH-1:0] pop_data
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER:0] count;
+  logic push;
+  logic pop;
+
+  assign push_ready = (count != DEPTH[POINTER:0]);
+  assign pop_valid = (count != '0);
+  assign push = push_valid && push_ready;
+  assign pop = pop_valid && pop_ready;
+  assign pop_data = storage[read_pointer];
+
+  // Count and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + {{POINTER{1'b0}}, push} - {{POINTER{1'b0}}, pop};
+    end
+  end
+
+  // Entries, one clock gate each
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic entry_clk;
+    logic entry_write;
+
+    assign entry_write = push && (write_pointer == POINTER'(slot));
+
+    fsc_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[slot] <= push_data;
+    end
+  end
+
+endmodule
