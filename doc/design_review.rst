@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Tests are named as ``bench +test=NAME`` runs of the tile bench
+(``blend_tile_tb``) or of the top bench (``sajama_fsc_tb``). A second review
+of the plan found the cases S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last splat of a pass covers entries 0 to 3 and the pass end follows
+       at once. The sweep clears entry 0 while the splat is still in E1 to E5,
+       so the bin drains without it and its result lands in the next pass.
+     - serious
+     - The sweep starts only when every operation of the pass has written
+       back. An assertion holds that the clear port and a lane never write
+       one entry in one cycle.
+     - ``blend_tile_tb +test=r1``
+   * - R2
+     - Two opaque full-bin splats retire all 32 entries. The next pass's first
+       splat finds every entry retired and is dropped.
+     - serious
+     - A retired vector per tile, cleared at pass start and set only by the
+       current pass.
+     - ``blend_tile_tb +test=r2``
+   * - R3
+     - With forwarding into the read port only, one-entry splats on one entry
+       issue every third cycle.
+     - serious
+     - Forward ``T'`` from B1 to B1 and the colour from B2 to B2, so dependent
+       operations issue back to back. The loop closes in one cycle with no
+       exception.
+     - ``blend_tile_tb +test=r3``; placed timing of the loop
+   * - R4
+     - A gaze commit between the sort unit's frame end and the compositor's
+       makes the two sides cut a frame differently, with no error.
+     - serious
+     - A frame-start word names the configuration; the core holds two.
+     - ``sajama_fsc_tb +test=r4``
+   * - R5
+     - The filter lags the feeder by up to 16 passes, and rebuilds the end of
+       frame N with frame N+1's rates.
+     - serious
+     - Each frame's configuration and every block's rate reach the filter
+       through queues.
+     - ``sajama_fsc_tb +test=r5``
+   * - R6
+     - Sixteen white splats at alpha 32/256 over white give 4095, which rounds
+       to 1024 and wraps to black.
+     - serious
+     - Colour sums saturate at 4095 and resolved values at 1023.
+     - ``blend_tile_tb +test=r6``
+   * - R7
+     - A half-rate block beside a quarter-rate one needs a left sample at a
+       row the neighbour never sampled, and the upper-left corner is
+       overwritten in the row buffer before it is read.
+     - serious
+     - Neighbours contribute output pixels: the row buffer, the left column
+       registers and a corner register.
+     - ``sajama_fsc_tb +test=r7``
+   * - R8
+     - Both resets released together from power-on: the core reads a snapshot
+       that was never written and starts a frame from unknown sizes.
+     - serious
+     - A committed-valid bit on the ring side; ``splat_in_ready`` stays low
+       until the core holds a configuration.
+     - ``sajama_fsc_tb +test=r8``; four-state check after reset
+   * - R9
+     - A core reset in mid-pass leaves retired and partly blended entries,
+       and a synchronous reset cannot reach flops behind a closed clock gate.
+     - serious
+     - Every gate's enable includes the reset, valid bits sit outside the
+       gates, and a tile reset writes the clear value into every entry.
+     - ``blend_tile_tb +test=r9``
+   * - R10
+     - A tile sized at 62% of the scanned netlist ends at 67% to 77% routed.
+     - serious
+     - 62% is the routed figure; the outline comes from a trial layout of
+       the full-size tile.
+     - floorplan-rule script at placement and after routing
+   * - R11
+     - Twelve 3 mW SRAMs in about 160 x 84 um load the top's grid at about
+       2.7 W/mm2; the top's first share of the drop was too small.
+     - serious
+     - The split is 0.5% in the tile and 2.5% at the top, with M5 straps over
+       the SRAMs' supply pins.
+     - static IR at the top with 3 mW for each SRAM
+   * - M1
+     - With ``ring_clk`` at 5 ns in scan shift, a 5 ns outside budget leaves
+       nothing.
+     - minor
+     - Ring budgets apply in ``func`` only; every port has 1.5 ns in
+       ``scan_shift``.
+     - top timing in ``scan_shift`` at the slow corner
+   * - M2
+     - Six lanes would take 6 cycles per full-bin splat, not 5.33.
+     - minor
+     - The packer fills a splat's free lanes in its last cycle with the next
+       splat's entries.
+     - tile bench at a second ``LANES`` value, if the parameter moves
+   * - M3
+     - Splat centres past the right or bottom edge cannot be sent at
+       W = 2048 with coordinates from the corner.
+     - minor
+     - Coordinates are given from the screen centre.
+     - ``sajama_fsc_tb +test=cases``
+   * - M4
+     - Packets in the first ring cycles after the ring reset are dropped
+       without notice.
+     - minor
+     - The end of each reset is the edge on which its synchronized copy
+       deasserts.
+     - ``sajama_fsc_tb +test=resets``
+   * - M5
+     - The background colour had no path into the tile.
+     - minor
+     - It travels in the pass-start word.
+     - ``blend_tile_tb +test=m5``
+   * - M6
+     - Retirement below 1/4096 seldom fires with round-to-nearest-even.
+     - minor
+     - None to the function; stated in the specification.
+     - model check of 100 splats at alpha 0.1 on one entry
+   * - M7
+     - Quarter-rate point samples make small moving splats flicker.
+     - minor
+     - None; the statement of work defines the Gaussian per accumulator.
+       Listed as a known limit.
+     - none
+   * - M8
+     - Pixels leave in block order, because the tile buffer holds 128 bins
+       and a full-rate block row up to 1,024.
+     - minor
+     - Stated in the integration notes.
+     - none
+   * - M9
+     - A stream of short passes runs below one full-bin splat every 8 cycles.
+     - minor
+     - The throughput figure is measured within a pass and the pass-end cost
+       is reported beside it.
+     - ``blend_tile_tb +test=workload``
+   * - S1
+     - A short last pass followed by 512 culled blocks: the feeder queues
+       every culled block's rate, a queue sized for the 16-pass lag fills,
+       and the filter waits for a bin of a pass that has not started.
+     - serious
+     - A run of culled blocks is one queue entry with a count; one pass adds
+       at most 17 entries, and the queue holds 64.
+     - ``sajama_fsc_tb +test=cases``
+   * - S2
+     - Two one-entry splats on entry 5 packed into one cycle both read
+       ``T = 4095``; one blend is lost.
+     - serious
+     - A cycle's packing ends at the first entry already issued in that
+       cycle.
+     - ``blend_tile_tb +test=r3``
+   * - S3
+     - Two gaze commits during one frame push out the configuration that the
+       next frame was sorted with, and the whole frame goes wrong.
+     - serious
+     - The core takes at most one new configuration per frame start and
+       numbers it; later commits wait on the ring side, newest winning.
+     - ``sajama_fsc_tb +test=cases``
+   * - S4
+     - After a core reset in mid-frame the rest of the frame has no defined
+       outcome, and a false frame can reach the display.
+     - serious
+     - After a core reset the feeder drops every word up to the next frame
+       start, with no pixels and no error.
+     - ``sajama_fsc_tb +test=cases``
