@@ -316,7 +316,7 @@ ring, and reset by ``ring_rst_n``. Bits above the stated width read 0.
 
 A write of 0 to ``blocks_x`` or ``blocks_y`` stores 1, and a value above the
 maximum stores the maximum. Status is copied from the core by a handshake, so
-it lags the core by up to about 8 ``ring_clk`` cycles. The error bits are
+it lags the core by up to about 10 ``ring_clk`` cycles. The error bits are
 sticky and are cleared only by ``rst_n``.
 
 Requests that meet

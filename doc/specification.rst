@@ -576,7 +576,10 @@ The minimum length covers the two synchronizer stages, the re-registered
 reset at each tile (two more stages) and the longest pipeline that the reset
 clears by holding it. A request between the domains that is cut by a reset is
 not repeated wrongly, because each side starts its four-phase handshake only
-when it sees the other side's signal low.
+when it sees the other side's signal low. After a core reset the core also
+waits 63 ``clk`` cycles before its first request, because the ring side can
+still sample the held data of a request that the reset cut for up to three
+``ring_clk`` cycles. This wait assumes a ``ring_clk`` period of at most 19 ns.
 
 .. list-table::
    :header-rows: 1

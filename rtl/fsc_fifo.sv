@@ -16,7 +16,7 @@ module fsc_fifo #(
 
   localparam int POINTER = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] slot_data [DEPTH];
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER:0] count;
@@ -27,7 +27,7 @@ module fsc_fifo #(
   assign pop_valid = (count != '0);
   assign push = push_valid && push_ready;
   assign pop = pop_valid && pop_ready;
-  assign pop_data = storage[read_pointer];
+  assign pop_data = slot_data[read_pointer];
 
   // Count and pointers
   always_ff @(posedge clk) begin
@@ -50,6 +50,7 @@ module fsc_fifo #(
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic entry_clk;
     logic entry_write;
+    logic [WIDTH-1:0] entry_data;
 
     assign entry_write = push && (write_pointer == POINTER'(slot));
 
@@ -61,8 +62,10 @@ module fsc_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[slot] <= push_data;
+      entry_data <= push_data;
     end
+
+    assign slot_data[slot] = entry_data;
   end
 
 endmodule
