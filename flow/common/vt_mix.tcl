@@ -1,0 +1,17 @@
+# Vt mix
+
+# Count SLVT cells
+# Taps and endcaps count as no logic.
+set slvt 0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+puts [format "Vt mix: %d of %d cells are SLVT (%.1f%%, at most 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
