@@ -71,5 +71,4 @@ clean-tile:
 	rm -rf $(TILE_SYNTH) $(TILE_FLOW)
 
 # Top level
-# The top's stages follow the tile's, from build/synth/sajama_fsc and build/flow/sajama_fsc,
-# once the tile's abstract and timing views are written.
+include flow/sajama_fsc/sajama_fsc.mk

@@ -1,0 +1,127 @@
+# Sajama-FSC top power grid
+
+source $::env(FLOW_SETTINGS)
+set open_database $::env(RESULTS_DIR)/2_3_pins.odb
+source flow/common/setup.tcl
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Anchor the bump array on the SRAMs
+# The SRAM cluster draws the densest current, so a VDD bump stands over its middle and the
+# array steps out from there. Bumps are counted from that point in whole pitches.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set anchor_x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 0 }]] \
+    + [tcl::mathfunc::max {*}[lmap box $sram_boxes { lindex $box 2 }]]) / 2}]]
+set anchor_y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 1 }]] \
+    + [tcl::mathfunc::max {*}[lmap box $sram_boxes { lindex $box 3 }]]) / 2}]]
+set m9_offset [expr {fmod($anchor_x - $core_x0, $bump_pitch)}]
+puts [format "bumps: anchored at (%.3f, %.3f) um" $anchor_x $anchor_y]
+
+# Build the core grid
+# Rails and M5/M6 straps match the tiles' grid. M7 to M9 run over the tiles as well.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch -offset $m9_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# Join the tiles
+# Their supply pins are M6 straps, which the core grid's M7 straps cross. The core grid stops
+# short of the tiles by the wide-metal spacing, so that no M6 strap of the spine runs along a
+# tile's obstruction.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -grid_over_boundary \
+    -halo $tile_grid_halo
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Join the SRAMs
+# M5 straps cross every SRAM's M4 supply rails, and the core grid's M6 straps pass above.
+define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch \
+    -offset $sram_m5_offset
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+# Make the bump pins and list their feed points
+# Each rail has a 16 um pad every 50 um along its M9 straps, the two rails offset by half a
+# pitch. The strap under a pad becomes a supply pin, and the pad feeds points along it.
+# Pads that would reach past the die or into the notch are left out.
+set die [$block getDieArea]
+set die_x1 [ord::dbu_to_microns [$die xMax]]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+        set notch_x [ord::dbu_to_microns $x]
+        set notch_y [ord::dbu_to_microns $y]
+    }
+}
+set half [expr {$bump_size / 2}]
+set sources [open $::env(RESULTS_DIR)/bump_sources.toml w]
+foreach net_name {VDD VSS} shift {0 0.5} {
+    set net [$block findNet $net_name]
+    set port [odb::dbBTerm_create $net $net_name]
+    $port setSigType [$net getSigType]
+    $port setIoType INOUT
+    set points {}
+    set pads 0
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y0 [ord::dbu_to_microns [$box yMin]]
+            set y1 [ord::dbu_to_microns [$box yMax]]
+            set first [expr {fmod($anchor_y + $shift * $bump_pitch, $bump_pitch)}]
+            for {set y $first} {$y + $half <= $y1} {set y [expr {$y + $bump_pitch}]} {
+                if {$y - $half < $y0 || $x - $half < 0 || $x + $half > $die_x1} {
+                    continue
+                }
+                if {$x + $half > $notch_x && $y - $half < $notch_y} {
+                    continue
+                }
+                set pin [odb::dbBPin_create $port]
+                odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [ord::microns_to_dbu [expr {$y - $half}]] \
+                    [$box xMax] [ord::microns_to_dbu [expr {$y + $half}]]
+                $pin setPlacementStatus FIRM
+                foreach step {-0.45 -0.225 0 0.225 0.45} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_size}]]
+                }
+                incr pads
+            }
+        }
+    }
+    puts $sources "sources.$net_name = \[\n    [join $points ",\n    "]\n\]"
+    puts "bumps: $pads pads on $net_name"
+}
+close $sources
+
+# Check the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(RESULTS_DIR)/2_4_pdn.odb
+write_def $::env(RESULTS_DIR)/2_4_pdn.def

@@ -1,0 +1,116 @@
+# Sajama-FSC top settings
+
+# Macros
+set tile_master blend_tile
+set sram_master fakeram_256x64
+set sram_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+set sram_lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan grid
+# Tile origins step by 0.432 um, the least common multiple of the site width (0.054) and the
+# M5 pitch (0.048), so that each tile is on the placement grid and its M5 pins on track.
+# SRAM origins step by 2.16 um in y, where the 0.27 um rows meet the M4 pitch of 0.048 um.
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set macro_step_x 0.432
+set macro_step_y 2.16
+set core_margin 2.16
+
+# Tile rows
+# The channel between tiles is the least width over 6 um that keeps the tile pitch on the step.
+# It carries the scan wires from the south edge to the spine and no cells.
+set tile_channel_least 6.0
+
+# Spine
+# About 400 wires of the feed bus and the drain links cross the spine's east end. At some 30 free
+# tracks per um on M2, M4 and M6 they need 13 um. The spine's own logic (1,370 um2 as synthesized,
+# 1,700 um2 placed) needs another 9 um at 40% density over the row, and half as much again is
+# left for the tile pins' wires to turn along the spine.
+set spine_least 32.4
+
+# Northeast region
+# Its height is half the outline's: two SRAM tiers (84 um) above the filter band. The region holds
+# the filter, the tile-buffer and row-buffer control, the block and frame queues, the ring node and
+# the configuration registers, 3,350 um2 as synthesized, 4,200 um2 with scan, repair and the clock
+# tree. A band of 48.6 um over a region of 180 um or more, with the strip between the tile rows
+# and the SRAMs, holds that at 35% and leaves room for the SRAMs' hold buffers and the 512
+# read-data wires. Where the tile rows make the outline taller, the band grows with it.
+set sram_tiers 2
+set filter_band_least 48.6
+# A channel between facing SRAM columns carries the 2 x 139 signal wires of its two columns out
+# of its mouth. At 48 tracks per um on M3 and M5, 40% of them free for these wires, that takes
+# 14.3 um, and the 2 x 74 input pins' five hold buffers each (about 60 um2) fit along its length.
+set sram_channel 15.12
+
+# Unit regions
+# The ring node with the configuration registers, the feeder and the block and frame queues are
+# held where the data flow puts them for the first placement pass, at a density that leaves room
+# for scan, repair and hold buffers. The ring region is at least 10.8 um (40 rows) deep.
+set region_density 0.45
+set ring_depth_least 10.8
+
+# Notch
+# The display-link controller takes the east third of the width and the south half of the height.
+set notch_width_share [expr {1.0 / 3}]
+set notch_height_share 0.5
+
+# Rows and taps
+# Rows stop 1.08 um short of a macro, so that no cell abuts its obstructions. Row pieces under
+# 10 um are dropped: the tile channels (6.1 um) lose theirs, the SRAM channels (12.96 um of rows)
+# keep theirs. Taps every 25 um keep every cell within the kit's 30 um.
+set macro_halo 1.08
+set row_min_width 10.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Layers
+# Signals use M2 to M7, M1 holds only the cells' pins and rails, and M8 and M9 carry power alone.
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+# M5's end-of-line keep-out (0.025 um, extended by 0.048 um) from the notch's edge, rounded up
+set notch_setback 0.1
+
+# Power grid
+# Rails and M5/M6 straps repeat the tile's grid. M7 joins the tiles' M6 pins at twice the M6
+# pitch, M8 runs a pair of straps every 25 um, two to each bump row, and M9 carries the
+# bumps, each rail on a 50 um pitch of 16 um pads. The M7, M8 and M9 widths are ones that
+# the kit's deck is known to pass.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 25.0
+set m9_width 1.6
+# Core straps stop 0.1 um short of a tile, over the 72 nm that wide metal needs
+set tile_grid_halo 0.1
+# SRAM grid: M5 pairs every 2.7 um, six across each macro's 16.72 um width and inside its
+# M4 rails, which stop 48 nm short of either side
+set sram_m5_pitch 2.7
+set sram_m5_offset 1.0
+set bump_pitch 50.0
+set bump_size 16.0
+# The deck wants 45 nm between V6 and V8 cuts, where pdngen's default arrays stand closer.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Placement
+# The top's cells fill about a tenth of the free rows, but they gather where the data flows:
+# in the filter band, at the spine's east end and behind the splat pins. The target bounds how
+# tightly those clusters pack; at 0.55 global routing overflows nowhere.
+set place_density 0.55
+
+# Scan
+# Three chains on clk and one on ring_clk, after the tiles' 32. No chain ends on the first
+# stage of a synchronizer or reset synchronizer.
+set scan_chains {clk {32 33 34} ring_clk {35}}
+set synchronizer_first_stages {u_config_sync.u_sync_*.stage1* u_core_reset.stage1* u_ring_reset.stage1*}
