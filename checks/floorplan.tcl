@@ -180,6 +180,31 @@ foreach {pattern least} $pin_edge_clearance {
         "$count macros, [llength $crowded] with another macro within $least um of their pins [lrange $crowded 0 3]"
 }
 
+# Check channels between neighbouring macros in a row
+foreach {pattern most} $macro_channels {
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isBlock]} {
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            dict lappend rows [format %.3f $y0] [list $x0 $x1 [$inst getName]]
+        }
+    }
+    set widths {}
+    set wide {}
+    dict for {row members} $rows {
+        set members [lsort -real -index 0 $members]
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            set gap [expr {[lindex $members $index 0] - [lindex $members $index-1 1]}]
+            lappend widths [format %.2f $gap]
+            if {$gap > $most} {
+                lappend wide "[lindex $members $index-1 2]/[lindex $members $index 2] $gap"
+            }
+        }
+    }
+    verdict [expr {[llength $widths] > 0 && [llength $wide] == 0}] channels/$pattern \
+        "[llength $widths] channels of $widths um, rule at most $most um [lrange $wide 0 3]"
+}
+
 # Find the clock port that reaches a flop, through gates and buffers
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -213,6 +238,31 @@ proc clock_root {iterm} {
         set iterm $next
     }
     return none
+}
+
+# Nets reached from a net through buffers and inverters
+proc buffered_nets {net} {
+    set reached [list $net]
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next_frontier {}
+        foreach probe $frontier {
+            foreach iterm [$probe getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $reached} {
+                        lappend next_frontier [$output getNet]
+                        lappend reached [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next_frontier
+    }
+    return $reached
 }
 
 # Follow a net to the scan input it feeds, through buffers and inverters
@@ -280,34 +330,11 @@ foreach {index clock} $scan_chains {
             }
         }
         if {$net ne "NULL"} {
-            foreach out [$net getBTerms] {
-                if {[$out getName] eq $out_name} {
-                    set ends_ok 1
-                }
-            }
-            if {!$ends_ok} {
-                set probe $net
-                for {set depth 0} {$depth < 64 && !$ends_ok} {incr depth} {
-                    set next_net none
-                    foreach iterm [$probe getITerms] {
-                        set inst [$iterm getInst]
-                        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                            foreach output [$inst getITerms] {
-                                if {[$output isOutputSignal]} {
-                                    set next_net [$output getNet]
-                                }
-                            }
-                        }
+            foreach probe [buffered_nets $net] {
+                foreach out [$probe getBTerms] {
+                    if {[$out getName] eq $out_name} {
+                        set ends_ok 1
                     }
-                    if {$next_net eq "none" || $next_net eq "NULL"} {
-                        break
-                    }
-                    foreach out [$next_net getBTerms] {
-                        if {[$out getName] eq $out_name} {
-                            set ends_ok 1
-                        }
-                    }
-                    set probe $next_net
                 }
             }
         }
@@ -337,9 +364,11 @@ foreach {port pin} $scan_links {
     set term [$block findBTerm $port]
     set ok 0
     if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-        foreach iterm [[$term getNet] getITerms] {
-            if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $pin} {
-                set ok 1
+        foreach probe [buffered_nets [$term getNet]] {
+            foreach iterm [$probe getITerms] {
+                if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $pin} {
+                    set ok 1
+                }
             }
         }
     }
@@ -353,6 +382,9 @@ verdict [expr {$top_name eq $top_signal_layer}] layers/signal "highest signal la
 set high_pins {}
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach pin [$term getBPins] {
         foreach shape [$pin getBoxes] {
             set layer [$shape getTechLayer]
@@ -362,7 +394,7 @@ foreach term [$block getBTerms] {
         }
     }
 }
-verdict [expr {[llength $high_pins] == 0}] layers/pins "[llength $high_pins] pins above $top_signal_layer [lrange $high_pins 0 3]"
+verdict [expr {[llength $high_pins] == 0}] layers/pins "[llength $high_pins] signal pins above $top_signal_layer [lrange $high_pins 0 3]"
 
 # Check unit regions
 foreach {prefix shares} $unit_centres {

@@ -10,6 +10,7 @@ set keepouts {}
 set pin_edges {* {0 0 1 0}}
 
 set macro_orientations {}
+set macro_channels {}
 set pin_edge_clearance {}
 set scan_links {}
 
