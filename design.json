@@ -71,8 +71,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=config",
+      "+test=rates",
+      "+test=edges",
+      "+test=resets",
+      "+test=errors"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fsc_frame_model.sv",

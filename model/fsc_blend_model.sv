@@ -4,7 +4,7 @@ package fsc_blend_model;
   typedef logic [29:0] rgb10_t;
   typedef logic [127:0] word_t;
 
-  // unresolved accumulator entry, UQ0.12
+  // Hold an entry, UQ0.12
   typedef struct {
     int transmittance;
     int colour[3];
@@ -13,7 +13,7 @@ package fsc_blend_model;
   localparam int CLEAR_TRANSMITTANCE = 4095;
   localparam int CHANNEL_MAX = 4095;
 
-  // exp(-k/8) in units of 2^-12
+  // Tabulate exp(-k/8)
   localparam int EXP_TABLE[65] = '{
     4096, 3615, 3190, 2815, 2484, 2192, 1935, 1707,
     1507, 1330, 1174, 1036,  914,  807,  712,  628,
@@ -26,6 +26,7 @@ package fsc_blend_model;
        1
   };
 
+  // Round to nearest, ties to even
   function automatic longint rne(input longint value, input int shift);
     longint quotient;
     longint remainder;
@@ -53,7 +54,7 @@ package fsc_blend_model;
     return (value < 0) ? -value : value;
   endfunction
 
-  // splat fields
+  // Read splat fields
   function automatic int centre_x(input word_t splat);
     return int'($signed(splat[15:0]));
   endfunction
@@ -94,7 +95,7 @@ package fsc_blend_model;
     return int'(value[10 * channel +: 10]);
   endfunction
 
-  // offsets from the splat centre to an entry's sample point, Q12.4
+  // Offset to the sample point
   function automatic int offset_x(input logic signed [15:0] x0, input int step, input word_t splat, input int entry);
     return int'(x0) + 16 * step * (entry % 8) - centre_x(splat);
   endfunction
@@ -103,6 +104,7 @@ package fsc_blend_model;
     return int'(y0) + 16 * step * (entry / 8) - centre_y(splat);
   endfunction
 
+  // Test the footprint
   function automatic bit covers(input logic signed [15:0] x0, input logic signed [15:0] y0, input int step, input word_t splat, input int entry);
     longint reach;
     reach = 16 * radius(splat);
@@ -119,7 +121,7 @@ package fsc_blend_model;
     return 1'b0;
   endfunction
 
-  // exp(-g / 2^13) by table and linear interpolation
+  // Interpolate exp(-q)
   function automatic int exp_of(input longint g);
     longint k;
     longint f;
@@ -134,7 +136,7 @@ package fsc_blend_model;
     return int'(EXP_TABLE[k] - rne((EXP_TABLE[k] - EXP_TABLE[k + 1]) * f, 10));
   endfunction
 
-  // Gaussian exponent g = 2 q in units of 2^-12
+  // Sum the exponent g
   function automatic longint exponent_of(input int dx, input int dy, input word_t splat);
     longint dx2;
     longint dy2;
@@ -151,13 +153,14 @@ package fsc_blend_model;
     return ta + tc + 2 * tb;
   endfunction
 
-  // alpha of one covered entry, units of 2^-12
+  // Weigh opacity by exp(-q)
   function automatic int alpha_of(input logic signed [15:0] x0, input logic signed [15:0] y0, input int step, input word_t splat, input int entry);
     longint g;
     g = exponent_of(offset_x(x0, step, splat, entry), offset_y(y0, step, splat, entry), splat);
     return int'(rne(longint'(opacity(splat)) * exp_of(g), 8));
   endfunction
 
+  // Clear an entry
   function automatic void clear_entry(output entry_t state);
     state.transmittance = CLEAR_TRANSMITTANCE;
     for (int channel = 0; channel < 3; channel++) begin
@@ -165,7 +168,7 @@ package fsc_blend_model;
     end
   endfunction
 
-  // one operation on one entry
+  // Apply one operation
   function automatic void blend_entry(inout entry_t state, input int alpha, input word_t splat);
     longint weight;
     weight = rne(longint'(state.transmittance) * alpha, 12);
@@ -175,11 +178,12 @@ package fsc_blend_model;
     end
   endfunction
 
-  // bin state before resolution; words other than splats are skipped
+  // Blend in arrival order
   function automatic void blend_state(input logic signed [15:0] x0, input logic signed [15:0] y0, input int step, input word_t splats[$], output entry_t state[32]);
     for (int entry = 0; entry < 32; entry++) begin
       clear_entry(state[entry]);
     end
+    // Skip words other than splats, so that a tile's whole feed for the pass may be passed in.
     foreach (splats[index]) begin
       if (kind(splats[index]) != 0) begin
         continue;
@@ -192,6 +196,7 @@ package fsc_blend_model;
     end
   endfunction
 
+  // Resolve against the background
   function automatic rgb10_t resolve(input entry_t state, input rgb10_t background);
     rgb10_t result;
     longint sum;
@@ -202,6 +207,7 @@ package fsc_blend_model;
     return result;
   endfunction
 
+  // Blend and resolve a bin
   function automatic void blend_bin(input logic signed [15:0] x0, input logic signed [15:0] y0, input int step, input rgb10_t background, input word_t splats[$], output rgb10_t result[32]);
     entry_t state[32];
     blend_state(x0, y0, step, splats, state);

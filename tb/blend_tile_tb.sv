@@ -23,7 +23,7 @@ module blend_tile_tb;
     int pass;
   } bin_t;
 
-  // clock
+  // Generate the clock
   real period_ns = 0.7407;
   logic clk = 1'b0;
 
@@ -32,7 +32,7 @@ module blend_tile_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // tile ports
+  // Connect the tile
   logic rst_n = 1'b0;
   logic feed_valid = 1'b0;
   logic [127:0] feed_data = '0;
@@ -58,7 +58,7 @@ module blend_tile_tb;
     .scan_out(scan_out)
   );
 
-  // bench state
+  // Track links and bins
   string test_name = "workload";
   longint cycle = 0;
   longint last_progress = 0;
@@ -78,13 +78,13 @@ module blend_tile_tb;
   int passes_sent = 0;
   int words_sent = 0;
 
-  // traffic shaping
+  // Shape the traffic
   int feed_gap_percent = 0;
   int credit_delay_low = 1;
   int credit_delay_high = 1;
   bit drain_hold = 1'b0;
 
-  // pass as the tile sees it
+  // Follow the tile's pass
   bit pass_open = 1'b0;
   logic signed [15:0] pass_x0;
   logic signed [15:0] pass_y0;
@@ -94,7 +94,7 @@ module blend_tile_tb;
   string label = "";
   string pass_label = "";
 
-  // random numbers, the same in every simulator
+  // Draw random numbers
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic int unsigned next_random();
@@ -108,7 +108,7 @@ module blend_tile_tb;
     return low + int'(next_random() % (high - low + 1));
   endfunction
 
-  // link timing draws from its own stream, so that the traffic does not depend on the tile's timing
+  // Link timing draws from a stream of its own, so that the traffic does not depend on the tile's timing.
   longint unsigned link_state = 64'hD6E8_FEB8_6659_FD93;
 
   function automatic int link_pick(input int low, input int high);
@@ -118,7 +118,7 @@ module blend_tile_tb;
     return low + int'(link_state[47:16] % (high - low + 1));
   endfunction
 
-  // channels at either end of the range now and then
+  // Favour the channel extremes
   function automatic int random_channel();
     case (pick(0, 15))
       0: return 0;
@@ -139,14 +139,14 @@ module blend_tile_tb;
     return $sformatf("(%0d %0d %0d)", value[9:0], value[19:10], value[29:20]);
   endfunction
 
-  // end of a run
+  // Stop on a failure
   task automatic fail(input string message);
     $display("[%0d] BENCH FAIL: %s: %s", cycle, test_name, message);
     $error("%s", message);
     $finish;
   endtask
 
-  // feed words
+  // Build feed words
   function automatic int step_of(input int rate);
     return (rate == 0) ? 1 : (rate == 1) ? 2 : 4;
   endfunction
@@ -217,7 +217,7 @@ module blend_tile_tb;
     return (value > 32767) ? 32767 : (value < -32768) ? -32768 : int'(value);
   endfunction
 
-  // bin origins on a 2048 x 2048 screen
+  // Place bins on the screen
   function automatic int random_origin_x(input int step);
     int pixel;
     pixel = 8 * step * pick(0, 2048 / (8 * step) - 1);
@@ -230,7 +230,7 @@ module blend_tile_tb;
     return 16 * (pixel + step - 1 - 1024) + 8;
   endfunction
 
-  // conic of a Gaussian with the given deviations in pixels
+  // Draw a Gaussian's conic
   function automatic void random_conic(input real sigma_low, input real sigma_high, output int a, output int b, output int c);
     real sigma_x;
     real sigma_y;
@@ -243,7 +243,7 @@ module blend_tile_tb;
     b = clamp16(longint'(rho * $sqrt(real'(a) * real'(c))));
   endfunction
 
-  // splat that covers the whole bin
+  // Cover the whole bin
   function automatic word_t full_bin_splat(input int x0, input int y0, input int step, input int opacity_low, input int opacity_high);
     int a;
     int b;
@@ -260,7 +260,7 @@ module blend_tile_tb;
     return paint(splat_word(cx, cy, a, b, c, 0, '0, radius), opacity_low, opacity_high);
   endfunction
 
-  // centre along one axis that covers exactly samples first to last of count
+  // Cover exact samples on one axis
   function automatic bit find_centre(input int origin, input int spacing, input int count, input int reach, input int first, input int last, output int centre);
     int low;
     int high;
@@ -283,7 +283,7 @@ module blend_tile_tb;
     return 1'b0;
   endfunction
 
-  // splat covering exactly columns column_low..column_high and rows row_low..row_high
+  // Cover an exact rectangle of entries
   function automatic bit find_rectangle(input int x0, input int y0, input int step, input int column_low, input int column_high, input int row_low, input int row_high, output word_t splat);
     int cx;
     int cy;
@@ -301,7 +301,7 @@ module blend_tile_tb;
     return 1'b0;
   endfunction
 
-  // splat of one of several kinds that overlaps the bin
+  // Draw an overlapping splat
   function automatic word_t random_splat(input int x0, input int y0, input int step);
     word_t splat;
     int choice;
@@ -329,7 +329,7 @@ module blend_tile_tb;
         random_conic(0.5 * step, 8.0 * step, a, b, c);
         splat = paint(place(x0, y0, step, entry, 16 * radius, a, b, c, radius), 0, 255);
       end else if (choice < 75) begin
-        // an entry exactly on the footprint's edge
+        // Put an entry on the edge
         radius = pick(0, 255);
         random_conic(0.5 * step, 40.0 * step, a, b, c);
         cx += (pick(0, 1) == 0) ? 16 * radius : -16 * radius;
@@ -341,7 +341,7 @@ module blend_tile_tb;
         c = pick(0, 3);
         splat = paint(place(x0, y0, step, entry, 8 * step, a, 0, c, radius), 250, 255);
       end else if (choice < 92) begin
-        // wide and far, so that the offsets are large and alpha is not yet zero
+        // Keep offsets large, alpha nonzero
         radius = pick(120, 255);
         reach = 16 * radius - pick(0, 16 * 8 * step);
         cx = x0 + 56 * step + ((pick(0, 1) == 0) ? reach : -reach);
@@ -364,7 +364,7 @@ module blend_tile_tb;
     end
   endfunction
 
-  // queueing of feed words
+  // Queue feed words
   function automatic int send(input word_t word);
     feed_item_t item;
     item.word = word;
@@ -387,7 +387,7 @@ module blend_tile_tb;
     void'(send(pass_end_word()));
   endfunction
 
-  // track the pass of each word as it is sent
+  // Expect a bin per pass
   function automatic void note_sent(input word_t word, input string word_label);
     bin_t bin;
     words_sent++;
@@ -437,7 +437,7 @@ module blend_tile_tb;
     pass_splats.delete();
   endfunction
 
-  // check one drain beat against the front bin
+  // Check one drain beat
   function automatic string check_beat(input logic [31:0] beat);
     rgb10_t model_value;
     entry_t state;
@@ -464,7 +464,7 @@ module blend_tile_tb;
     return "";
   endfunction
 
-  // link driver and monitor
+  // Drive and watch the links
   always @(posedge clk) begin
     string problem;
     bit credit_now;
@@ -483,7 +483,7 @@ module blend_tile_tb;
         end
         release_words.delete();
       end else begin
-        // outputs defined, scan chains not stitched
+        // Check the idle outputs
         if ($isunknown(feed_credit) || $isunknown(drain_valid)) begin
           fail("feed_credit or drain_valid unknown after reset");
         end
@@ -497,7 +497,7 @@ module blend_tile_tb;
           tile_drain_credits++;
         end
 
-        // feed credits
+        // Count feed credits
         if (feed_credit) begin
           if (in_flight.size() == 0) begin
             fail("feed_credit pulse with no word in the tile");
@@ -507,7 +507,7 @@ module blend_tile_tb;
           last_progress = cycle;
         end
 
-        // drain beats
+        // Collect drain beats
         if (drain_valid) begin
           problem = check_beat(drain_data);
           if (problem != "") begin
@@ -526,7 +526,7 @@ module blend_tile_tb;
       end
       rst_n <= 1'b1;
 
-      // drain credit return, one a cycle
+      // Return drain credits
       credit_now = 1'b0;
       index = -1;
       if (!drain_hold) begin
@@ -543,7 +543,7 @@ module blend_tile_tb;
       end
       drain_credit <= credit_now;
 
-      // feed word, only against a credit
+      // Send against a credit
       if (send_queue.size() > 0 && feed_credits > 0 && link_pick(0, 99) >= feed_gap_percent) begin
         feed_valid <= 1'b1;
         feed_data <= send_queue[0].word;
@@ -558,13 +558,13 @@ module blend_tile_tb;
     end
   end
 
-  // watchdog
+  // Bound the run
   initial begin
     repeat (RUN_CYCLE_LIMIT) @(posedge clk);
     fail($sformatf("watchdog: %0d cycles passed", RUN_CYCLE_LIMIT));
   end
 
-  // waiting
+  // Wait for the tile
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -587,7 +587,7 @@ module blend_tile_tb;
     last_progress = cycle;
   endtask
 
-  // whole passes
+  // Queue a whole pass
   task automatic queue_pass(input int x0, input int y0, input int step, input rgb10_t background, input word_t splats[$]);
     send_pass_start(x0, y0, step, background);
     foreach (splats[index]) begin
@@ -596,7 +596,7 @@ module blend_tile_tb;
     send_pass_end();
   endtask
 
-  // hand-computed cases of the model
+  // Check the model by hand
   task automatic check_model();
     entry_t state;
     word_t splats[$];
@@ -608,19 +608,19 @@ module blend_tile_tb;
     int stopped;
     int previous;
 
-    // rounding
+    // Check rounding
     if (rne(5, 1) != 2 || rne(7, 1) != 4 || rne(-5, 1) != -2 || rne(-7, 1) != -4 || rne(6, 2) != 2
         || rne(-6, 2) != -2 || rne(9, 2) != 2 || rne(11, 2) != 3 || rne(-9, 2) != -2 || rne(13, 0) != 13) begin
       fail("model rne differs from hand values");
     end
 
-    // exponential
+    // Check the exponential
     if (exp_of(0) != 4096 || exp_of(-5) != 4096 || exp_of(512) != 3856 || exp_of(4096) != 2484
         || exp_of(65535) != 1 || exp_of(65536) != 0 || exp_of(1) != 4096) begin
       fail("model exp(-q) differs from hand values");
     end
 
-    // sixteen white splats at alpha 32/256 over white resolve to 0x3FF
+    // Saturate sixteen white splats
     splats.delete();
     for (int index = 0; index < 16; index++) begin
       splats.push_back(splat_word(8, 8, 0, 0, 0, 32, 30'h3FFF_FFFF, 0));
@@ -634,7 +634,7 @@ module blend_tile_tb;
       fail($sformatf("model white case resolves to %s, not 0x3FF", colour_text(result[0])));
     end
 
-    // 100 splats at alpha 0.1 on one entry: T stops falling at 4
+    // Stall T at low alpha
     splats.delete();
     for (int index = 0; index < 100; index++) begin
       splats.push_back(splat_word(8, 8, 0, 0, 0, 26, {10'd0, 10'd512, 10'd1023}, 0));
@@ -656,7 +656,7 @@ module blend_tile_tb;
       fail($sformatf("model low-alpha case: T %0d, stops at splat %0d; hand values 4 and 63", state.transmittance, stopped));
     end
 
-    // centre splat with a = c = 1.0 and b = 0, opaque
+    // Blend a unit Gaussian
     offset = '{'{0, 0}, '{1, 0}, '{1, 1}, '{2, 0}, '{2, 1}, '{2, 2}};
     centre_alpha = '{4080, 2474, 1501, 552, 335, 75};
     centre_transmittance = '{16, 1622, 2594, 3543, 3760, 4020};
@@ -678,7 +678,7 @@ module blend_tile_tb;
       fail("model centre case: footprint or colour differs from hand values");
     end
 
-    // two splats at alpha 0.5 on one entry
+    // Halve T twice
     splats.delete();
     splats.push_back(splat_word(8, 8, 0, 0, 0, 128, {10'd300, 10'd200, 10'd100}, 0));
     splats.push_back(splat_word(8, 8, 0, 0, 0, 128, {10'd3, 10'd20, 10'd1000}, 0));
@@ -698,7 +698,7 @@ module blend_tile_tb;
     $display("[%0d] model matches the hand-computed cases", cycle);
   endtask
 
-  // sustained full-bin splats, back-to-back splats on one entry, pass ends
+  // Measure the workload
   task automatic run_workload();
     int steps[3];
     int first_splat[4];
@@ -741,7 +741,7 @@ module blend_tile_tb;
       send_pass_end();
     end
 
-    // one-entry splats on entry 5 of a quarter-rate bin
+    // Hit entry 5 repeatedly
     label = "workload, one entry";
     x0 = random_origin_x(4);
     y0 = random_origin_y(4);
@@ -761,7 +761,7 @@ module blend_tile_tb;
     $display("[%0d] workload: 3 passes of %0d full-bin splats and one of 96 one-entry splats queued", cycle, splats_per_pass);
     wait_idle();
 
-    // rates over a window inside each pass
+    // Time a window per pass
     full_cycles = 0;
     full_count = 0;
     for (int pass = 0; pass < 3; pass++) begin
@@ -775,7 +775,7 @@ module blend_tile_tb;
     same_count = last_splat[3] - 8 - first_splat[3] - 16;
     same_rate = real'(same_cycles) / real'(same_count);
 
-    // extra cycles between the last splat of a pass and the first of the next
+    // Cost the pass ends
     gap_cycles = 0;
     for (int pass = 0; pass < 2; pass++) begin
       gap_cycles += pop_cycle[first_splat[pass + 1]] - pop_cycle[last_splat[pass]];
@@ -790,7 +790,7 @@ module blend_tile_tb;
     end
   endtask
 
-  // random traffic
+  // Run random traffic
   task automatic run_random(input int seed);
     int passes;
     int step;
@@ -804,7 +804,7 @@ module blend_tile_tb;
 
     random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(next_random());
-    passes = 120;
+    passes = 200;
     for (int pass = 0; pass < passes; pass++) begin
       if (pass % 8 == 0) begin
         feed_gap_percent = (pick(0, 2) == 0) ? 0 : pick(0, 60);
@@ -843,7 +843,7 @@ module blend_tile_tb;
       label = $sformatf("random seed %0d pass %0d", seed, pass);
       queue_pass(x0, y0, step, background, splats);
 
-      // drain stalls now and then
+      // Stall the drain sometimes
       if (pick(0, 5) == 0) begin
         wait_cycles(pick(0, 100));
         drain_hold = 1'b1;
@@ -858,7 +858,7 @@ module blend_tile_tb;
     $display("[%0d] random: %0d bins checked", cycle, bins_checked);
   endtask
 
-  // last splat of 1 to 4 entries at every position, pass end right behind it
+  // End passes behind small splats
   task automatic run_pass_end();
     int x0;
     int y0;
@@ -924,7 +924,7 @@ module blend_tile_tb;
     $display("[%0d] pass end: %0d bins checked", cycle, bins_checked);
   endtask
 
-  // fully retired bin, then an opaque splat of another colour in the next pass
+  // Retire bins, then reuse them
   task automatic run_retire();
     int x0;
     int y0;
@@ -965,7 +965,7 @@ module blend_tile_tb;
       label = $sformatf("retire round %0d, fully retired", round);
       queue_pass(x0, y0, step, random_colour(), splats);
 
-      // next pass at once, same origin
+      // Follow at the same origin
       splats.delete();
       splats.push_back(splat_word(cx, cy, 0, 0, 0, 255, second_colour, 8 * step));
       if (round % 2 == 1) begin
@@ -977,7 +977,7 @@ module blend_tile_tb;
     wait_idle();
     $display("[%0d] retire: fully retired bins and their next passes, %0d bins checked", cycle, bins_checked);
 
-    // partial retirement, and splats that find every entry retired
+    // Retire bins in part
     for (int round = 0; round < 6; round++) begin
       step = step_of(round % 3);
       x0 = random_origin_x(step);
@@ -1007,7 +1007,7 @@ module blend_tile_tb;
     $display("[%0d] retire: %0d bins checked", cycle, bins_checked);
   endtask
 
-  // white saturation, and backgrounds that change from pass to pass
+  // Resolve against backgrounds
   task automatic run_resolve();
     int x0;
     int y0;
@@ -1037,7 +1037,7 @@ module blend_tile_tb;
     wait_idle();
     $display("[%0d] resolve: white bins give 0x3FF, %0d bins checked", cycle, bins_checked);
 
-    // backgrounds differ while earlier bins are still draining
+    // Change backgrounds while draining
     backgrounds = '{30'h0, 30'h3FFF_FFFF, {10'd1023, 10'd0, 10'd512}, {10'd0, 10'd1023, 10'd1}};
     for (int round = 0; round < 3; round++) begin
       checked_before = bins_checked;
@@ -1068,7 +1068,7 @@ module blend_tile_tb;
     $display("[%0d] resolve: passes with different backgrounds, %0d bins checked", cycle, bins_checked);
   endtask
 
-  // dependent operations on one entry in consecutive cycles
+  // Forward between dependent operations
   task automatic run_forward();
     int x0;
     int y0;
@@ -1090,7 +1090,7 @@ module blend_tile_tb;
     int b;
     int c;
 
-    // one-entry splats on one quarter-rate entry
+    // Repeat one-entry splats
     for (int round = 0; round < 2; round++) begin
       x0 = random_origin_x(4);
       y0 = random_origin_y(4);
@@ -1115,7 +1115,7 @@ module blend_tile_tb;
       end
     end
 
-    // 8-entry splats over the same entries
+    // Repeat 8-entry splats
     x0 = random_origin_x(4);
     y0 = random_origin_y(4);
     if (!find_rectangle(x0, y0, 4, 0, 7, 0, 0, group)) begin
@@ -1142,7 +1142,7 @@ module blend_tile_tb;
       fail($sformatf("eight-entry splats every %0.2f cycles, above %0d", rate, 8 / LANES));
     end
 
-    // two splats at alpha 0.5 on entry 5 only
+    // Blend two halves on entry 5
     for (int round = 0; round < 3; round++) begin
       x0 = random_origin_x(step_of(round));
       y0 = random_origin_y(step_of(round));
@@ -1173,7 +1173,7 @@ module blend_tile_tb;
     wait_idle();
     $display("[%0d] forward: two splats at alpha 0.5 on entry 5 give T 2047 then 1023", cycle);
 
-    // small splats that share entries, in every mix
+    // Mix small shared splats
     for (int pass = 0; pass < 12; pass++) begin
       int step;
       step = step_of(pass % 3);
@@ -1206,7 +1206,7 @@ module blend_tile_tb;
     $display("[%0d] forward: %0d bins checked", cycle, bins_checked);
   endtask
 
-  // the pass that a reset cuts, and the pass after it
+  // Build the passes around a reset
   function automatic void cut_pass(output int x0, output int y0, output int step, output word_t splats[$]);
     step = step_of(pick(0, 2));
     x0 = random_origin_x(step);
@@ -1232,7 +1232,7 @@ module blend_tile_tb;
     words.push_back(pass_end_word());
   endfunction
 
-  // a minimum-length reset in every cycle of a pass
+  // Reset in every cycle
   task automatic run_reset_pass();
     int x0;
     int y0;
@@ -1243,7 +1243,7 @@ module blend_tile_tb;
     int length;
     int checked;
 
-    // length of the pass, from its first word to its last beat
+    // Measure the whole pass
     cut_pass(x0, y0, step, splats);
     label = "pass to be cut, measured whole";
     start = cycle;
@@ -1274,7 +1274,7 @@ module blend_tile_tb;
     $display("[%0d] reset in a pass: %0d offsets, %0d bins checked", cycle, length + 1, bins_checked);
   endtask
 
-  // resets in mid-traffic, and feed words right after a reset
+  // Reset in mid-traffic
   task automatic run_reset();
     int x0;
     int y0;
@@ -1284,11 +1284,11 @@ module blend_tile_tb;
     int checked;
     int length;
 
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 24; round++) begin
       feed_gap_percent = (round % 4 == 3) ? 30 : 0;
       credit_delay_high = (round % 3 == 2) ? 20 : 1;
 
-      // traffic that the reset cuts
+      // Queue traffic to cut
       for (int pass = 0; pass < 3; pass++) begin
         step = step_of(pick(0, 2));
         x0 = random_origin_x(step);
@@ -1306,7 +1306,7 @@ module blend_tile_tb;
       end
       wait_cycles(pick(1, 250));
 
-      // words at release: a stray splat and pass end in some rounds, then a pass
+      // Send stray words at release
       check_pass_words(words);
       if (round % 2 == 1) begin
         words.push_front(pass_end_word());
@@ -1318,7 +1318,7 @@ module blend_tile_tb;
       drain_hold = 1'b0;
       checked = bins_checked;
 
-      // more passes after it
+      // Follow with more passes
       for (int pass = 0; pass < 2; pass++) begin
         step = step_of(pick(0, 2));
         x0 = random_origin_x(step);
@@ -1340,7 +1340,7 @@ module blend_tile_tb;
     credit_delay_high = 1;
   endtask
 
-  // test selection
+  // Select the test
   initial begin
     int seed;
     seed = 1;
