@@ -11,9 +11,16 @@ export THREADS
 # Read a design description's file list
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all tile tile-synth tile-floorplan tile-place tile-early clean-tile
+.PHONY: all ci tile tile-synth tile-floorplan tile-place tile-views tile-early clean-tile
 
 all: tile
+
+# Continuous integration
+# Every step runs and prints PASS or FAIL, and the target fails if any step did. A fresh clone has
+# no build folder, so a plain one is made.
+ci:
+	@test -d build || mkdir build
+	@MAKE="$(MAKE)" PNR="$(PNR)" SIGNOFF="$(SIGNOFF)" THREADS=$(THREADS) bash flow/ci.sh
 
 # Blend tile
 
@@ -61,6 +68,36 @@ $(TILE_FLOW)/3_place.def: $(TILE_FLOW)/2_3_pins.odb flow/blend_tile/place.tcl fl
 		flow/common/vt_mix.tcl $(TILE_SETTINGS)
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/3_place.log flow/blend_tile/place.tcl
 	@test -s $(TILE_FLOW)/3_place.odb
+	@test -s $@
+
+$(TILE_FLOW)/3_place.odb: $(TILE_FLOW)/3_place.def
+	@test -s $@
+
+# Hand-off views
+# They come from the placed tile until the routed one replaces it (TILE_VIEW_STAGE). Each corner's
+# Liberty is written in a session of its own with only that corner's libraries, since with several
+# loaded every view takes the slow delays. The SDC loses its driving cells, which the timing model
+# would otherwise add to every arc.
+TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_SOURCE = $(TILE_FLOW)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_SDC := $(TILE_FLOW)/blend_tile.views.sdc
+TILE_CORNERS := slow typical fast
+TILE_VIEW_FILES := $(TILE_FLOW)/blend_tile.lef $(TILE_CORNERS:%=$(TILE_FLOW)/blend_tile_%.lib)
+
+tile-views: $(TILE_VIEW_FILES)
+
+$(TILE_VIEW_SDC): constraints/blend_tile.func.sdc
+	@mkdir -p $(TILE_FLOW)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(TILE_FLOW)/blend_tile.lef: $(TILE_VIEW_SOURCE) flow/blend_tile/abstract.tcl $(TILE_SETTINGS)
+	$(TILE_STAGE) VIEW_DATABASE=$< $(PNR) -log $(TILE_FLOW)/blend_tile_lef.log flow/blend_tile/abstract.tcl
+	@test -s $@
+
+$(TILE_FLOW)/blend_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SDC) flow/blend_tile/timing_view.tcl $(TILE_SETTINGS)
+	$(TILE_STAGE) VIEW_DATABASE=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=$* $(PNR) -log $(TILE_FLOW)/blend_tile_$*.log \
+		flow/blend_tile/timing_view.tcl
 	@test -s $@
 
 # Check the placed tile's constraints and taps

@@ -57,18 +57,17 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports
-# They carry nothing in this mode, and are held to the splat port's budget on their own clock
-# (chain 35 is the ring chain) so that every endpoint stays constrained.
+# They carry nothing in this mode, since scan_en is held low, and shift is timed in scan_shift.
+# Each takes a delay of 0 from the mean clock arrival on the clock of its chain (chain 35 is the
+# ring chain) and, in place of an outside budget, a bound of one core period, as the resets do.
 set core_scan_inputs [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[35]}]]
 set core_scan_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[35]}]]
-set_input_delay {*}$core -max 300 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 300 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max 300 [get_ports {scan_in[35]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$ring -max 300 [get_ports {scan_out[35]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$core 0 $core_scan_inputs
+set_output_delay {*}$core 0 $core_scan_outputs
+set_input_delay {*}$ring 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$ring 0 [get_ports {scan_out[35]}]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n enter two-stage synchronizers in their own domains. Each keeps a bound of

@@ -35,17 +35,6 @@ ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_out[3
 stage = "layout"
 reason = "the layout swaps the top's flops for scan flops after the floorplan and stitches chains 32 to 35; the RTL leaves those scan_in bits unread and ties those scan_out bits low"
 
-# Scan ports in functional mode
-# They carry nothing in func, and the SDC holds them to the splat port's budget on the clock of
-# their chain, so that every endpoint stays constrained.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -41,6 +41,11 @@ buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
+# Connect the new cells' supplies
+# The scan stitch's output buffers and the repairs' buffers come after the grid stage's global
+# connection.
+global_connect
+
 # Legalize
 detailed_placement
 optimize_mirroring

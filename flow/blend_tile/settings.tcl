@@ -6,10 +6,12 @@
 # scanned netlist to routing; taking the middle, routing adds 1.16 / 1.034 to the placed area, so
 # the routed cell area is 8629 x 1.122 = 9678 um2, and 62% routed utilization needs a core of
 # 9678 / 0.62 = 15610 um2. The pinwheel of file and lanes sets the core's width near 105 um, so
-# the core is 112.0 x 139.4 um, and the die adds the core margin on each side. Placement reports
-# the outline that its own netlist needs.
-set die_width 114.18
-set die_height 141.51
+# the core is 112.0 x 139.4 um, and the die adds the core margin on each side. The core is then
+# cut to whole sites (2074 of 0.054 um) and rows (516 of 0.27 um), which the rows fill anyway and
+# which keeps the top's outline from growing by a row step for a sliver. Placement reports the
+# outline that its own netlist needs.
+set die_width 114.16
+set die_height 141.48
 set core_margin 1.08
 set routed_growth 1.16
 set routed_utilization 0.62

@@ -3,15 +3,20 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 
-# Read slow-corner libraries
+# Read one corner's libraries
+# Stages time at the slow corner (SS). A hand-off view names its own corner, and only that
+# corner's libraries are loaded, so that the view holds none of another corner's delays.
 # RVT buffers are read only for the SDC's driving cell.
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+if {![info exists lib_corner]} {
+    set lib_corner SS
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${lib_corner}_nldm_220123.lib
 foreach vt {LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt].lib.gz
+    foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $lib_corner].lib.gz
     }
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${lib_corner}_nldm_220122.lib.gz
 
 # Read technology and cells
 # A stage that opens a database takes them from there.

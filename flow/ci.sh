@@ -1,0 +1,154 @@
+#!/bin/bash
+# Continuous integration steps
+
+set -u -o pipefail
+: "${MAKE:?}" "${PNR:?}" "${SIGNOFF:?}" "${THREADS:?}"
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+# Count and print a step's result
+report() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+    fi
+}
+
+# Show the end of a failed step's log
+show_tail() {
+    [ -f "$1" ] && tail -n 5 "$1" | sed 's/^/    /'
+}
+
+# Judge a sign-off run by its verdict line
+# PARTIAL is the best that a run with --only or --early gives. OPEN counts only while
+# signoff/pending lists the open rows.
+judge_verdict() {
+    local verdict
+    verdict=$(grep -E '^SIGNOFF [A-Z]+' "$1" | tail -n 1)
+    echo "    ${verdict:-no verdict line}"
+    case "$verdict" in
+        "SIGNOFF PARTIAL "*) return 0 ;;
+        "SIGNOFF OPEN "*) [ -f signoff/pending ] && grep -Eq '^[[:space:]]*[^#[:space:]]' signoff/pending ;;
+        *) return 1 ;;
+    esac
+}
+
+# Run a sign-off step
+run_signoff() {
+    local name=$1
+    shift
+    local log=$log_dir/$name.log
+    echo "step $name: signoff run $*"
+    $SIGNOFF run "$@" -j "$THREADS" > "$log" 2>&1
+    judge_verdict "$log"
+    report "$name" $?
+}
+
+# Run a make target as a step
+run_make() {
+    local name=$1 target=$2
+    local log=$log_dir/$name.log
+    echo "step $name: make $target"
+    $MAKE --no-print-directory "$target" > "$log" 2>&1
+    local status=$?
+    [ $status -ne 0 ] && show_tail "$log"
+    report "$name" $status
+}
+
+# Run the floorplan rule check on a database
+# It passes on exit 0 and fails on exit 1 with at least one FAIL line; anything else is a crash.
+floorplan_check() {
+    local database=$1 rules=$2 log=$3
+    if [ ! -f "$rules" ]; then
+        echo "no rule file $rules" > "$log"
+        return 2
+    fi
+    if [ ! -s "$database" ]; then
+        echo "no database $database" > "$log"
+        return 2
+    fi
+    CHECK_DATABASE=$database CHECK_RULES=$rules $PNR checks/floorplan.tcl > "$log" 2>&1
+    local status=$?
+    echo "    $(grep -c '^PASS ' "$log") rules passed, $(grep -c '^FAIL ' "$log") failed"
+    if [ $status -eq 1 ] && ! grep -q '^FAIL ' "$log"; then
+        status=2
+    fi
+    return $status
+}
+
+# Read a placed level's setup WNS from its stage report
+placed_wns() {
+    grep -E '^wns max ' "build/flow/$1/3_place.log" 2>/dev/null | tail -n 1 | awk '{ print $3 }'
+}
+
+# Bench, coverage and mutants
+run_signoff bench_blend_tile signoff/blend_tile.toml --only lock,design,bench,coverage,mutants \
+    --out "$log_dir/bench_blend_tile"
+run_signoff bench_sajama_fsc signoff/sajama_fsc.toml --only lock,design,bench,coverage,mutants \
+    --out "$log_dir/bench_sajama_fsc"
+
+# Build both levels from clean
+$MAKE --no-print-directory clean-tile clean-top > /dev/null
+run_make tile_place tile-place
+run_make tile_views tile-views
+run_make top_place top-place
+
+# Check constraints and taps on the placed levels
+for level in blend_tile sajama_fsc; do
+    run_signoff "early_$level" "signoff/$level.toml" --early "build/flow/$level/3_place.def" \
+        --out "$log_dir/early_$level"
+done
+
+# Check the floorplan rules
+for level in blend_tile sajama_fsc; do
+    echo "step floorplan_$level"
+    floorplan_check "build/flow/$level/3_place.odb" "checks/floorplan_$level.tcl" "$log_dir/floorplan_$level.log"
+    status=$?
+    [ $status -ne 0 ] && show_tail "$log_dir/floorplan_$level.log"
+    report "floorplan_$level" $status
+done
+
+# Check that a damaged tile fails the rules
+echo "step floorplan_fault"
+fault_database=$log_dir/floorplan_fault.odb
+rm -f "$fault_database"
+CHECK_DATABASE=build/flow/blend_tile/3_place.odb FAULT_DATABASE=$fault_database \
+    $PNR tests/cases/floorplan_fault.tcl > "$log_dir/floorplan_fault_write.log" 2>&1
+if [ -s "$fault_database" ]; then
+    floorplan_check "$fault_database" checks/floorplan_blend_tile.tcl "$log_dir/floorplan_fault.log"
+    status=$?
+    echo "    check exit $status on the damaged tile (1 expected)"
+    [ $status -eq 1 ]
+    report floorplan_fault $?
+else
+    echo "    no damaged tile written"
+    show_tail "$log_dir/floorplan_fault_write.log"
+    report floorplan_fault 1
+fi
+
+# Hold the placed setup WNS at the slow corner
+echo "step placed_timing"
+wns_floor=-37
+status=0
+for level in blend_tile sajama_fsc; do
+    wns=$(placed_wns "$level")
+    if ! [[ $wns =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+        echo "    $level: no setup WNS in build/flow/$level/3_place.log"
+        status=1
+    elif awk -v wns="$wns" -v floor="$wns_floor" 'BEGIN { exit !(wns >= floor) }'; then
+        echo "    $level: setup WNS $wns ps (floor $wns_floor ps)"
+    else
+        echo "    $level: setup WNS $wns ps is below $wns_floor ps"
+        status=1
+    fi
+done
+report placed_timing $status
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
