@@ -109,3 +109,14 @@ clean-tile:
 
 # Top level
 include flow/sajama_fsc/sajama_fsc.mk
+
+# Layout pictures
+# The pictures under runs/ are made by this target from the placed DEFs.
+.PHONY: pictures
+pictures: $(TILE_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="" PICTURE_DEF=$(TILE_FLOW)/3_place.def \
+		PICTURE_RESOLUTION=0.15 PICTURE_PNG=runs/blend_tile_placed.png openroad -no_init -exit flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)" \
+		PICTURE_DEF=$(TOP_FLOW)/3_place.def PICTURE_RESOLUTION=0.25 PICTURE_PNG=runs/sajama_fsc_placed.png \
+		openroad -no_init -exit flow/common/picture.tcl
+	convert runs/sajama_fsc_placed.png -resize 720x runs/sajama_fsc_small.png
