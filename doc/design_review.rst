@@ -25,14 +25,14 @@ of the plan found the cases S1 to S4.
      - The sweep starts only when every operation of the pass has written
        back. An assertion holds that the clear port and a lane never write
        one entry in one cycle.
-     - ``blend_tile_tb +test=r1``
+     - ``blend_tile_tb +test=pass_end``
    * - R2
      - Two opaque full-bin splats retire all 32 entries. The next pass's first
        splat finds every entry retired and is dropped.
      - serious
      - A retired vector per tile, cleared at pass start and set only by the
        current pass.
-     - ``blend_tile_tb +test=r2``
+     - ``blend_tile_tb +test=retire``
    * - R3
      - With forwarding into the read port only, one-entry splats on one entry
        issue every third cycle.
@@ -40,26 +40,26 @@ of the plan found the cases S1 to S4.
      - Forward ``T'`` from B1 to B1 and the colour from B2 to B2, so dependent
        operations issue back to back. The loop closes in one cycle with no
        exception.
-     - ``blend_tile_tb +test=r3``; placed timing of the loop
+     - ``blend_tile_tb +test=forward``; placed timing of the loop in ``runs/02_tile_trial_placement.rst``
    * - R4
      - A gaze commit between the sort unit's frame end and the compositor's
        makes the two sides cut a frame differently, with no error.
      - serious
      - A frame-start word names the configuration; the core holds two.
-     - ``sajama_fsc_tb +test=r4``
+     - ``sajama_fsc_tb +test=config``
    * - R5
      - The filter lags the feeder by up to 16 passes, and rebuilds the end of
        frame N with frame N+1's rates.
      - serious
      - Each frame's configuration and every block's rate reach the filter
        through queues.
-     - ``sajama_fsc_tb +test=r5``
+     - ``sajama_fsc_tb +test=rates``
    * - R6
      - Sixteen white splats at alpha 32/256 over white give 4095, which rounds
        to 1024 and wraps to black.
      - serious
      - Colour sums saturate at 4095 and resolved values at 1023.
-     - ``blend_tile_tb +test=r6``
+     - ``blend_tile_tb +test=resolve``
    * - R7
      - A half-rate block beside a quarter-rate one needs a left sample at a
        row the neighbour never sampled, and the upper-left corner is
@@ -67,53 +67,54 @@ of the plan found the cases S1 to S4.
      - serious
      - Neighbours contribute output pixels: the row buffer, the left column
        registers and a corner register.
-     - ``sajama_fsc_tb +test=r7``
+     - ``sajama_fsc_tb +test=rates``
    * - R8
      - Both resets released together from power-on: the core reads a snapshot
        that was never written and starts a frame from unknown sizes.
      - serious
      - A committed-valid bit on the ring side; ``splat_in_ready`` stays low
        until the core holds a configuration.
-     - ``sajama_fsc_tb +test=r8``; four-state check after reset
+     - ``sajama_fsc_tb +test=resets``; the four-state check after reset is not written yet
    * - R9
      - A core reset in mid-pass leaves retired and partly blended entries,
        and a synchronous reset cannot reach flops behind a closed clock gate.
      - serious
      - Every gate's enable includes the reset, valid bits sit outside the
        gates, and a tile reset writes the clear value into every entry.
-     - ``blend_tile_tb +test=r9``
+     - ``blend_tile_tb +test=reset_pass``
    * - R10
      - A tile sized at 62% of the scanned netlist ends at 67% to 77% routed.
      - serious
      - 62% is the routed figure; the outline comes from a trial layout of
        the full-size tile.
-     - floorplan-rule script at placement and after routing
+     - floorplan rule check at placement (55.3%); the routed figure is not measured yet
    * - R11
      - Twelve 3 mW SRAMs in about 160 x 84 um load the top's grid at about
        2.7 W/mm2; the top's first share of the drop was too small.
      - serious
      - The split is 0.5% in the tile and 2.5% at the top, with M5 straps over
        the SRAMs' supply pins.
-     - static IR at the top with 3 mW for each SRAM
+     - an estimate at placement (2.36%, ``runs/03_top_trial_placement.rst``); the sign-off drop is not run yet
    * - M1
      - With ``ring_clk`` at 5 ns in scan shift, a 5 ns outside budget leaves
        nothing.
      - minor
      - Ring budgets apply in ``func`` only; every port has 1.5 ns in
        ``scan_shift``.
-     - top timing in ``scan_shift`` at the slow corner
+     - top timing in ``scan_shift`` at the slow corner, not run yet
    * - M2
      - Six lanes would take 6 cycles per full-bin splat, not 5.33.
      - minor
      - The packer fills a splat's free lanes in its last cycle with the next
        splat's entries.
-     - tile bench at a second ``LANES`` value, if the parameter moves
+     - ``LANES`` stays 4; a unit test of the RTL at 2, 3, 5 and 6 lanes, not
+       the tile bench, gave 16, 10.65, 6.4 and 5.30 cycles
    * - M3
      - Splat centres past the right or bottom edge cannot be sent at
        W = 2048 with coordinates from the corner.
      - minor
      - Coordinates are given from the screen centre.
-     - ``sajama_fsc_tb +test=cases``
+     - ``sajama_fsc_tb +test=edges``
    * - M4
      - Packets in the first ring cycles after the ring reset are dropped
        without notice.
@@ -125,12 +126,12 @@ of the plan found the cases S1 to S4.
      - The background colour had no path into the tile.
      - minor
      - It travels in the pass-start word.
-     - ``blend_tile_tb +test=m5``
+     - ``blend_tile_tb +test=resolve``
    * - M6
      - Retirement below 1/4096 seldom fires with round-to-nearest-even.
      - minor
      - None to the function; stated in the specification.
-     - model check of 100 splats at alpha 0.1 on one entry
+     - the model's start-up check in every tile bench run (T stops at 4 from the 63rd splat)
    * - M7
      - Quarter-rate point samples make small moving splats flicker.
      - minor
@@ -156,25 +157,25 @@ of the plan found the cases S1 to S4.
      - serious
      - A run of culled blocks is one queue entry with a count; one pass adds
        at most 17 entries, and the queue holds 64.
-     - ``sajama_fsc_tb +test=cases``
+     - ``sajama_fsc_tb +test=edges``
    * - S2
      - Two one-entry splats on entry 5 packed into one cycle both read
        ``T = 4095``; one blend is lost.
      - serious
      - A cycle's packing ends at the first entry already issued in that
        cycle.
-     - ``blend_tile_tb +test=r3``
+     - ``blend_tile_tb +test=forward``
    * - S3
      - Two gaze commits during one frame push out the configuration that the
        next frame was sorted with, and the whole frame goes wrong.
      - serious
      - The core takes at most one new configuration per frame start and
        numbers it; later commits wait on the ring side, newest winning.
-     - ``sajama_fsc_tb +test=cases``
+     - ``sajama_fsc_tb +test=config``
    * - S4
      - After a core reset in mid-frame the rest of the frame has no defined
        outcome, and a false frame can reach the display.
      - serious
      - After a core reset the feeder drops every word up to the next frame
        start, with no pixels and no error.
-     - ``sajama_fsc_tb +test=cases``
+     - ``sajama_fsc_tb +test=resets``
