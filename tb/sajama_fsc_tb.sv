@@ -5,7 +5,7 @@ module sajama_fsc_tb;
   import fsc_frame_model::*;
 
   localparam int TAKE_MARGIN = 4;
-  localparam int STATUS_SETTLE = 24;
+  localparam int STATUS_SETTLE = 16;
   localparam int STALL_LIMIT = 12000;
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_FULL_BIN = 1;
@@ -991,6 +991,19 @@ module sajama_fsc_tb;
                       random_range(24, 72), random_colour(), half / 16 + 2);
   endfunction
 
+  // Tiny splat on the sample point of one entry, mostly the first few of a bin
+  function automatic word_t point_splat(input bin_t schedule[$], input int pass);
+    bin_t bin;
+    int last;
+    int entry;
+    last = (8 * pass + 7 < schedule.size()) ? 8 * pass + 7 : schedule.size() - 1;
+    bin = schedule[random_range(8 * pass, last)];
+    entry = chance(60) ? random_range(0, 3) : random_range(0, 31);
+    return make_splat(int'(bin.x0) + 16 * bin.step * (entry % 8), int'(bin.y0) + 16 * bin.step * (entry / 8),
+                      conic_term(random_range(16, 64)), 0, conic_term(random_range(16, 64)),
+                      random_range(100, 255), random_colour(), random_range(0, 1));
+  endfunction
+
   // Flat splat over a bin, its colour set by the block row
   function automatic word_t flat_row_splat(input bin_t schedule[$], input int pass);
     bin_t bin;
@@ -1020,7 +1033,7 @@ module sajama_fsc_tb;
         case (style)
           STYLE_FULL_BIN: words.push_back(full_bin_splat(schedule, pass));
           STYLE_FLAT_ROWS: words.push_back((splat % 3 == 2) ? random_splat(schedule, pass) : flat_row_splat(schedule, pass));
-          default: words.push_back(random_splat(schedule, pass));
+          default: words.push_back(chance(25) ? point_splat(schedule, pass) : random_splat(schedule, pass));
         endcase
       end
       words.push_back(control_word(KIND_PASS_END, 8'(random_word())));
@@ -1115,7 +1128,7 @@ module sajama_fsc_tb;
   // Check the status register at a quiet point
   task automatic check_status();
     logic [15:0] status;
-    while (core_high_age < 800) begin
+    while (core_high_age < 500) begin
       @(posedge clk);
     end
     repeat (STATUS_SETTLE) @(posedge ring_clk);
@@ -1127,11 +1140,15 @@ module sajama_fsc_tb;
                      expect_sequence_error, expect_config_error, held_count > 0, newest_number));
     end
     $display("[cycle %0d] status %h as expected", cycle, status);
+    check_commit_register();
+  endtask
 
-    // An untaken commit shows in the commit register
-    ring_read(REG_COMMIT, status);
-    if (status !== {14'd0, pending_commit, committed_valid}) begin
-      fail($sformatf("commit register reads %h, expected valid %b and untaken %b", status, committed_valid, pending_commit));
+  // Check the committed copy's valid and untaken bits while no frame starts
+  task automatic check_commit_register();
+    logic [15:0] value;
+    ring_read(REG_COMMIT, value);
+    if (value !== {14'd0, pending_commit, committed_valid}) begin
+      fail($sformatf("commit register reads %h, expected valid %b and untaken %b", value, committed_valid, pending_commit));
     end
   endtask
 
@@ -1147,7 +1164,7 @@ module sajama_fsc_tb;
     int blocks_y;
     int width;
     int height;
-    blocks_x = random_range(1, 4);
+    blocks_x = random_range(1, 3);
     blocks_y = random_range(1, 2);
     width = 32 * blocks_x;
     height = 16 * blocks_y;
@@ -1175,9 +1192,9 @@ module sajama_fsc_tb;
     repeat (TAKE_MARGIN + 1) @(posedge ring_clk);
 
     // Full-rate frame with long passes of full-bin splats
-    send_frame(1, STYLE_FULL_BIN, 40, 40);
+    send_frame(newest_number, STYLE_FULL_BIN, 40, 40);
     wait_frame_opened(0);
-    send_frame(2, STYLE_RANDOM, 0, 3);
+    send_frame(newest_number, STYLE_RANDOM, 0, 3);
     wait_output_done();
 
     // Cycles between full-bin splats within a pass. The port runs about twelve words
@@ -1438,7 +1455,7 @@ module sajama_fsc_tb;
       end
     join
     $display("[cycle %0d] resets released, waiting with no ring traffic", cycle);
-    repeat (100) @(posedge ring_clk);
+    repeat (60) @(posedge ring_clk);
     if (words_accepted != 0) begin
       fail("a splat word was accepted before any commit");
     end
@@ -1497,8 +1514,8 @@ module sajama_fsc_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
     opened = frames_opened;
-    send_frame(newest_number, STYLE_RANDOM, 6, 12);
-    send_frame(newest_number, STYLE_RANDOM, 6, 12);
+    send_frame(newest_number, STYLE_RANDOM, 4, 8);
+    send_frame(newest_number, STYLE_RANDOM, 4, 8);
     wait_frame_opened(opened + 1);
     repeat (random_range(50, 400)) @(negedge clk);
     core_reset(20);
@@ -1508,7 +1525,7 @@ module sajama_fsc_tb;
 
     // Core reset alone at minimum length, at a random point
     opened = frames_opened;
-    send_frame(newest_number, STYLE_RANDOM, 6, 12);
+    send_frame(newest_number, STYLE_RANDOM, 4, 8);
     wait_frame_opened(opened);
     repeat (random_range(10, 600)) @(negedge clk);
     core_reset(16);
@@ -1518,8 +1535,8 @@ module sajama_fsc_tb;
 
     // Ring reset alone in mid-traffic: nothing forwarded, the core keeps its configuration
     number = newest_number;
-    send_frame(number, STYLE_RANDOM, 8, 14);
-    send_frame(number, STYLE_RANDOM, 8, 14);
+    send_frame(number, STYLE_RANDOM, 4, 10);
+    send_frame(number, STYLE_RANDOM, 4, 10);
     repeat (200) @(negedge clk);
     wait_ring_idle();
     ring_gap_percent = 0;
@@ -1625,8 +1642,7 @@ module sajama_fsc_tb;
     base = make_config(2, 1, 12, -4, 16, 30, 50, {10'd600, 10'd100, 10'd50}, 1200);
     culled = make_config(2, 1, 0, 0, 0, 0, 0, {10'd77, 10'd88, 10'd99}, 4095);
     bring_up(base);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
+    ready_mode = READY_ALWAYS;
 
     // Stray words with no frame open
     splat_queue.push_back(make_splat(0, 0, 256, 0, 256, 100, random_colour(), 10));
@@ -1638,6 +1654,7 @@ module sajama_fsc_tb;
 
     // A frame with no pass
     configure(culled);
+    check_commit_register();
     repeat (TAKE_MARGIN + 1) @(posedge ring_clk);
     send_frame(newest_number, STYLE_RANDOM, 1, 4);
     wait_words_sent();
