@@ -50,6 +50,31 @@ The tile's worst paths run from a lane's B2 register through its colour
 adders into W. They are logic, not wire, and are left to the timing repair
 after the clock tree.
 
+SRAM paths
+----------
+
+The SRAM paths were read on the placed top, at the slow corner with the
+SRAM's typical view derated by 10% and ideal clocks. A read leaves the macro
+240 ps after the clock and reaches the filter's sample registers through two
+gates of the row buffer's or tile buffer's read select, with 269 ps to spare:
+
+.. code-block:: text
+
+   Startpoint: u_row_buffer.g_bank[0].u_sram.u_macro
+   Endpoint: u_recon_filter.u_samples.above_entry[27]$_DFF_P_
+    239.8  239.8 ^ u_row_buffer.g_bank[0].u_sram.u_macro/rd_out[57] (fakeram_256x64)
+     50.2  290.0 ^ u_row_buffer._1050_/Y (AO32x1_ASAP7_75t_L)
+     73.9  363.9 ^ u_row_buffer._1051_/Y (AO221x2_ASAP7_75t_L)
+           397.4   data arrival time
+           269.4   slack (MET)
+
+The tightest write path runs from a tile-buffer receive FIFO's read pointer
+through its entry select into the SRAM's write data, with 43.6 ps to spare
+(arrival 622.1 ps against 665.7 ps after the macro's 50 ps setup). Hold into
+the SRAM inputs is met by 26.9 ps against the macro's 58 ps requirement with
+ideal clocks; the clock tree, which hangs the SRAM clock pins on the register
+tree, will move these figures.
+
 Checks
 ------
 
