@@ -100,6 +100,9 @@ $(TILE_FLOW)/blend_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SDC) flow/blend_t
 		flow/blend_tile/timing_view.tcl
 	@test -s $@
 
+# Clock tree, routing and final database
+include flow/blend_tile/route.mk
+
 # Check the placed tile's constraints and taps
 tile-early: $(TILE_FLOW)/3_place.def
 	$(SIGNOFF) run signoff/blend_tile.toml --early $< --out build/signoff_early/blend_tile

@@ -1,0 +1,126 @@
+# Blend tile clock tree
+
+source $::env(FLOW_SETTINGS)
+set open_database $::env(RESULTS_DIR)/3_place.odb
+source flow/common/setup.tcl
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+unset_case_analysis [get_ports scan_en]
+
+# Estimate clock wires on M5
+# The platform's clock figure of 51 ohm/um is that of the lower layers. The tree routes on M4 to
+# M6, and M5's 19 ohm/um gives the builder a truer insertion delay to balance.
+set_wire_rc -clock -layer M5
+
+# Build the tree
+# Clock buffers are LVT, like the flops. The skew bound keeps the builder from spending skew on
+# data paths, and is the 30 ps that sign-off allows between port registers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -no_inverters
+set_propagated_clock [all_clocks]
+global_connect
+
+# Legalize the tree
+detailed_placement
+
+# Report the tree
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Take the port budgets from the built tree
+# The SDC counts port delays from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Free each cell's Vt
+# Placement kept synthesis's Vt, and the setting stays in the database.
+set_opt_config -keep_sizing_vt 0
+
+# Repair setup and hold
+# The hold margin covers the fast corner, which the stages do not load, and the few picoseconds
+# that the top's flat timing takes from hold inside the tile.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -hold_margin 15
+
+# Return SLVT cells with slack to LVT
+# Setup repair turns more cells SLVT than the 32% cap allows, mostly on paths that meet. Cells go
+# back in rounds, those with the most slack first, and timing is updated between rounds, since the
+# cells of one path share its slack.
+proc return_to_lvt {share thresholds} {
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+            incr total
+        }
+    }
+    set limit [expr {int($share * $total)}]
+    foreach threshold $thresholds {
+        set candidates {}
+        foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+            set lvt [get_lib_cells -quiet [regsub {_SL$} [get_property $cell ref_name] _L]]
+            if {$lvt eq ""} {
+                continue
+            }
+            set slack 1e9
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+            lappend candidates [list $slack $cell $lvt]
+        }
+        set excess [expr {[llength $candidates] - $limit}]
+        if {$excess <= 0} {
+            break
+        }
+        set swapped 0
+        foreach entry [lsort -real -decreasing -index 0 $candidates] {
+            lassign $entry slack cell lvt
+            if {$swapped >= $excess || $slack < $threshold} {
+                break
+            }
+            replace_cell $cell $lvt
+            incr swapped
+        }
+        puts [format "SLVT return: %d cells over %s ps of slack to LVT, %d over the share before" $swapped $threshold $excess]
+    }
+}
+
+# Keep SLVT under its cap
+# The share is left two points under the cap for the repair at global route. The repair that
+# follows keeps each cell's Vt, or it would turn the returned cells back.
+return_to_lvt 0.30 {150 100 70 50 35}
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup
+global_connect
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+source flow/common/vt_mix.tcl
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

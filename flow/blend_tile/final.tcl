@@ -1,0 +1,38 @@
+# Blend tile final database
+
+source $::env(FLOW_SETTINGS)
+set open_database $::env(RESULTS_DIR)/5_3_fill.odb
+source flow/common/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Write the database, DEF and netlist
+# They are written before extraction, which drops the router's patches.
+set results $::env(RESULTS_DIR)
+set design $::env(DESIGN_NAME)
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# Report at the slow corner on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+
+# Merge the cells' GDS
+# The technology file names its LEFs relative to the DEF's folder, as the flow's merge expects.
+set flow_utilities $::env(FLOW_HOME)/util
+exec python3 $flow_utilities/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+    --output $results/klayout.lyt --reference-dir $results \
+    --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef >@ stdout 2>@ stderr
+set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+exec klayout -zz -rd design_name=$design -rd in_def=$results/6_final.def -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= -rd out_file=$results/6_final.gds -rd tech_file=$results/klayout.lyt -rd layer_map= \
+    -r $flow_utilities/def2stream.py >@ stdout 2>@ stderr
+puts "wrote $results/6_final.gds"

@@ -1,0 +1,27 @@
+# Blend tile clock tree, routing and final database
+
+.PHONY: tile-cts tile-route tile-final
+
+tile-cts: $(TILE_FLOW)/4_cts.odb
+
+tile-route: $(TILE_FLOW)/5_3_fill.odb
+
+tile-final: $(TILE_FLOW)/6_final.gds
+
+# Clock tree and timing repair
+$(TILE_FLOW)/4_cts.odb: $(TILE_FLOW)/3_place.odb flow/blend_tile/cts.tcl flow/common/vt_mix.tcl $(TILE_SETTINGS) \
+		constraints/blend_tile.func.sdc
+	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/4_cts.log flow/blend_tile/cts.tcl
+	@test -s $@
+
+# Global route, repair, detailed route and fill
+$(TILE_FLOW)/5_3_fill.odb: $(TILE_FLOW)/4_cts.odb flow/blend_tile/route.tcl flow/common/vt_mix.tcl $(TILE_SETTINGS) \
+		constraints/blend_tile.func.sdc
+	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/5_route.log flow/blend_tile/route.tcl
+	@test -s $@
+
+# Final database, DEF, netlist and GDS
+$(TILE_FLOW)/6_final.gds: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/final.tcl $(TILE_SETTINGS)
+	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/6_final.log flow/blend_tile/final.tcl
+	@test -s $(TILE_FLOW)/6_final.def
+	@test -s $@
