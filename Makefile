@@ -1,6 +1,7 @@
 # Sajama-FSC build
 
 include tools/tools.mk
+include checks/checks_sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
