@@ -12,6 +12,10 @@ SYNTH := $(GATESYN) tools/synth.tcl
 LAYPNR := laypnr
 PNR := $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# Layout hooks
+# Stages call them at named points for the tool's own commands.
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Simulation and equivalence
 POPPY := poppy
 EQCHECK := eqcheck
