@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SETTINGS)
 set open_database $::env(RESULTS_DIR)/3_place.odb
+set lib_corners {SS FF}
 source flow/common/setup.tcl
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -15,9 +16,11 @@ set_wire_rc -clock -layer M5
 
 # Build the tree
 # Clock buffers are LVT, like the flops. The skew bound keeps the builder from spending skew on
-# data paths, and is the 30 ps that sign-off allows between port registers.
+# data paths, and is the 30 ps that sign-off allows between port registers. The builder aims at
+# 33 ps of slew at the leaves by itself; 50 ps at the slow corner stays under sign-off's 60 ps at
+# the typical one.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -no_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_inverters
 set_propagated_clock [all_clocks]
 global_connect
 
@@ -49,8 +52,9 @@ report_worst_slack -min -digits 1
 set_opt_config -keep_sizing_vt 0
 
 # Repair setup and hold
-# The hold margin covers the fast corner, which the stages do not load, and the few picoseconds
-# that the top's flat timing takes from hold inside the tile.
+# Both corners are loaded, so hold is repaired at the fast one. The margin covers the few
+# picoseconds that the top's flat timing takes from hold inside the tile.
+stage_hook repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 15
 

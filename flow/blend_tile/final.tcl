@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SETTINGS)
 set open_database $::env(RESULTS_DIR)/5_3_fill.odb
+set lib_corners {SS FF}
 source flow/common/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -16,13 +17,23 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
-# Report at the slow corner on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Report both corners on extracted wires
+# Extraction feeds timing only when asked to.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+foreach corner {SS FF} {
+    puts "corner $corner"
+    report_checks -path_delay max -corner $corner -format end -group_path_count 5 -digits 1
+    report_checks -path_delay min -corner $corner -format end -group_path_count 5 -digits 1
+}
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
 report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
 report_clock_latency -digits 1
+source flow/common/vt_mix.tcl
 
 # Merge the cells' GDS
 # The technology file names its LEFs relative to the DEF's folder, as the flow's merge expects.

@@ -2,12 +2,14 @@
 
 source $::env(FLOW_SETTINGS)
 set open_database $::env(RESULTS_DIR)/4_cts.odb
+set lib_corners {SS FF}
 source flow/common/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+stage_hook repair
 
 # Keep clocks on the upper layers
 # The tree was balanced with M5's resistance, and M2 and M3 are left to the cells' pins.

@@ -1,19 +1,17 @@
 # Blend tile settings
 
 # Floorplan
-# The die comes from a trial layout of the full-size tile. Its placed cell area, taps included,
-# was 8629 um2, 3.4% over the 8343 um2 of the scanned netlist. Cell area grows 8 to 24% from the
-# scanned netlist to routing; taking the middle, routing adds 1.16 / 1.034 to the placed area, so
-# the routed cell area is 8629 x 1.122 = 9678 um2, and 62% routed utilization needs a core of
-# 9678 / 0.62 = 15610 um2. The pinwheel of file and lanes sets the core's width near 105 um, so
-# the core is 112.0 x 139.4 um, and the die adds the core margin on each side. The core is then
-# cut to whole sites (2074 of 0.054 um) and rows (516 of 0.27 um), which the rows fill anyway and
-# which keeps the top's outline from growing by a row step for a sliver. Placement reports the
-# outline that its own netlist needs.
-set die_width 114.16
-set die_height 141.48
+# The die comes from a routed trial of the tile at high repair effort. Its scanned netlist with
+# taps had 8340 um2 of cells, and the routed tile 9353 um2, 12% more, so routing is taken to add
+# 12% to the scanned area: 8340 x 1.12 = 9341 um2 routed, and 62% routed utilization needs a
+# core of 9341 / 0.62 = 15066 um2. The pinwheel of file and lanes sets the core's width near
+# 106 um, so the core stays 2074 sites (111.996 um) wide, and its height is 15066 / 111.996 =
+# 134.52 um, rounded up to 499 rows of 0.27 um (134.73 um). The die adds the core margin on each
+# side. Placement reports the outline that its own netlist needs.
+set die_width 114.156
+set die_height 136.89
 set core_margin 1.08
-set routed_growth 1.16
+set routed_growth 1.12
 set routed_utilization 0.62
 set tap_distance 25
 
@@ -26,7 +24,7 @@ set file_unit u_accum_file
 set lane_units g_lane*
 set band_units {u_feed_fifo u_control u_drain}
 set lane_sides {west north east south}
-set region_density 0.62
+set region_density 0.60
 
 # Power grid
 set rail_width 0.018

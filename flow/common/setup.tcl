@@ -3,20 +3,31 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 
-# Read one corner's libraries
+# Read the libraries
 # Stages time at the slow corner (SS). A hand-off view names its own corner, and only that
-# corner's libraries are loaded, so that the view holds none of another corner's delays.
+# corner's libraries are loaded, so that the view holds none of another corner's delays. The
+# repair stages set lib_corners to {SS FF}, so that hold is repaired at the fast corner too.
 # RVT buffers are read only for the SDC's driving cell.
+proc read_corner_libraries {lib_dir corner args} {
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    foreach vt {LVT SLVT} {
+        foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
+            read_liberty {*}$args $lib_dir/asap7sc7p5t_[format $group $vt $corner].lib.gz
+        }
+    }
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+}
 if {![info exists lib_corner]} {
     set lib_corner SS
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${lib_corner}_nldm_220123.lib
-foreach vt {LVT SLVT} {
-    foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $lib_corner].lib.gz
+if {[info exists lib_corners]} {
+    define_corners {*}$lib_corners
+    foreach corner $lib_corners {
+        read_corner_libraries $lib_dir $corner -corner $corner
     }
+} else {
+    read_corner_libraries $lib_dir $lib_corner
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${lib_corner}_nldm_220122.lib.gz
 
 # Read technology and cells
 # A stage that opens a database takes them from there.
@@ -31,3 +42,15 @@ if {![info exists open_database]} {
 # Bar cells
 # Flops stay LVT, and SDFH comes only from the scan swap.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
+
+# Load the layout tool's hooks
+# A stage calls stage_hook at named points. The tool's make include may name a file that defines
+# hook_POINT procedures with the tool's own commands; without one the points do nothing.
+proc stage_hook {point} {
+    if {[info commands ::hook_$point] ne ""} {
+        ::hook_$point
+    }
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}

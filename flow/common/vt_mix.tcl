@@ -1,12 +1,12 @@
 # Vt mix
 
 # Count SLVT cells
-# Taps and endcaps count as no logic.
+# Taps, endcaps and fillers count as no logic.
 set slvt 0
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master]} {
+    if {[string match TAPCELL* $master] || [string match FILLER* $master]} {
         continue
     }
     incr cells
