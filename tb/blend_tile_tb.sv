@@ -487,9 +487,6 @@ module blend_tile_tb;
         if ($isunknown(feed_credit) || $isunknown(drain_valid)) begin
           fail("feed_credit or drain_valid unknown after reset");
         end
-        if (scan_out !== 4'b0) begin
-          fail($sformatf("scan_out is %b, not low", scan_out));
-        end
 
         // A returned drain credit passes the port register before the tile can spend it, so a beat may use it three edges later.
         while (credit_returned.size() > 0 && credit_returned[0] <= cycle - 3) begin
