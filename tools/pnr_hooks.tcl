@@ -6,3 +6,9 @@
 proc hook_repair {} {
     set_effort high
 }
+
+# Extract for timing
+# The tool's extraction feeds the timer only when asked to.
+proc hook_extract {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
