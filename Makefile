@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 include checks/checks_sim.mk
+include checks/checks_phys.mk
+include checks/checks_routed.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -19,7 +19,7 @@ write_verilog $results/6_final.v
 
 # Report both corners on extracted wires
 # Extraction feeds timing only when asked to.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $results/6_final.spef
 foreach corner {SS FF} {
     puts "corner $corner"
     report_checks -path_delay max -corner $corner -format end -group_path_count 5 -digits 1

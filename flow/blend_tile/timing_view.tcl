@@ -26,7 +26,7 @@ unset_case_analysis [get_ports scan_en]
 # Take the wires' parasitics
 # A routed source is extracted, and a placed one estimated.
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_for_timing $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -54,3 +54,16 @@ proc stage_hook {point} {
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
+
+# Extract routed wires for timing
+# A tool whose extraction feeds the timer at once does it in its hook. Otherwise the parasitics
+# go through a SPEF file beside the stage's results.
+proc extract_for_timing {spef} {
+    if {[info commands ::hook_extract] ne ""} {
+        ::hook_extract
+        return
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
