@@ -1,0 +1,95 @@
+# Equivalence of the last netlists to the RTL
+
+# The checker refuses a path through a symbolic link and inputs in its working folder, so each
+# level runs in the resolved build folder with its inputs one folder below.
+EQUIV_ROOT = $(shell realpath -m build)/equiv
+EQUIV_THREADS := 4
+EQUIV_PREPARE := python3 tools/equiv/prepare.py
+
+# Libraries
+# The slow corner, as the layout reads it; the cells' logic is the same at every corner.
+EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_CELL_LIBS = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach vt,LVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+		$(foreach group,SIMPLE AO OA,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# Run one job
+# Only exit 0 passes. Exit 2 is no answer and fails like a difference.
+define equiv_run
+	@cd $(1) && rm -f report.json detail.log exit_status && echo "equivalence: $(2) in $(1)" && \
+		{ $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; echo $$status > exit_status; \
+		grep -h 'Verdict:' eqcheck.log | tail -n 1 | cut -c1-2000; \
+		echo "equivalence: $(2) exit $$status"; exit $$status; }
+endef
+
+.PHONY: equiv equiv-tile equiv-top equiv-fault
+
+equiv: equiv-tile equiv-fault equiv-top
+
+# Blend tile
+# The routed tile's chains are stitched, so its scan outputs, tied low in the RTL, are taken off
+# both sides and scan_en is held low.
+EQUIV_TILE_NETLIST ?= $(TILE_FLOW)/6_final.v
+EQUIV_TILE = $(EQUIV_ROOT)/blend_tile
+EQUIV_TILE_BUDGET := 1200
+
+define equiv_tile_prepare
+	@mkdir -p $(1)/in
+	$(GATESYN) ref --top blend_tile --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		--remove-port scan_out --threads $(EQUIV_THREADS) -o $(1)/in/reference.v \
+		--findings $(1)/in/reference.findings $(TILE_FILES)
+	$(EQUIV_PREPARE) --top blend_tile --netlist $(EQUIV_TILE_NETLIST) --stages $(TILE_SYNTH)/stages \
+		--template tools/equiv/blend_tile.yaml --folder $(1) --remove-output scan_out \
+		--budget $(EQUIV_TILE_BUDGET) --threads $(EQUIV_THREADS) $(EQUIV_CELL_LIBS:%=--library %)
+endef
+
+equiv-tile: $(EQUIV_TILE_NETLIST) $(TILE_JSON) $(TILE_FILES)
+	$(call equiv_tile_prepare,$(EQUIV_TILE))
+	$(call equiv_run,$(EQUIV_TILE),blend_tile)
+
+# Fault case
+# One gate of the tile's netlist copy is changed by a rule under tests/cases, and the check has to
+# find the difference (exit 1). A pass or no answer fails the target.
+EQUIV_FAULT_RULE := tests/cases/equiv_fault.sed
+EQUIV_FAULT = $(EQUIV_ROOT)/blend_tile_fault
+
+equiv-fault: $(EQUIV_TILE_NETLIST) $(TILE_JSON) $(TILE_FILES) $(EQUIV_FAULT_RULE)
+	$(call equiv_tile_prepare,$(EQUIV_FAULT))
+	cp $(EQUIV_FAULT)/in/netlist.v $(EQUIV_FAULT)/netlist.clean.v
+	sed -i -f $(EQUIV_FAULT_RULE) $(EQUIV_FAULT)/in/netlist.v
+	@diff $(EQUIV_FAULT)/netlist.clean.v $(EQUIV_FAULT)/in/netlist.v; test $$? -eq 1 || \
+		{ echo "equivalence: the fault rule changed nothing"; exit 1; }
+	@rm $(EQUIV_FAULT)/netlist.clean.v
+	-$(call equiv_run,$(EQUIV_FAULT),blend_tile with a fault)
+	@test "$$(cat $(EQUIV_FAULT)/exit_status)" = 1 && echo "equivalence: the fault was found, as expected" || \
+		{ echo "equivalence: the fault was not found"; exit 1; }
+
+# Top level
+# The tiles and SRAMs are compared at their pins. With two clocks the control rule is off, so
+# glitches and clock-domain crossings are not checked here (sign-off's crossings check covers them).
+# The reference loses whole ports only, so with the top's own chains (scan_out[35:32]) the tiles'
+# chain outputs go unchecked too. The filter's nine-entry FIFO can be read past its end, which the
+# RTL leaves as x, so the top's job lets an x of the RTL take any value.
+EQUIV_TOP = $(EQUIV_ROOT)/sajama_fsc
+EQUIV_TOP_NETLIST ?= $(TOP_FLOW)/6_final.v
+EQUIV_TOP_BUDGET := 1200
+
+# Write the placed top's netlist
+# It stands in for the routed one with EQUIV_TOP_NETLIST=build/equiv/sajama_fsc/3_place.v.
+build/equiv/sajama_fsc/3_place.v: $(TOP_FLOW)/3_place.odb tools/equiv/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(LAYPNR) -threads $(EQUIV_THREADS) -no_init -no_splash -exit \
+		tools/equiv/write_netlist.tcl
+	@test -s $@
+
+equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES)
+	@mkdir -p $(EQUIV_TOP)/in
+	$(GATESYN) ref --top sajama_fsc --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		--lib $(SRAM_LIB) --blackbox blend_tile --remove-port scan_out --threads $(EQUIV_THREADS) \
+		-o $(EQUIV_TOP)/in/reference.v --findings $(EQUIV_TOP)/in/reference.findings $(TOP_FILES)
+	$(EQUIV_PREPARE) --top sajama_fsc --netlist $(EQUIV_TOP_NETLIST) --stages $(TOP_SYNTH)/stages \
+		--template tools/equiv/sajama_fsc.yaml --folder $(EQUIV_TOP) --remove-output scan_out \
+		--budget $(EQUIV_TOP_BUDGET) --threads $(EQUIV_THREADS) \
+		$(EQUIV_CELL_LIBS:%=--library %) --library $(SRAM_LIB)
+	$(call equiv_run,$(EQUIV_TOP),sajama_fsc)
