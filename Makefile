@@ -1,6 +1,8 @@
 # Sajama-FSC build
 
 include tools/tools.mk
+
+.DEFAULT_GOAL := all
 include checks/checks_sim.mk
 include checks/checks_phys.mk
 include checks/checks_routed.mk
@@ -127,3 +129,6 @@ pictures: $(TILE_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 		PICTURE_DEF=$(TOP_FLOW)/3_place.def PICTURE_RESOLUTION=0.25 PICTURE_PNG=runs/sajama_fsc_placed.png \
 		openroad -no_init -exit flow/common/picture.tcl
 	convert runs/sajama_fsc_placed.png -resize 720x runs/sajama_fsc_small.png
+
+# Equivalence
+include tools/equiv.mk
