@@ -7,11 +7,11 @@ SIM_CHECKS := build/simchecks
 SIM_TIME_LIMIT := 1800
 
 # Netlists
-# The top's netlist is written from its layout database, with the tile's final netlist as the
-# blend_tile module. Point TOP_FINAL_NETLIST at the top's own final netlist once it exists.
-TILE_FINAL_NETLIST ?= build/flow/blend_tile_route/6_final.v
-TOP_NETLIST_DATABASE ?= build/flow/sajama_fsc/3_place.odb
-TOP_FINAL_NETLIST ?= $(SIM_CHECKS)/sajama_fsc/layout.v
+# Each level's final netlist, with the tile's as the blend_tile module at the top. A netlist can
+# also be written from a layout database (TOP_FINAL_NETLIST=$(SIM_CHECKS)/sajama_fsc/layout.v).
+TILE_FINAL_NETLIST ?= build/flow/blend_tile/6_final.v
+TOP_NETLIST_DATABASE ?= build/flow/sajama_fsc/6_final.odb
+TOP_FINAL_NETLIST ?= build/flow/sajama_fsc/6_final.v
 TILE_SCAN_CHAINS := 4
 TOP_SCAN_CHAINS := 36
 
