@@ -59,591 +59,546 @@ reason = "each word is held stable while its request is up, and is taken only af
 # its database.
 [power]
 sources.VDD = [
-    ["M9", 695.452, 216.520],
-    ["M9", 695.452, 220.120],
-    ["M9", 695.452, 223.720],
-    ["M9", 695.452, 227.320],
-    ["M9", 695.452, 230.920],
-    ["M9", 695.452, 266.520],
-    ["M9", 695.452, 270.120],
-    ["M9", 695.452, 273.720],
-    ["M9", 695.452, 277.320],
-    ["M9", 695.452, 280.920],
-    ["M9", 645.452, 216.520],
-    ["M9", 645.452, 220.120],
-    ["M9", 645.452, 223.720],
-    ["M9", 645.452, 227.320],
-    ["M9", 645.452, 230.920],
-    ["M9", 645.452, 266.520],
-    ["M9", 645.452, 270.120],
-    ["M9", 645.452, 273.720],
-    ["M9", 645.452, 277.320],
-    ["M9", 645.452, 280.920],
-    ["M9", 595.452, 216.520],
-    ["M9", 595.452, 220.120],
-    ["M9", 595.452, 223.720],
-    ["M9", 595.452, 227.320],
-    ["M9", 595.452, 230.920],
-    ["M9", 595.452, 266.520],
-    ["M9", 595.452, 270.120],
-    ["M9", 595.452, 273.720],
-    ["M9", 595.452, 277.320],
-    ["M9", 595.452, 280.920],
-    ["M9", 545.452, 216.520],
-    ["M9", 545.452, 220.120],
-    ["M9", 545.452, 223.720],
-    ["M9", 545.452, 227.320],
-    ["M9", 545.452, 230.920],
-    ["M9", 545.452, 266.520],
-    ["M9", 545.452, 270.120],
-    ["M9", 545.452, 273.720],
-    ["M9", 545.452, 277.320],
-    ["M9", 545.452, 280.920],
-    ["M9", 495.452, 216.520],
-    ["M9", 495.452, 220.120],
-    ["M9", 495.452, 223.720],
-    ["M9", 495.452, 227.320],
-    ["M9", 495.452, 230.920],
-    ["M9", 495.452, 266.520],
-    ["M9", 495.452, 270.120],
-    ["M9", 495.452, 273.720],
-    ["M9", 495.452, 277.320],
-    ["M9", 495.452, 280.920],
-    ["M9", 445.452, 16.520],
-    ["M9", 445.452, 20.120],
-    ["M9", 445.452, 23.720],
-    ["M9", 445.452, 27.320],
-    ["M9", 445.452, 30.920],
-    ["M9", 445.452, 66.520],
-    ["M9", 445.452, 70.120],
-    ["M9", 445.452, 73.720],
-    ["M9", 445.452, 77.320],
-    ["M9", 445.452, 80.920],
-    ["M9", 445.452, 116.520],
-    ["M9", 445.452, 120.120],
-    ["M9", 445.452, 123.720],
-    ["M9", 445.452, 127.320],
-    ["M9", 445.452, 130.920],
-    ["M9", 445.452, 166.520],
-    ["M9", 445.452, 170.120],
-    ["M9", 445.452, 173.720],
-    ["M9", 445.452, 177.320],
-    ["M9", 445.452, 180.920],
-    ["M9", 445.452, 216.520],
-    ["M9", 445.452, 220.120],
-    ["M9", 445.452, 223.720],
-    ["M9", 445.452, 227.320],
-    ["M9", 445.452, 230.920],
-    ["M9", 445.452, 266.520],
-    ["M9", 445.452, 270.120],
-    ["M9", 445.452, 273.720],
-    ["M9", 445.452, 277.320],
-    ["M9", 445.452, 280.920],
-    ["M9", 395.452, 16.520],
-    ["M9", 395.452, 20.120],
-    ["M9", 395.452, 23.720],
-    ["M9", 395.452, 27.320],
-    ["M9", 395.452, 30.920],
-    ["M9", 395.452, 66.520],
-    ["M9", 395.452, 70.120],
-    ["M9", 395.452, 73.720],
-    ["M9", 395.452, 77.320],
-    ["M9", 395.452, 80.920],
-    ["M9", 395.452, 116.520],
-    ["M9", 395.452, 120.120],
-    ["M9", 395.452, 123.720],
-    ["M9", 395.452, 127.320],
-    ["M9", 395.452, 130.920],
-    ["M9", 395.452, 166.520],
-    ["M9", 395.452, 170.120],
-    ["M9", 395.452, 173.720],
-    ["M9", 395.452, 177.320],
-    ["M9", 395.452, 180.920],
-    ["M9", 395.452, 216.520],
-    ["M9", 395.452, 220.120],
-    ["M9", 395.452, 223.720],
-    ["M9", 395.452, 227.320],
-    ["M9", 395.452, 230.920],
-    ["M9", 395.452, 266.520],
-    ["M9", 395.452, 270.120],
-    ["M9", 395.452, 273.720],
-    ["M9", 395.452, 277.320],
-    ["M9", 395.452, 280.920],
-    ["M9", 345.452, 16.520],
-    ["M9", 345.452, 20.120],
-    ["M9", 345.452, 23.720],
-    ["M9", 345.452, 27.320],
-    ["M9", 345.452, 30.920],
-    ["M9", 345.452, 66.520],
-    ["M9", 345.452, 70.120],
-    ["M9", 345.452, 73.720],
-    ["M9", 345.452, 77.320],
-    ["M9", 345.452, 80.920],
-    ["M9", 345.452, 116.520],
-    ["M9", 345.452, 120.120],
-    ["M9", 345.452, 123.720],
-    ["M9", 345.452, 127.320],
-    ["M9", 345.452, 130.920],
-    ["M9", 345.452, 166.520],
-    ["M9", 345.452, 170.120],
-    ["M9", 345.452, 173.720],
-    ["M9", 345.452, 177.320],
-    ["M9", 345.452, 180.920],
-    ["M9", 345.452, 216.520],
-    ["M9", 345.452, 220.120],
-    ["M9", 345.452, 223.720],
-    ["M9", 345.452, 227.320],
-    ["M9", 345.452, 230.920],
-    ["M9", 345.452, 266.520],
-    ["M9", 345.452, 270.120],
-    ["M9", 345.452, 273.720],
-    ["M9", 345.452, 277.320],
-    ["M9", 345.452, 280.920],
-    ["M9", 295.452, 16.520],
-    ["M9", 295.452, 20.120],
-    ["M9", 295.452, 23.720],
-    ["M9", 295.452, 27.320],
-    ["M9", 295.452, 30.920],
-    ["M9", 295.452, 66.520],
-    ["M9", 295.452, 70.120],
-    ["M9", 295.452, 73.720],
-    ["M9", 295.452, 77.320],
-    ["M9", 295.452, 80.920],
-    ["M9", 295.452, 116.520],
-    ["M9", 295.452, 120.120],
-    ["M9", 295.452, 123.720],
-    ["M9", 295.452, 127.320],
-    ["M9", 295.452, 130.920],
-    ["M9", 295.452, 166.520],
-    ["M9", 295.452, 170.120],
-    ["M9", 295.452, 173.720],
-    ["M9", 295.452, 177.320],
-    ["M9", 295.452, 180.920],
-    ["M9", 295.452, 216.520],
-    ["M9", 295.452, 220.120],
-    ["M9", 295.452, 223.720],
-    ["M9", 295.452, 227.320],
-    ["M9", 295.452, 230.920],
-    ["M9", 295.452, 266.520],
-    ["M9", 295.452, 270.120],
-    ["M9", 295.452, 273.720],
-    ["M9", 295.452, 277.320],
-    ["M9", 295.452, 280.920],
-    ["M9", 245.452, 16.520],
-    ["M9", 245.452, 20.120],
-    ["M9", 245.452, 23.720],
-    ["M9", 245.452, 27.320],
-    ["M9", 245.452, 30.920],
-    ["M9", 245.452, 66.520],
-    ["M9", 245.452, 70.120],
-    ["M9", 245.452, 73.720],
-    ["M9", 245.452, 77.320],
-    ["M9", 245.452, 80.920],
-    ["M9", 245.452, 116.520],
-    ["M9", 245.452, 120.120],
-    ["M9", 245.452, 123.720],
-    ["M9", 245.452, 127.320],
-    ["M9", 245.452, 130.920],
-    ["M9", 245.452, 166.520],
-    ["M9", 245.452, 170.120],
-    ["M9", 245.452, 173.720],
-    ["M9", 245.452, 177.320],
-    ["M9", 245.452, 180.920],
-    ["M9", 245.452, 216.520],
-    ["M9", 245.452, 220.120],
-    ["M9", 245.452, 223.720],
-    ["M9", 245.452, 227.320],
-    ["M9", 245.452, 230.920],
-    ["M9", 245.452, 266.520],
-    ["M9", 245.452, 270.120],
-    ["M9", 245.452, 273.720],
-    ["M9", 245.452, 277.320],
-    ["M9", 245.452, 280.920],
-    ["M9", 195.452, 16.520],
-    ["M9", 195.452, 20.120],
-    ["M9", 195.452, 23.720],
-    ["M9", 195.452, 27.320],
-    ["M9", 195.452, 30.920],
-    ["M9", 195.452, 66.520],
-    ["M9", 195.452, 70.120],
-    ["M9", 195.452, 73.720],
-    ["M9", 195.452, 77.320],
-    ["M9", 195.452, 80.920],
-    ["M9", 195.452, 116.520],
-    ["M9", 195.452, 120.120],
-    ["M9", 195.452, 123.720],
-    ["M9", 195.452, 127.320],
-    ["M9", 195.452, 130.920],
-    ["M9", 195.452, 166.520],
-    ["M9", 195.452, 170.120],
-    ["M9", 195.452, 173.720],
-    ["M9", 195.452, 177.320],
-    ["M9", 195.452, 180.920],
-    ["M9", 195.452, 216.520],
-    ["M9", 195.452, 220.120],
-    ["M9", 195.452, 223.720],
-    ["M9", 195.452, 227.320],
-    ["M9", 195.452, 230.920],
-    ["M9", 195.452, 266.520],
-    ["M9", 195.452, 270.120],
-    ["M9", 195.452, 273.720],
-    ["M9", 195.452, 277.320],
-    ["M9", 195.452, 280.920],
-    ["M9", 145.452, 16.520],
-    ["M9", 145.452, 20.120],
-    ["M9", 145.452, 23.720],
-    ["M9", 145.452, 27.320],
-    ["M9", 145.452, 30.920],
-    ["M9", 145.452, 66.520],
-    ["M9", 145.452, 70.120],
-    ["M9", 145.452, 73.720],
-    ["M9", 145.452, 77.320],
-    ["M9", 145.452, 80.920],
-    ["M9", 145.452, 116.520],
-    ["M9", 145.452, 120.120],
-    ["M9", 145.452, 123.720],
-    ["M9", 145.452, 127.320],
-    ["M9", 145.452, 130.920],
-    ["M9", 145.452, 166.520],
-    ["M9", 145.452, 170.120],
-    ["M9", 145.452, 173.720],
-    ["M9", 145.452, 177.320],
-    ["M9", 145.452, 180.920],
-    ["M9", 145.452, 216.520],
-    ["M9", 145.452, 220.120],
-    ["M9", 145.452, 223.720],
-    ["M9", 145.452, 227.320],
-    ["M9", 145.452, 230.920],
-    ["M9", 145.452, 266.520],
-    ["M9", 145.452, 270.120],
-    ["M9", 145.452, 273.720],
-    ["M9", 145.452, 277.320],
-    ["M9", 145.452, 280.920],
-    ["M9", 95.452, 16.520],
-    ["M9", 95.452, 20.120],
-    ["M9", 95.452, 23.720],
-    ["M9", 95.452, 27.320],
-    ["M9", 95.452, 30.920],
-    ["M9", 95.452, 66.520],
-    ["M9", 95.452, 70.120],
-    ["M9", 95.452, 73.720],
-    ["M9", 95.452, 77.320],
-    ["M9", 95.452, 80.920],
-    ["M9", 95.452, 116.520],
-    ["M9", 95.452, 120.120],
-    ["M9", 95.452, 123.720],
-    ["M9", 95.452, 127.320],
-    ["M9", 95.452, 130.920],
-    ["M9", 95.452, 166.520],
-    ["M9", 95.452, 170.120],
-    ["M9", 95.452, 173.720],
-    ["M9", 95.452, 177.320],
-    ["M9", 95.452, 180.920],
-    ["M9", 95.452, 216.520],
-    ["M9", 95.452, 220.120],
-    ["M9", 95.452, 223.720],
-    ["M9", 95.452, 227.320],
-    ["M9", 95.452, 230.920],
-    ["M9", 95.452, 266.520],
-    ["M9", 95.452, 270.120],
-    ["M9", 95.452, 273.720],
-    ["M9", 95.452, 277.320],
-    ["M9", 95.452, 280.920],
-    ["M9", 45.452, 16.520],
-    ["M9", 45.452, 20.120],
-    ["M9", 45.452, 23.720],
-    ["M9", 45.452, 27.320],
-    ["M9", 45.452, 30.920],
-    ["M9", 45.452, 66.520],
-    ["M9", 45.452, 70.120],
-    ["M9", 45.452, 73.720],
-    ["M9", 45.452, 77.320],
-    ["M9", 45.452, 80.920],
-    ["M9", 45.452, 116.520],
-    ["M9", 45.452, 120.120],
-    ["M9", 45.452, 123.720],
-    ["M9", 45.452, 127.320],
-    ["M9", 45.452, 130.920],
-    ["M9", 45.452, 166.520],
-    ["M9", 45.452, 170.120],
-    ["M9", 45.452, 173.720],
-    ["M9", 45.452, 177.320],
-    ["M9", 45.452, 180.920],
-    ["M9", 45.452, 216.520],
-    ["M9", 45.452, 220.120],
-    ["M9", 45.452, 223.720],
-    ["M9", 45.452, 227.320],
-    ["M9", 45.452, 230.920],
-    ["M9", 45.452, 266.520],
-    ["M9", 45.452, 270.120],
-    ["M9", 45.452, 273.720],
-    ["M9", 45.452, 277.320],
-    ["M9", 45.452, 280.920]
+    ["M9", 695.020, 207.880],
+    ["M9", 695.020, 211.480],
+    ["M9", 695.020, 215.080],
+    ["M9", 695.020, 218.680],
+    ["M9", 695.020, 222.280],
+    ["M9", 695.020, 257.880],
+    ["M9", 695.020, 261.480],
+    ["M9", 695.020, 265.080],
+    ["M9", 695.020, 268.680],
+    ["M9", 695.020, 272.280],
+    ["M9", 645.020, 207.880],
+    ["M9", 645.020, 211.480],
+    ["M9", 645.020, 215.080],
+    ["M9", 645.020, 218.680],
+    ["M9", 645.020, 222.280],
+    ["M9", 645.020, 257.880],
+    ["M9", 645.020, 261.480],
+    ["M9", 645.020, 265.080],
+    ["M9", 645.020, 268.680],
+    ["M9", 645.020, 272.280],
+    ["M9", 595.020, 207.880],
+    ["M9", 595.020, 211.480],
+    ["M9", 595.020, 215.080],
+    ["M9", 595.020, 218.680],
+    ["M9", 595.020, 222.280],
+    ["M9", 595.020, 257.880],
+    ["M9", 595.020, 261.480],
+    ["M9", 595.020, 265.080],
+    ["M9", 595.020, 268.680],
+    ["M9", 595.020, 272.280],
+    ["M9", 545.020, 207.880],
+    ["M9", 545.020, 211.480],
+    ["M9", 545.020, 215.080],
+    ["M9", 545.020, 218.680],
+    ["M9", 545.020, 222.280],
+    ["M9", 545.020, 257.880],
+    ["M9", 545.020, 261.480],
+    ["M9", 545.020, 265.080],
+    ["M9", 545.020, 268.680],
+    ["M9", 545.020, 272.280],
+    ["M9", 495.020, 207.880],
+    ["M9", 495.020, 211.480],
+    ["M9", 495.020, 215.080],
+    ["M9", 495.020, 218.680],
+    ["M9", 495.020, 222.280],
+    ["M9", 495.020, 257.880],
+    ["M9", 495.020, 261.480],
+    ["M9", 495.020, 265.080],
+    ["M9", 495.020, 268.680],
+    ["M9", 495.020, 272.280],
+    ["M9", 445.020, 57.880],
+    ["M9", 445.020, 61.480],
+    ["M9", 445.020, 65.080],
+    ["M9", 445.020, 68.680],
+    ["M9", 445.020, 72.280],
+    ["M9", 445.020, 107.880],
+    ["M9", 445.020, 111.480],
+    ["M9", 445.020, 115.080],
+    ["M9", 445.020, 118.680],
+    ["M9", 445.020, 122.280],
+    ["M9", 445.020, 157.880],
+    ["M9", 445.020, 161.480],
+    ["M9", 445.020, 165.080],
+    ["M9", 445.020, 168.680],
+    ["M9", 445.020, 172.280],
+    ["M9", 445.020, 207.880],
+    ["M9", 445.020, 211.480],
+    ["M9", 445.020, 215.080],
+    ["M9", 445.020, 218.680],
+    ["M9", 445.020, 222.280],
+    ["M9", 445.020, 257.880],
+    ["M9", 445.020, 261.480],
+    ["M9", 445.020, 265.080],
+    ["M9", 445.020, 268.680],
+    ["M9", 445.020, 272.280],
+    ["M9", 395.020, 57.880],
+    ["M9", 395.020, 61.480],
+    ["M9", 395.020, 65.080],
+    ["M9", 395.020, 68.680],
+    ["M9", 395.020, 72.280],
+    ["M9", 395.020, 107.880],
+    ["M9", 395.020, 111.480],
+    ["M9", 395.020, 115.080],
+    ["M9", 395.020, 118.680],
+    ["M9", 395.020, 122.280],
+    ["M9", 395.020, 157.880],
+    ["M9", 395.020, 161.480],
+    ["M9", 395.020, 165.080],
+    ["M9", 395.020, 168.680],
+    ["M9", 395.020, 172.280],
+    ["M9", 395.020, 207.880],
+    ["M9", 395.020, 211.480],
+    ["M9", 395.020, 215.080],
+    ["M9", 395.020, 218.680],
+    ["M9", 395.020, 222.280],
+    ["M9", 395.020, 257.880],
+    ["M9", 395.020, 261.480],
+    ["M9", 395.020, 265.080],
+    ["M9", 395.020, 268.680],
+    ["M9", 395.020, 272.280],
+    ["M9", 345.020, 57.880],
+    ["M9", 345.020, 61.480],
+    ["M9", 345.020, 65.080],
+    ["M9", 345.020, 68.680],
+    ["M9", 345.020, 72.280],
+    ["M9", 345.020, 107.880],
+    ["M9", 345.020, 111.480],
+    ["M9", 345.020, 115.080],
+    ["M9", 345.020, 118.680],
+    ["M9", 345.020, 122.280],
+    ["M9", 345.020, 157.880],
+    ["M9", 345.020, 161.480],
+    ["M9", 345.020, 165.080],
+    ["M9", 345.020, 168.680],
+    ["M9", 345.020, 172.280],
+    ["M9", 345.020, 207.880],
+    ["M9", 345.020, 211.480],
+    ["M9", 345.020, 215.080],
+    ["M9", 345.020, 218.680],
+    ["M9", 345.020, 222.280],
+    ["M9", 345.020, 257.880],
+    ["M9", 345.020, 261.480],
+    ["M9", 345.020, 265.080],
+    ["M9", 345.020, 268.680],
+    ["M9", 345.020, 272.280],
+    ["M9", 295.020, 57.880],
+    ["M9", 295.020, 61.480],
+    ["M9", 295.020, 65.080],
+    ["M9", 295.020, 68.680],
+    ["M9", 295.020, 72.280],
+    ["M9", 295.020, 107.880],
+    ["M9", 295.020, 111.480],
+    ["M9", 295.020, 115.080],
+    ["M9", 295.020, 118.680],
+    ["M9", 295.020, 122.280],
+    ["M9", 295.020, 157.880],
+    ["M9", 295.020, 161.480],
+    ["M9", 295.020, 165.080],
+    ["M9", 295.020, 168.680],
+    ["M9", 295.020, 172.280],
+    ["M9", 295.020, 207.880],
+    ["M9", 295.020, 211.480],
+    ["M9", 295.020, 215.080],
+    ["M9", 295.020, 218.680],
+    ["M9", 295.020, 222.280],
+    ["M9", 295.020, 257.880],
+    ["M9", 295.020, 261.480],
+    ["M9", 295.020, 265.080],
+    ["M9", 295.020, 268.680],
+    ["M9", 295.020, 272.280],
+    ["M9", 245.020, 57.880],
+    ["M9", 245.020, 61.480],
+    ["M9", 245.020, 65.080],
+    ["M9", 245.020, 68.680],
+    ["M9", 245.020, 72.280],
+    ["M9", 245.020, 107.880],
+    ["M9", 245.020, 111.480],
+    ["M9", 245.020, 115.080],
+    ["M9", 245.020, 118.680],
+    ["M9", 245.020, 122.280],
+    ["M9", 245.020, 157.880],
+    ["M9", 245.020, 161.480],
+    ["M9", 245.020, 165.080],
+    ["M9", 245.020, 168.680],
+    ["M9", 245.020, 172.280],
+    ["M9", 245.020, 207.880],
+    ["M9", 245.020, 211.480],
+    ["M9", 245.020, 215.080],
+    ["M9", 245.020, 218.680],
+    ["M9", 245.020, 222.280],
+    ["M9", 245.020, 257.880],
+    ["M9", 245.020, 261.480],
+    ["M9", 245.020, 265.080],
+    ["M9", 245.020, 268.680],
+    ["M9", 245.020, 272.280],
+    ["M9", 195.020, 57.880],
+    ["M9", 195.020, 61.480],
+    ["M9", 195.020, 65.080],
+    ["M9", 195.020, 68.680],
+    ["M9", 195.020, 72.280],
+    ["M9", 195.020, 107.880],
+    ["M9", 195.020, 111.480],
+    ["M9", 195.020, 115.080],
+    ["M9", 195.020, 118.680],
+    ["M9", 195.020, 122.280],
+    ["M9", 195.020, 157.880],
+    ["M9", 195.020, 161.480],
+    ["M9", 195.020, 165.080],
+    ["M9", 195.020, 168.680],
+    ["M9", 195.020, 172.280],
+    ["M9", 195.020, 207.880],
+    ["M9", 195.020, 211.480],
+    ["M9", 195.020, 215.080],
+    ["M9", 195.020, 218.680],
+    ["M9", 195.020, 222.280],
+    ["M9", 195.020, 257.880],
+    ["M9", 195.020, 261.480],
+    ["M9", 195.020, 265.080],
+    ["M9", 195.020, 268.680],
+    ["M9", 195.020, 272.280],
+    ["M9", 145.020, 57.880],
+    ["M9", 145.020, 61.480],
+    ["M9", 145.020, 65.080],
+    ["M9", 145.020, 68.680],
+    ["M9", 145.020, 72.280],
+    ["M9", 145.020, 107.880],
+    ["M9", 145.020, 111.480],
+    ["M9", 145.020, 115.080],
+    ["M9", 145.020, 118.680],
+    ["M9", 145.020, 122.280],
+    ["M9", 145.020, 157.880],
+    ["M9", 145.020, 161.480],
+    ["M9", 145.020, 165.080],
+    ["M9", 145.020, 168.680],
+    ["M9", 145.020, 172.280],
+    ["M9", 145.020, 207.880],
+    ["M9", 145.020, 211.480],
+    ["M9", 145.020, 215.080],
+    ["M9", 145.020, 218.680],
+    ["M9", 145.020, 222.280],
+    ["M9", 145.020, 257.880],
+    ["M9", 145.020, 261.480],
+    ["M9", 145.020, 265.080],
+    ["M9", 145.020, 268.680],
+    ["M9", 145.020, 272.280],
+    ["M9", 95.020, 57.880],
+    ["M9", 95.020, 61.480],
+    ["M9", 95.020, 65.080],
+    ["M9", 95.020, 68.680],
+    ["M9", 95.020, 72.280],
+    ["M9", 95.020, 107.880],
+    ["M9", 95.020, 111.480],
+    ["M9", 95.020, 115.080],
+    ["M9", 95.020, 118.680],
+    ["M9", 95.020, 122.280],
+    ["M9", 95.020, 157.880],
+    ["M9", 95.020, 161.480],
+    ["M9", 95.020, 165.080],
+    ["M9", 95.020, 168.680],
+    ["M9", 95.020, 172.280],
+    ["M9", 95.020, 207.880],
+    ["M9", 95.020, 211.480],
+    ["M9", 95.020, 215.080],
+    ["M9", 95.020, 218.680],
+    ["M9", 95.020, 222.280],
+    ["M9", 95.020, 257.880],
+    ["M9", 95.020, 261.480],
+    ["M9", 95.020, 265.080],
+    ["M9", 95.020, 268.680],
+    ["M9", 95.020, 272.280],
+    ["M9", 45.020, 57.880],
+    ["M9", 45.020, 61.480],
+    ["M9", 45.020, 65.080],
+    ["M9", 45.020, 68.680],
+    ["M9", 45.020, 72.280],
+    ["M9", 45.020, 107.880],
+    ["M9", 45.020, 111.480],
+    ["M9", 45.020, 115.080],
+    ["M9", 45.020, 118.680],
+    ["M9", 45.020, 122.280],
+    ["M9", 45.020, 157.880],
+    ["M9", 45.020, 161.480],
+    ["M9", 45.020, 165.080],
+    ["M9", 45.020, 168.680],
+    ["M9", 45.020, 172.280],
+    ["M9", 45.020, 207.880],
+    ["M9", 45.020, 211.480],
+    ["M9", 45.020, 215.080],
+    ["M9", 45.020, 218.680],
+    ["M9", 45.020, 222.280],
+    ["M9", 45.020, 257.880],
+    ["M9", 45.020, 261.480],
+    ["M9", 45.020, 265.080],
+    ["M9", 45.020, 268.680],
+    ["M9", 45.020, 272.280]
 ]
 sources.VSS = [
-    ["M9", 670.452, 191.520],
-    ["M9", 670.452, 195.120],
-    ["M9", 670.452, 198.720],
-    ["M9", 670.452, 202.320],
-    ["M9", 670.452, 205.920],
-    ["M9", 670.452, 241.520],
-    ["M9", 670.452, 245.120],
-    ["M9", 670.452, 248.720],
-    ["M9", 670.452, 252.320],
-    ["M9", 670.452, 255.920],
-    ["M9", 620.452, 191.520],
-    ["M9", 620.452, 195.120],
-    ["M9", 620.452, 198.720],
-    ["M9", 620.452, 202.320],
-    ["M9", 620.452, 205.920],
-    ["M9", 620.452, 241.520],
-    ["M9", 620.452, 245.120],
-    ["M9", 620.452, 248.720],
-    ["M9", 620.452, 252.320],
-    ["M9", 620.452, 255.920],
-    ["M9", 570.452, 191.520],
-    ["M9", 570.452, 195.120],
-    ["M9", 570.452, 198.720],
-    ["M9", 570.452, 202.320],
-    ["M9", 570.452, 205.920],
-    ["M9", 570.452, 241.520],
-    ["M9", 570.452, 245.120],
-    ["M9", 570.452, 248.720],
-    ["M9", 570.452, 252.320],
-    ["M9", 570.452, 255.920],
-    ["M9", 520.452, 191.520],
-    ["M9", 520.452, 195.120],
-    ["M9", 520.452, 198.720],
-    ["M9", 520.452, 202.320],
-    ["M9", 520.452, 205.920],
-    ["M9", 520.452, 241.520],
-    ["M9", 520.452, 245.120],
-    ["M9", 520.452, 248.720],
-    ["M9", 520.452, 252.320],
-    ["M9", 520.452, 255.920],
-    ["M9", 470.452, 41.520],
-    ["M9", 470.452, 45.120],
-    ["M9", 470.452, 48.720],
-    ["M9", 470.452, 52.320],
-    ["M9", 470.452, 55.920],
-    ["M9", 470.452, 91.520],
-    ["M9", 470.452, 95.120],
-    ["M9", 470.452, 98.720],
-    ["M9", 470.452, 102.320],
-    ["M9", 470.452, 105.920],
-    ["M9", 470.452, 141.520],
-    ["M9", 470.452, 145.120],
-    ["M9", 470.452, 148.720],
-    ["M9", 470.452, 152.320],
-    ["M9", 470.452, 155.920],
-    ["M9", 470.452, 191.520],
-    ["M9", 470.452, 195.120],
-    ["M9", 470.452, 198.720],
-    ["M9", 470.452, 202.320],
-    ["M9", 470.452, 205.920],
-    ["M9", 470.452, 241.520],
-    ["M9", 470.452, 245.120],
-    ["M9", 470.452, 248.720],
-    ["M9", 470.452, 252.320],
-    ["M9", 470.452, 255.920],
-    ["M9", 420.452, 41.520],
-    ["M9", 420.452, 45.120],
-    ["M9", 420.452, 48.720],
-    ["M9", 420.452, 52.320],
-    ["M9", 420.452, 55.920],
-    ["M9", 420.452, 91.520],
-    ["M9", 420.452, 95.120],
-    ["M9", 420.452, 98.720],
-    ["M9", 420.452, 102.320],
-    ["M9", 420.452, 105.920],
-    ["M9", 420.452, 141.520],
-    ["M9", 420.452, 145.120],
-    ["M9", 420.452, 148.720],
-    ["M9", 420.452, 152.320],
-    ["M9", 420.452, 155.920],
-    ["M9", 420.452, 191.520],
-    ["M9", 420.452, 195.120],
-    ["M9", 420.452, 198.720],
-    ["M9", 420.452, 202.320],
-    ["M9", 420.452, 205.920],
-    ["M9", 420.452, 241.520],
-    ["M9", 420.452, 245.120],
-    ["M9", 420.452, 248.720],
-    ["M9", 420.452, 252.320],
-    ["M9", 420.452, 255.920],
-    ["M9", 370.452, 41.520],
-    ["M9", 370.452, 45.120],
-    ["M9", 370.452, 48.720],
-    ["M9", 370.452, 52.320],
-    ["M9", 370.452, 55.920],
-    ["M9", 370.452, 91.520],
-    ["M9", 370.452, 95.120],
-    ["M9", 370.452, 98.720],
-    ["M9", 370.452, 102.320],
-    ["M9", 370.452, 105.920],
-    ["M9", 370.452, 141.520],
-    ["M9", 370.452, 145.120],
-    ["M9", 370.452, 148.720],
-    ["M9", 370.452, 152.320],
-    ["M9", 370.452, 155.920],
-    ["M9", 370.452, 191.520],
-    ["M9", 370.452, 195.120],
-    ["M9", 370.452, 198.720],
-    ["M9", 370.452, 202.320],
-    ["M9", 370.452, 205.920],
-    ["M9", 370.452, 241.520],
-    ["M9", 370.452, 245.120],
-    ["M9", 370.452, 248.720],
-    ["M9", 370.452, 252.320],
-    ["M9", 370.452, 255.920],
-    ["M9", 320.452, 41.520],
-    ["M9", 320.452, 45.120],
-    ["M9", 320.452, 48.720],
-    ["M9", 320.452, 52.320],
-    ["M9", 320.452, 55.920],
-    ["M9", 320.452, 91.520],
-    ["M9", 320.452, 95.120],
-    ["M9", 320.452, 98.720],
-    ["M9", 320.452, 102.320],
-    ["M9", 320.452, 105.920],
-    ["M9", 320.452, 141.520],
-    ["M9", 320.452, 145.120],
-    ["M9", 320.452, 148.720],
-    ["M9", 320.452, 152.320],
-    ["M9", 320.452, 155.920],
-    ["M9", 320.452, 191.520],
-    ["M9", 320.452, 195.120],
-    ["M9", 320.452, 198.720],
-    ["M9", 320.452, 202.320],
-    ["M9", 320.452, 205.920],
-    ["M9", 320.452, 241.520],
-    ["M9", 320.452, 245.120],
-    ["M9", 320.452, 248.720],
-    ["M9", 320.452, 252.320],
-    ["M9", 320.452, 255.920],
-    ["M9", 270.452, 41.520],
-    ["M9", 270.452, 45.120],
-    ["M9", 270.452, 48.720],
-    ["M9", 270.452, 52.320],
-    ["M9", 270.452, 55.920],
-    ["M9", 270.452, 91.520],
-    ["M9", 270.452, 95.120],
-    ["M9", 270.452, 98.720],
-    ["M9", 270.452, 102.320],
-    ["M9", 270.452, 105.920],
-    ["M9", 270.452, 141.520],
-    ["M9", 270.452, 145.120],
-    ["M9", 270.452, 148.720],
-    ["M9", 270.452, 152.320],
-    ["M9", 270.452, 155.920],
-    ["M9", 270.452, 191.520],
-    ["M9", 270.452, 195.120],
-    ["M9", 270.452, 198.720],
-    ["M9", 270.452, 202.320],
-    ["M9", 270.452, 205.920],
-    ["M9", 270.452, 241.520],
-    ["M9", 270.452, 245.120],
-    ["M9", 270.452, 248.720],
-    ["M9", 270.452, 252.320],
-    ["M9", 270.452, 255.920],
-    ["M9", 220.452, 41.520],
-    ["M9", 220.452, 45.120],
-    ["M9", 220.452, 48.720],
-    ["M9", 220.452, 52.320],
-    ["M9", 220.452, 55.920],
-    ["M9", 220.452, 91.520],
-    ["M9", 220.452, 95.120],
-    ["M9", 220.452, 98.720],
-    ["M9", 220.452, 102.320],
-    ["M9", 220.452, 105.920],
-    ["M9", 220.452, 141.520],
-    ["M9", 220.452, 145.120],
-    ["M9", 220.452, 148.720],
-    ["M9", 220.452, 152.320],
-    ["M9", 220.452, 155.920],
-    ["M9", 220.452, 191.520],
-    ["M9", 220.452, 195.120],
-    ["M9", 220.452, 198.720],
-    ["M9", 220.452, 202.320],
-    ["M9", 220.452, 205.920],
-    ["M9", 220.452, 241.520],
-    ["M9", 220.452, 245.120],
-    ["M9", 220.452, 248.720],
-    ["M9", 220.452, 252.320],
-    ["M9", 220.452, 255.920],
-    ["M9", 170.452, 41.520],
-    ["M9", 170.452, 45.120],
-    ["M9", 170.452, 48.720],
-    ["M9", 170.452, 52.320],
-    ["M9", 170.452, 55.920],
-    ["M9", 170.452, 91.520],
-    ["M9", 170.452, 95.120],
-    ["M9", 170.452, 98.720],
-    ["M9", 170.452, 102.320],
-    ["M9", 170.452, 105.920],
-    ["M9", 170.452, 141.520],
-    ["M9", 170.452, 145.120],
-    ["M9", 170.452, 148.720],
-    ["M9", 170.452, 152.320],
-    ["M9", 170.452, 155.920],
-    ["M9", 170.452, 191.520],
-    ["M9", 170.452, 195.120],
-    ["M9", 170.452, 198.720],
-    ["M9", 170.452, 202.320],
-    ["M9", 170.452, 205.920],
-    ["M9", 170.452, 241.520],
-    ["M9", 170.452, 245.120],
-    ["M9", 170.452, 248.720],
-    ["M9", 170.452, 252.320],
-    ["M9", 170.452, 255.920],
-    ["M9", 120.452, 41.520],
-    ["M9", 120.452, 45.120],
-    ["M9", 120.452, 48.720],
-    ["M9", 120.452, 52.320],
-    ["M9", 120.452, 55.920],
-    ["M9", 120.452, 91.520],
-    ["M9", 120.452, 95.120],
-    ["M9", 120.452, 98.720],
-    ["M9", 120.452, 102.320],
-    ["M9", 120.452, 105.920],
-    ["M9", 120.452, 141.520],
-    ["M9", 120.452, 145.120],
-    ["M9", 120.452, 148.720],
-    ["M9", 120.452, 152.320],
-    ["M9", 120.452, 155.920],
-    ["M9", 120.452, 191.520],
-    ["M9", 120.452, 195.120],
-    ["M9", 120.452, 198.720],
-    ["M9", 120.452, 202.320],
-    ["M9", 120.452, 205.920],
-    ["M9", 120.452, 241.520],
-    ["M9", 120.452, 245.120],
-    ["M9", 120.452, 248.720],
-    ["M9", 120.452, 252.320],
-    ["M9", 120.452, 255.920],
-    ["M9", 70.452, 41.520],
-    ["M9", 70.452, 45.120],
-    ["M9", 70.452, 48.720],
-    ["M9", 70.452, 52.320],
-    ["M9", 70.452, 55.920],
-    ["M9", 70.452, 91.520],
-    ["M9", 70.452, 95.120],
-    ["M9", 70.452, 98.720],
-    ["M9", 70.452, 102.320],
-    ["M9", 70.452, 105.920],
-    ["M9", 70.452, 141.520],
-    ["M9", 70.452, 145.120],
-    ["M9", 70.452, 148.720],
-    ["M9", 70.452, 152.320],
-    ["M9", 70.452, 155.920],
-    ["M9", 70.452, 191.520],
-    ["M9", 70.452, 195.120],
-    ["M9", 70.452, 198.720],
-    ["M9", 70.452, 202.320],
-    ["M9", 70.452, 205.920],
-    ["M9", 70.452, 241.520],
-    ["M9", 70.452, 245.120],
-    ["M9", 70.452, 248.720],
-    ["M9", 70.452, 252.320],
-    ["M9", 70.452, 255.920]
+    ["M9", 670.020, 182.880],
+    ["M9", 670.020, 186.480],
+    ["M9", 670.020, 190.080],
+    ["M9", 670.020, 193.680],
+    ["M9", 670.020, 197.280],
+    ["M9", 670.020, 232.880],
+    ["M9", 670.020, 236.480],
+    ["M9", 670.020, 240.080],
+    ["M9", 670.020, 243.680],
+    ["M9", 670.020, 247.280],
+    ["M9", 620.020, 182.880],
+    ["M9", 620.020, 186.480],
+    ["M9", 620.020, 190.080],
+    ["M9", 620.020, 193.680],
+    ["M9", 620.020, 197.280],
+    ["M9", 620.020, 232.880],
+    ["M9", 620.020, 236.480],
+    ["M9", 620.020, 240.080],
+    ["M9", 620.020, 243.680],
+    ["M9", 620.020, 247.280],
+    ["M9", 570.020, 182.880],
+    ["M9", 570.020, 186.480],
+    ["M9", 570.020, 190.080],
+    ["M9", 570.020, 193.680],
+    ["M9", 570.020, 197.280],
+    ["M9", 570.020, 232.880],
+    ["M9", 570.020, 236.480],
+    ["M9", 570.020, 240.080],
+    ["M9", 570.020, 243.680],
+    ["M9", 570.020, 247.280],
+    ["M9", 520.020, 182.880],
+    ["M9", 520.020, 186.480],
+    ["M9", 520.020, 190.080],
+    ["M9", 520.020, 193.680],
+    ["M9", 520.020, 197.280],
+    ["M9", 520.020, 232.880],
+    ["M9", 520.020, 236.480],
+    ["M9", 520.020, 240.080],
+    ["M9", 520.020, 243.680],
+    ["M9", 520.020, 247.280],
+    ["M9", 470.020, 32.880],
+    ["M9", 470.020, 36.480],
+    ["M9", 470.020, 40.080],
+    ["M9", 470.020, 43.680],
+    ["M9", 470.020, 47.280],
+    ["M9", 470.020, 82.880],
+    ["M9", 470.020, 86.480],
+    ["M9", 470.020, 90.080],
+    ["M9", 470.020, 93.680],
+    ["M9", 470.020, 97.280],
+    ["M9", 470.020, 132.880],
+    ["M9", 470.020, 136.480],
+    ["M9", 470.020, 140.080],
+    ["M9", 470.020, 143.680],
+    ["M9", 470.020, 147.280],
+    ["M9", 470.020, 182.880],
+    ["M9", 470.020, 186.480],
+    ["M9", 470.020, 190.080],
+    ["M9", 470.020, 193.680],
+    ["M9", 470.020, 197.280],
+    ["M9", 470.020, 232.880],
+    ["M9", 470.020, 236.480],
+    ["M9", 470.020, 240.080],
+    ["M9", 470.020, 243.680],
+    ["M9", 470.020, 247.280],
+    ["M9", 420.020, 32.880],
+    ["M9", 420.020, 36.480],
+    ["M9", 420.020, 40.080],
+    ["M9", 420.020, 43.680],
+    ["M9", 420.020, 47.280],
+    ["M9", 420.020, 82.880],
+    ["M9", 420.020, 86.480],
+    ["M9", 420.020, 90.080],
+    ["M9", 420.020, 93.680],
+    ["M9", 420.020, 97.280],
+    ["M9", 420.020, 132.880],
+    ["M9", 420.020, 136.480],
+    ["M9", 420.020, 140.080],
+    ["M9", 420.020, 143.680],
+    ["M9", 420.020, 147.280],
+    ["M9", 420.020, 182.880],
+    ["M9", 420.020, 186.480],
+    ["M9", 420.020, 190.080],
+    ["M9", 420.020, 193.680],
+    ["M9", 420.020, 197.280],
+    ["M9", 420.020, 232.880],
+    ["M9", 420.020, 236.480],
+    ["M9", 420.020, 240.080],
+    ["M9", 420.020, 243.680],
+    ["M9", 420.020, 247.280],
+    ["M9", 370.020, 32.880],
+    ["M9", 370.020, 36.480],
+    ["M9", 370.020, 40.080],
+    ["M9", 370.020, 43.680],
+    ["M9", 370.020, 47.280],
+    ["M9", 370.020, 82.880],
+    ["M9", 370.020, 86.480],
+    ["M9", 370.020, 90.080],
+    ["M9", 370.020, 93.680],
+    ["M9", 370.020, 97.280],
+    ["M9", 370.020, 132.880],
+    ["M9", 370.020, 136.480],
+    ["M9", 370.020, 140.080],
+    ["M9", 370.020, 143.680],
+    ["M9", 370.020, 147.280],
+    ["M9", 370.020, 182.880],
+    ["M9", 370.020, 186.480],
+    ["M9", 370.020, 190.080],
+    ["M9", 370.020, 193.680],
+    ["M9", 370.020, 197.280],
+    ["M9", 370.020, 232.880],
+    ["M9", 370.020, 236.480],
+    ["M9", 370.020, 240.080],
+    ["M9", 370.020, 243.680],
+    ["M9", 370.020, 247.280],
+    ["M9", 320.020, 32.880],
+    ["M9", 320.020, 36.480],
+    ["M9", 320.020, 40.080],
+    ["M9", 320.020, 43.680],
+    ["M9", 320.020, 47.280],
+    ["M9", 320.020, 82.880],
+    ["M9", 320.020, 86.480],
+    ["M9", 320.020, 90.080],
+    ["M9", 320.020, 93.680],
+    ["M9", 320.020, 97.280],
+    ["M9", 320.020, 132.880],
+    ["M9", 320.020, 136.480],
+    ["M9", 320.020, 140.080],
+    ["M9", 320.020, 143.680],
+    ["M9", 320.020, 147.280],
+    ["M9", 320.020, 182.880],
+    ["M9", 320.020, 186.480],
+    ["M9", 320.020, 190.080],
+    ["M9", 320.020, 193.680],
+    ["M9", 320.020, 197.280],
+    ["M9", 320.020, 232.880],
+    ["M9", 320.020, 236.480],
+    ["M9", 320.020, 240.080],
+    ["M9", 320.020, 243.680],
+    ["M9", 320.020, 247.280],
+    ["M9", 270.020, 32.880],
+    ["M9", 270.020, 36.480],
+    ["M9", 270.020, 40.080],
+    ["M9", 270.020, 43.680],
+    ["M9", 270.020, 47.280],
+    ["M9", 270.020, 82.880],
+    ["M9", 270.020, 86.480],
+    ["M9", 270.020, 90.080],
+    ["M9", 270.020, 93.680],
+    ["M9", 270.020, 97.280],
+    ["M9", 270.020, 132.880],
+    ["M9", 270.020, 136.480],
+    ["M9", 270.020, 140.080],
+    ["M9", 270.020, 143.680],
+    ["M9", 270.020, 147.280],
+    ["M9", 270.020, 182.880],
+    ["M9", 270.020, 186.480],
+    ["M9", 270.020, 190.080],
+    ["M9", 270.020, 193.680],
+    ["M9", 270.020, 197.280],
+    ["M9", 270.020, 232.880],
+    ["M9", 270.020, 236.480],
+    ["M9", 270.020, 240.080],
+    ["M9", 270.020, 243.680],
+    ["M9", 270.020, 247.280],
+    ["M9", 220.020, 32.880],
+    ["M9", 220.020, 36.480],
+    ["M9", 220.020, 40.080],
+    ["M9", 220.020, 43.680],
+    ["M9", 220.020, 47.280],
+    ["M9", 220.020, 82.880],
+    ["M9", 220.020, 86.480],
+    ["M9", 220.020, 90.080],
+    ["M9", 220.020, 93.680],
+    ["M9", 220.020, 97.280],
+    ["M9", 220.020, 132.880],
+    ["M9", 220.020, 136.480],
+    ["M9", 220.020, 140.080],
+    ["M9", 220.020, 143.680],
+    ["M9", 220.020, 147.280],
+    ["M9", 220.020, 182.880],
+    ["M9", 220.020, 186.480],
+    ["M9", 220.020, 190.080],
+    ["M9", 220.020, 193.680],
+    ["M9", 220.020, 197.280],
+    ["M9", 220.020, 232.880],
+    ["M9", 220.020, 236.480],
+    ["M9", 220.020, 240.080],
+    ["M9", 220.020, 243.680],
+    ["M9", 220.020, 247.280],
+    ["M9", 170.020, 32.880],
+    ["M9", 170.020, 36.480],
+    ["M9", 170.020, 40.080],
+    ["M9", 170.020, 43.680],
+    ["M9", 170.020, 47.280],
+    ["M9", 170.020, 82.880],
+    ["M9", 170.020, 86.480],
+    ["M9", 170.020, 90.080],
+    ["M9", 170.020, 93.680],
+    ["M9", 170.020, 97.280],
+    ["M9", 170.020, 132.880],
+    ["M9", 170.020, 136.480],
+    ["M9", 170.020, 140.080],
+    ["M9", 170.020, 143.680],
+    ["M9", 170.020, 147.280],
+    ["M9", 170.020, 182.880],
+    ["M9", 170.020, 186.480],
+    ["M9", 170.020, 190.080],
+    ["M9", 170.020, 193.680],
+    ["M9", 170.020, 197.280],
+    ["M9", 170.020, 232.880],
+    ["M9", 170.020, 236.480],
+    ["M9", 170.020, 240.080],
+    ["M9", 170.020, 243.680],
+    ["M9", 170.020, 247.280],
+    ["M9", 120.020, 32.880],
+    ["M9", 120.020, 36.480],
+    ["M9", 120.020, 40.080],
+    ["M9", 120.020, 43.680],
+    ["M9", 120.020, 47.280],
+    ["M9", 120.020, 82.880],
+    ["M9", 120.020, 86.480],
+    ["M9", 120.020, 90.080],
+    ["M9", 120.020, 93.680],
+    ["M9", 120.020, 97.280],
+    ["M9", 120.020, 132.880],
+    ["M9", 120.020, 136.480],
+    ["M9", 120.020, 140.080],
+    ["M9", 120.020, 143.680],
+    ["M9", 120.020, 147.280],
+    ["M9", 120.020, 182.880],
+    ["M9", 120.020, 186.480],
+    ["M9", 120.020, 190.080],
+    ["M9", 120.020, 193.680],
+    ["M9", 120.020, 197.280],
+    ["M9", 120.020, 232.880],
+    ["M9", 120.020, 236.480],
+    ["M9", 120.020, 240.080],
+    ["M9", 120.020, 243.680],
+    ["M9", 120.020, 247.280],
+    ["M9", 70.020, 32.880],
+    ["M9", 70.020, 36.480],
+    ["M9", 70.020, 40.080],
+    ["M9", 70.020, 43.680],
+    ["M9", 70.020, 47.280],
+    ["M9", 70.020, 82.880],
+    ["M9", 70.020, 86.480],
+    ["M9", 70.020, 90.080],
+    ["M9", 70.020, 93.680],
+    ["M9", 70.020, 97.280],
+    ["M9", 70.020, 132.880],
+    ["M9", 70.020, 136.480],
+    ["M9", 70.020, 140.080],
+    ["M9", 70.020, 143.680],
+    ["M9", 70.020, 147.280],
+    ["M9", 70.020, 182.880],
+    ["M9", 70.020, 186.480],
+    ["M9", 70.020, 190.080],
+    ["M9", 70.020, 193.680],
+    ["M9", 70.020, 197.280],
+    ["M9", 70.020, 232.880],
+    ["M9", 70.020, 236.480],
+    ["M9", 70.020, 240.080],
+    ["M9", 70.020, 243.680],
+    ["M9", 70.020, 247.280]
 ]

@@ -70,3 +70,6 @@ top-early: $(TOP_FLOW)/3_place.def
 
 clean-top:
 	rm -rf $(TOP_SYNTH) $(TOP_FLOW)
+
+# Clock trees, routing and final database
+include flow/sajama_fsc/route.mk

@@ -114,3 +114,17 @@ set place_density 0.55
 # stage of a synchronizer or reset synchronizer.
 set scan_chains {clk {32 33 34} ring_clk {35}}
 set synchronizer_first_stages {u_config_sync.u_sync_*.stage1* u_core_reset.stage1* u_ring_reset.stage1*}
+
+# Clock tree
+# Clocks route on M4 to M7, and the builder estimates their wires on M5. Clock buffers are LVT,
+# like the flops. The skew bound is the 30 ps that sign-off allows between port registers.
+set clock_layers M4-M7
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew_limit 30
+
+# Timing repair
+# Hold is repaired at both corners with a margin for the change from estimated to extracted
+# wires, and with a smaller one once the wires are extracted.
+set hold_margin 10
+set routed_hold_margin 5
