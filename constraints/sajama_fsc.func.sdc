@@ -59,15 +59,19 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Scan ports
 # They carry nothing in this mode, since scan_en is held low, and shift is timed in scan_shift.
 # Each takes a delay of 0 from the mean clock arrival on the clock of its chain (chain 35 is the
-# ring chain) and, in place of an outside budget, a bound of one core period, as the resets do.
+# ring chain). Outputs keep a bound of one core period in place of an outside budget.
 set core_scan_inputs [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[35]}]]
 set core_scan_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[35]}]]
 set_input_delay {*}$core 0 $core_scan_inputs
 set_output_delay {*}$core 0 $core_scan_outputs
 set_input_delay {*}$ring 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$ring 0 [get_ports {scan_out[35]}]
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+# Scan inputs reach only the SI pins of scan flops, which capture D while scan_en is low, so
+# their setup in this mode is false. The RTL leaves scan_in unread, and the equivalence check
+# proves each final netlist equal to it with scan_en at 0. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n enter two-stage synchronizers in their own domains. Each keeps a bound of
