@@ -25,3 +25,11 @@ $(TILE_FLOW)/6_final.gds: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/final.tcl $(
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/6_final.log flow/blend_tile/final.tcl
 	@test -s $(TILE_FLOW)/6_final.def
 	@test -s $@
+
+# Picture of the routed tile
+.PHONY: tile-picture
+tile-picture: runs/blend_tile_routed.png
+
+runs/blend_tile_routed.png: $(TILE_FLOW)/6_final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="" PICTURE_DEF=$< PICTURE_RESOLUTION=0.15 \
+		PICTURE_PNG=$@ openroad -no_init -exit flow/common/picture.tcl
