@@ -27,6 +27,13 @@ ci:
 	@test -d build || mkdir build
 	@MAKE="$(MAKE)" PNR="$(PNR)" SIGNOFF="$(SIGNOFF)" THREADS=$(THREADS) bash flow/ci.sh
 
+# Sign-off
+# Every level is rebuilt from clean to GDS, signed off in turn, and held to the project's own
+# checks. It runs outside continuous integration.
+.PHONY: signoff
+signoff:
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" THREADS=$(THREADS) bash flow/signoff.sh
+
 # Blend tile
 
 TILE_JSON := designs/blend_tile.json

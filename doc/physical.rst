@@ -12,28 +12,37 @@ and the figures of each run are in ``runs/``.
 Outlines
 --------
 
+Both outlines are frozen with the RTL.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Die
+     - Area
      - Derived from
    * - ``blend_tile``
-     - 114.16 x 141.48 um
-     - the placed area of the full-size tile, 16% growth to routing and a
-       routed utilization of 62%
+     - 114.156 x 136.890 um
+     - 15,627 um2
+     - the scanned netlist's 8,340 um2 of cells, 12% growth to routing (as
+       the routed trial showed) and a routed utilization of 62%
    * - ``sajama_fsc``
-     - L shape in a 720.576 x 319.680 um box (230,354 um2), die area
-       191,918 um2
-     - four tiles across the west two thirds, two tile rows and a 32.4 um
-       spine in height, and the southeast notch of a third of the width by
-       half the height
+     - L shape in a 720.144 x 311.040 um box (223,994 um2), with the notch
+       of 240.084 x 155.520 um at (480.060, 0)
+     - 186,656 um2
+     - four tiles across the west two thirds at a pitch of 120.528 um, two
+       tile rows and a 32.940 um spine in height, and the southeast notch of
+       a third of the width by half the height
+
+The tile's core is 2074 sites (111.996 um) wide, set by the pinwheel of file
+and lanes, and 499 rows (134.73 um) high: 9,341 um2 of routed cells at 62%
+need 15,066 um2 of core. The routed tile came out at 9,367 um2 in a
+15,089 um2 core, 62.1%. The top's width is four tile pitches and the notch;
+its height is two tile rows, the spine, and the core margins.
 
 The tile is larger than the first estimate of about 85 x 90 um, because it
 holds 57,492 cells against 34,000 estimated (``runs/01_trial_synthesis.rst``),
-and the top's box grew from about 500 x 270 um with it. Both outlines are
-fixed at RTL freeze; until then they are re-derived whenever the tile's area
-moves by more than a few percent.
+and the top's box grew from about 500 x 270 um with it.
 
 Floorplan
 ---------
@@ -45,7 +54,7 @@ in its middle.
 
 At the top, ``u_tile0`` to ``u_tile3`` stand in R0 above the spine and
 ``u_tile4`` to ``u_tile7`` in MX below it, so that every tile pin faces the
-spine. Channels between tiles are 6.4 um. The northeast region above the notch
+spine. Channels between tiles are 6.372 um. The northeast region above the notch
 holds the SRAMs in three facing column pairs with their pins towards 15.1 um
 channels, the filter below them, and the ring node under the ring pins. The
 notch has no rows, no grid and an obstruction on every layer.
@@ -73,7 +82,7 @@ pins, and the top's registers are balanced to the tiles' insertion delay from
 their timing views. SRAM clock pins hang on the register tree rather than on a
 separate macro tree. ``ring_clk`` has a small tree in the northeast region.
 Clock buffers and flops are LVT. The trees are built in the clock-tree stage,
-which follows placement; the placed figures in ``runs/`` use ideal clocks.
+which follows placement. The routed figures are in ``runs/``.
 
 Timing budgets
 --------------
@@ -82,8 +91,8 @@ Every tile port is registered inside the tile. Of the 740.7 ps period, the
 tile's pin-to-register paths take 35% (260 ps) and the top's spine registers
 the other 65%, so each tile SDC sets 480 ps outside its ports. The splat port
 is registered at the west edge with 300 ps outside, and the pixel port at the
-notch edge with 330 ps. Flat timing across both levels is to confirm the
-split once both are routed.
+notch edge with 330 ps. The project's flat timing across both levels checks
+the split on the routed levels (``make check-flat``).
 
 Power
 -----
