@@ -93,11 +93,14 @@ run_signoff bench_blend_tile signoff/blend_tile.toml --only lock,design,bench,co
 run_signoff bench_sajama_fsc signoff/sajama_fsc.toml --only lock,design,bench,coverage,mutants \
     --out "$log_dir/bench_sajama_fsc"
 
-# Build both levels from clean
+# Build both levels from clean through detailed routing
+# The top is built on the routed tile's views and takes in its GDS.
 $MAKE --no-print-directory clean-tile clean-top > /dev/null
 run_make tile_place tile-place
+run_make tile_final tile-final
 run_make tile_views tile-views
 run_make top_place top-place
+run_make top_final top-final
 
 # Check constraints and taps on the placed levels
 for level in blend_tile sajama_fsc; do
@@ -149,6 +152,17 @@ for level in blend_tile sajama_fsc; do
     fi
 done
 report placed_timing $status
+
+# Hold the routed levels to their constraints, supplies, wiring, DRC and slack
+run_make routed_blend_tile check-routed-tile
+run_make routed_sajama_fsc check-routed-top
+
+# Prove the last netlists equal to the RTL
+run_make equivalence equiv
+
+# Shift through every scan chain and check the outputs after reset
+run_make scan_shift sim-scan
+run_make four_state sim-four-state
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
