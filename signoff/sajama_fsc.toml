@@ -53,9 +53,25 @@ scheme = "qualified"
 from = ["u_config_sync.snapshot", "u_config_sync.snapshot_new", "u_config_sync.config_reload", "u_config_sync.status_held"]
 reason = "each word is held stable while its request is up, and is taken only after the synchronized request or acknowledge"
 
+# Scan inputs in functional mode
+# Their setup is false in func (scan_en is held low, so no SI pin captures), which makes them
+# asynchronous to the crossing search where they enter the tiles' scan_in pins.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan flops' SI pins, in the tiles and at the top, and those capture D while scan_en is held low in func; the RTL leaves scan_in unread and the equivalence check holds scan_en at 0. Shift is timed in scan_shift."
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["pix_out_data[63]"]
+reason = "the specification (Reconstruction filter, Pixel stream) defines bit 63 of a pixel beat as zero; bits 62:60 carry the frame and block marks"
+
 # Bump array
-# Each rail has a 16 um pad every 50 um on its M9 straps, the rails offset by half a pitch, and
-# each pad feeds five points along the strap under it. The grid stage writes this list beside
+# Each rail has a 16 um pad every 50 um on its M9 straps, the VSS pads a quarter pitch east and half
+# a pitch north of the VDD pads, and each pad feeds five points along the strap under it. The grid stage writes this list beside
 # its database.
 [power]
 sources.VDD = [
@@ -109,6 +125,11 @@ sources.VDD = [
     ["M9", 495.020, 265.080],
     ["M9", 495.020, 268.680],
     ["M9", 495.020, 272.280],
+    ["M9", 445.020, 7.880],
+    ["M9", 445.020, 11.480],
+    ["M9", 445.020, 15.080],
+    ["M9", 445.020, 18.680],
+    ["M9", 445.020, 22.280],
     ["M9", 445.020, 57.880],
     ["M9", 445.020, 61.480],
     ["M9", 445.020, 65.080],
@@ -134,6 +155,11 @@ sources.VDD = [
     ["M9", 445.020, 265.080],
     ["M9", 445.020, 268.680],
     ["M9", 445.020, 272.280],
+    ["M9", 395.020, 7.880],
+    ["M9", 395.020, 11.480],
+    ["M9", 395.020, 15.080],
+    ["M9", 395.020, 18.680],
+    ["M9", 395.020, 22.280],
     ["M9", 395.020, 57.880],
     ["M9", 395.020, 61.480],
     ["M9", 395.020, 65.080],
@@ -159,6 +185,11 @@ sources.VDD = [
     ["M9", 395.020, 265.080],
     ["M9", 395.020, 268.680],
     ["M9", 395.020, 272.280],
+    ["M9", 345.020, 7.880],
+    ["M9", 345.020, 11.480],
+    ["M9", 345.020, 15.080],
+    ["M9", 345.020, 18.680],
+    ["M9", 345.020, 22.280],
     ["M9", 345.020, 57.880],
     ["M9", 345.020, 61.480],
     ["M9", 345.020, 65.080],
@@ -184,6 +215,11 @@ sources.VDD = [
     ["M9", 345.020, 265.080],
     ["M9", 345.020, 268.680],
     ["M9", 345.020, 272.280],
+    ["M9", 295.020, 7.880],
+    ["M9", 295.020, 11.480],
+    ["M9", 295.020, 15.080],
+    ["M9", 295.020, 18.680],
+    ["M9", 295.020, 22.280],
     ["M9", 295.020, 57.880],
     ["M9", 295.020, 61.480],
     ["M9", 295.020, 65.080],
@@ -209,6 +245,11 @@ sources.VDD = [
     ["M9", 295.020, 265.080],
     ["M9", 295.020, 268.680],
     ["M9", 295.020, 272.280],
+    ["M9", 245.020, 7.880],
+    ["M9", 245.020, 11.480],
+    ["M9", 245.020, 15.080],
+    ["M9", 245.020, 18.680],
+    ["M9", 245.020, 22.280],
     ["M9", 245.020, 57.880],
     ["M9", 245.020, 61.480],
     ["M9", 245.020, 65.080],
@@ -234,6 +275,11 @@ sources.VDD = [
     ["M9", 245.020, 265.080],
     ["M9", 245.020, 268.680],
     ["M9", 245.020, 272.280],
+    ["M9", 195.020, 7.880],
+    ["M9", 195.020, 11.480],
+    ["M9", 195.020, 15.080],
+    ["M9", 195.020, 18.680],
+    ["M9", 195.020, 22.280],
     ["M9", 195.020, 57.880],
     ["M9", 195.020, 61.480],
     ["M9", 195.020, 65.080],
@@ -259,6 +305,11 @@ sources.VDD = [
     ["M9", 195.020, 265.080],
     ["M9", 195.020, 268.680],
     ["M9", 195.020, 272.280],
+    ["M9", 145.020, 7.880],
+    ["M9", 145.020, 11.480],
+    ["M9", 145.020, 15.080],
+    ["M9", 145.020, 18.680],
+    ["M9", 145.020, 22.280],
     ["M9", 145.020, 57.880],
     ["M9", 145.020, 61.480],
     ["M9", 145.020, 65.080],
@@ -284,6 +335,11 @@ sources.VDD = [
     ["M9", 145.020, 265.080],
     ["M9", 145.020, 268.680],
     ["M9", 145.020, 272.280],
+    ["M9", 95.020, 7.880],
+    ["M9", 95.020, 11.480],
+    ["M9", 95.020, 15.080],
+    ["M9", 95.020, 18.680],
+    ["M9", 95.020, 22.280],
     ["M9", 95.020, 57.880],
     ["M9", 95.020, 61.480],
     ["M9", 95.020, 65.080],
@@ -309,6 +365,11 @@ sources.VDD = [
     ["M9", 95.020, 265.080],
     ["M9", 95.020, 268.680],
     ["M9", 95.020, 272.280],
+    ["M9", 45.020, 7.880],
+    ["M9", 45.020, 11.480],
+    ["M9", 45.020, 15.080],
+    ["M9", 45.020, 18.680],
+    ["M9", 45.020, 22.280],
     ["M9", 45.020, 57.880],
     ["M9", 45.020, 61.480],
     ["M9", 45.020, 65.080],
@@ -336,269 +397,349 @@ sources.VDD = [
     ["M9", 45.020, 272.280]
 ]
 sources.VSS = [
-    ["M9", 670.020, 182.880],
-    ["M9", 670.020, 186.480],
-    ["M9", 670.020, 190.080],
-    ["M9", 670.020, 193.680],
-    ["M9", 670.020, 197.280],
-    ["M9", 670.020, 232.880],
-    ["M9", 670.020, 236.480],
-    ["M9", 670.020, 240.080],
-    ["M9", 670.020, 243.680],
-    ["M9", 670.020, 247.280],
-    ["M9", 620.020, 182.880],
-    ["M9", 620.020, 186.480],
-    ["M9", 620.020, 190.080],
-    ["M9", 620.020, 193.680],
-    ["M9", 620.020, 197.280],
-    ["M9", 620.020, 232.880],
-    ["M9", 620.020, 236.480],
-    ["M9", 620.020, 240.080],
-    ["M9", 620.020, 243.680],
-    ["M9", 620.020, 247.280],
-    ["M9", 570.020, 182.880],
-    ["M9", 570.020, 186.480],
-    ["M9", 570.020, 190.080],
-    ["M9", 570.020, 193.680],
-    ["M9", 570.020, 197.280],
-    ["M9", 570.020, 232.880],
-    ["M9", 570.020, 236.480],
-    ["M9", 570.020, 240.080],
-    ["M9", 570.020, 243.680],
-    ["M9", 570.020, 247.280],
-    ["M9", 520.020, 182.880],
-    ["M9", 520.020, 186.480],
-    ["M9", 520.020, 190.080],
-    ["M9", 520.020, 193.680],
-    ["M9", 520.020, 197.280],
-    ["M9", 520.020, 232.880],
-    ["M9", 520.020, 236.480],
-    ["M9", 520.020, 240.080],
-    ["M9", 520.020, 243.680],
-    ["M9", 520.020, 247.280],
-    ["M9", 470.020, 32.880],
-    ["M9", 470.020, 36.480],
-    ["M9", 470.020, 40.080],
-    ["M9", 470.020, 43.680],
-    ["M9", 470.020, 47.280],
-    ["M9", 470.020, 82.880],
-    ["M9", 470.020, 86.480],
-    ["M9", 470.020, 90.080],
-    ["M9", 470.020, 93.680],
-    ["M9", 470.020, 97.280],
-    ["M9", 470.020, 132.880],
-    ["M9", 470.020, 136.480],
-    ["M9", 470.020, 140.080],
-    ["M9", 470.020, 143.680],
-    ["M9", 470.020, 147.280],
-    ["M9", 470.020, 182.880],
-    ["M9", 470.020, 186.480],
-    ["M9", 470.020, 190.080],
-    ["M9", 470.020, 193.680],
-    ["M9", 470.020, 197.280],
-    ["M9", 470.020, 232.880],
-    ["M9", 470.020, 236.480],
-    ["M9", 470.020, 240.080],
-    ["M9", 470.020, 243.680],
-    ["M9", 470.020, 247.280],
-    ["M9", 420.020, 32.880],
-    ["M9", 420.020, 36.480],
-    ["M9", 420.020, 40.080],
-    ["M9", 420.020, 43.680],
-    ["M9", 420.020, 47.280],
-    ["M9", 420.020, 82.880],
-    ["M9", 420.020, 86.480],
-    ["M9", 420.020, 90.080],
-    ["M9", 420.020, 93.680],
-    ["M9", 420.020, 97.280],
-    ["M9", 420.020, 132.880],
-    ["M9", 420.020, 136.480],
-    ["M9", 420.020, 140.080],
-    ["M9", 420.020, 143.680],
-    ["M9", 420.020, 147.280],
-    ["M9", 420.020, 182.880],
-    ["M9", 420.020, 186.480],
-    ["M9", 420.020, 190.080],
-    ["M9", 420.020, 193.680],
-    ["M9", 420.020, 197.280],
-    ["M9", 420.020, 232.880],
-    ["M9", 420.020, 236.480],
-    ["M9", 420.020, 240.080],
-    ["M9", 420.020, 243.680],
-    ["M9", 420.020, 247.280],
-    ["M9", 370.020, 32.880],
-    ["M9", 370.020, 36.480],
-    ["M9", 370.020, 40.080],
-    ["M9", 370.020, 43.680],
-    ["M9", 370.020, 47.280],
-    ["M9", 370.020, 82.880],
-    ["M9", 370.020, 86.480],
-    ["M9", 370.020, 90.080],
-    ["M9", 370.020, 93.680],
-    ["M9", 370.020, 97.280],
-    ["M9", 370.020, 132.880],
-    ["M9", 370.020, 136.480],
-    ["M9", 370.020, 140.080],
-    ["M9", 370.020, 143.680],
-    ["M9", 370.020, 147.280],
-    ["M9", 370.020, 182.880],
-    ["M9", 370.020, 186.480],
-    ["M9", 370.020, 190.080],
-    ["M9", 370.020, 193.680],
-    ["M9", 370.020, 197.280],
-    ["M9", 370.020, 232.880],
-    ["M9", 370.020, 236.480],
-    ["M9", 370.020, 240.080],
-    ["M9", 370.020, 243.680],
-    ["M9", 370.020, 247.280],
-    ["M9", 320.020, 32.880],
-    ["M9", 320.020, 36.480],
-    ["M9", 320.020, 40.080],
-    ["M9", 320.020, 43.680],
-    ["M9", 320.020, 47.280],
-    ["M9", 320.020, 82.880],
-    ["M9", 320.020, 86.480],
-    ["M9", 320.020, 90.080],
-    ["M9", 320.020, 93.680],
-    ["M9", 320.020, 97.280],
-    ["M9", 320.020, 132.880],
-    ["M9", 320.020, 136.480],
-    ["M9", 320.020, 140.080],
-    ["M9", 320.020, 143.680],
-    ["M9", 320.020, 147.280],
-    ["M9", 320.020, 182.880],
-    ["M9", 320.020, 186.480],
-    ["M9", 320.020, 190.080],
-    ["M9", 320.020, 193.680],
-    ["M9", 320.020, 197.280],
-    ["M9", 320.020, 232.880],
-    ["M9", 320.020, 236.480],
-    ["M9", 320.020, 240.080],
-    ["M9", 320.020, 243.680],
-    ["M9", 320.020, 247.280],
-    ["M9", 270.020, 32.880],
-    ["M9", 270.020, 36.480],
-    ["M9", 270.020, 40.080],
-    ["M9", 270.020, 43.680],
-    ["M9", 270.020, 47.280],
-    ["M9", 270.020, 82.880],
-    ["M9", 270.020, 86.480],
-    ["M9", 270.020, 90.080],
-    ["M9", 270.020, 93.680],
-    ["M9", 270.020, 97.280],
-    ["M9", 270.020, 132.880],
-    ["M9", 270.020, 136.480],
-    ["M9", 270.020, 140.080],
-    ["M9", 270.020, 143.680],
-    ["M9", 270.020, 147.280],
-    ["M9", 270.020, 182.880],
-    ["M9", 270.020, 186.480],
-    ["M9", 270.020, 190.080],
-    ["M9", 270.020, 193.680],
-    ["M9", 270.020, 197.280],
-    ["M9", 270.020, 232.880],
-    ["M9", 270.020, 236.480],
-    ["M9", 270.020, 240.080],
-    ["M9", 270.020, 243.680],
-    ["M9", 270.020, 247.280],
-    ["M9", 220.020, 32.880],
-    ["M9", 220.020, 36.480],
-    ["M9", 220.020, 40.080],
-    ["M9", 220.020, 43.680],
-    ["M9", 220.020, 47.280],
-    ["M9", 220.020, 82.880],
-    ["M9", 220.020, 86.480],
-    ["M9", 220.020, 90.080],
-    ["M9", 220.020, 93.680],
-    ["M9", 220.020, 97.280],
-    ["M9", 220.020, 132.880],
-    ["M9", 220.020, 136.480],
-    ["M9", 220.020, 140.080],
-    ["M9", 220.020, 143.680],
-    ["M9", 220.020, 147.280],
-    ["M9", 220.020, 182.880],
-    ["M9", 220.020, 186.480],
-    ["M9", 220.020, 190.080],
-    ["M9", 220.020, 193.680],
-    ["M9", 220.020, 197.280],
-    ["M9", 220.020, 232.880],
-    ["M9", 220.020, 236.480],
-    ["M9", 220.020, 240.080],
-    ["M9", 220.020, 243.680],
-    ["M9", 220.020, 247.280],
-    ["M9", 170.020, 32.880],
-    ["M9", 170.020, 36.480],
-    ["M9", 170.020, 40.080],
-    ["M9", 170.020, 43.680],
-    ["M9", 170.020, 47.280],
-    ["M9", 170.020, 82.880],
-    ["M9", 170.020, 86.480],
-    ["M9", 170.020, 90.080],
-    ["M9", 170.020, 93.680],
-    ["M9", 170.020, 97.280],
-    ["M9", 170.020, 132.880],
-    ["M9", 170.020, 136.480],
-    ["M9", 170.020, 140.080],
-    ["M9", 170.020, 143.680],
-    ["M9", 170.020, 147.280],
-    ["M9", 170.020, 182.880],
-    ["M9", 170.020, 186.480],
-    ["M9", 170.020, 190.080],
-    ["M9", 170.020, 193.680],
-    ["M9", 170.020, 197.280],
-    ["M9", 170.020, 232.880],
-    ["M9", 170.020, 236.480],
-    ["M9", 170.020, 240.080],
-    ["M9", 170.020, 243.680],
-    ["M9", 170.020, 247.280],
-    ["M9", 120.020, 32.880],
-    ["M9", 120.020, 36.480],
-    ["M9", 120.020, 40.080],
-    ["M9", 120.020, 43.680],
-    ["M9", 120.020, 47.280],
-    ["M9", 120.020, 82.880],
-    ["M9", 120.020, 86.480],
-    ["M9", 120.020, 90.080],
-    ["M9", 120.020, 93.680],
-    ["M9", 120.020, 97.280],
-    ["M9", 120.020, 132.880],
-    ["M9", 120.020, 136.480],
-    ["M9", 120.020, 140.080],
-    ["M9", 120.020, 143.680],
-    ["M9", 120.020, 147.280],
-    ["M9", 120.020, 182.880],
-    ["M9", 120.020, 186.480],
-    ["M9", 120.020, 190.080],
-    ["M9", 120.020, 193.680],
-    ["M9", 120.020, 197.280],
-    ["M9", 120.020, 232.880],
-    ["M9", 120.020, 236.480],
-    ["M9", 120.020, 240.080],
-    ["M9", 120.020, 243.680],
-    ["M9", 120.020, 247.280],
-    ["M9", 70.020, 32.880],
-    ["M9", 70.020, 36.480],
-    ["M9", 70.020, 40.080],
-    ["M9", 70.020, 43.680],
-    ["M9", 70.020, 47.280],
-    ["M9", 70.020, 82.880],
-    ["M9", 70.020, 86.480],
-    ["M9", 70.020, 90.080],
-    ["M9", 70.020, 93.680],
-    ["M9", 70.020, 97.280],
-    ["M9", 70.020, 132.880],
-    ["M9", 70.020, 136.480],
-    ["M9", 70.020, 140.080],
-    ["M9", 70.020, 143.680],
-    ["M9", 70.020, 147.280],
-    ["M9", 70.020, 182.880],
-    ["M9", 70.020, 186.480],
-    ["M9", 70.020, 190.080],
-    ["M9", 70.020, 193.680],
-    ["M9", 70.020, 197.280],
-    ["M9", 70.020, 232.880],
-    ["M9", 70.020, 236.480],
-    ["M9", 70.020, 240.080],
-    ["M9", 70.020, 243.680],
-    ["M9", 70.020, 247.280]
+    ["M9", 707.520, 182.880],
+    ["M9", 707.520, 186.480],
+    ["M9", 707.520, 190.080],
+    ["M9", 707.520, 193.680],
+    ["M9", 707.520, 197.280],
+    ["M9", 707.520, 232.880],
+    ["M9", 707.520, 236.480],
+    ["M9", 707.520, 240.080],
+    ["M9", 707.520, 243.680],
+    ["M9", 707.520, 247.280],
+    ["M9", 707.520, 282.880],
+    ["M9", 707.520, 286.480],
+    ["M9", 707.520, 290.080],
+    ["M9", 707.520, 293.680],
+    ["M9", 707.520, 297.280],
+    ["M9", 657.520, 182.880],
+    ["M9", 657.520, 186.480],
+    ["M9", 657.520, 190.080],
+    ["M9", 657.520, 193.680],
+    ["M9", 657.520, 197.280],
+    ["M9", 657.520, 232.880],
+    ["M9", 657.520, 236.480],
+    ["M9", 657.520, 240.080],
+    ["M9", 657.520, 243.680],
+    ["M9", 657.520, 247.280],
+    ["M9", 657.520, 282.880],
+    ["M9", 657.520, 286.480],
+    ["M9", 657.520, 290.080],
+    ["M9", 657.520, 293.680],
+    ["M9", 657.520, 297.280],
+    ["M9", 607.520, 182.880],
+    ["M9", 607.520, 186.480],
+    ["M9", 607.520, 190.080],
+    ["M9", 607.520, 193.680],
+    ["M9", 607.520, 197.280],
+    ["M9", 607.520, 232.880],
+    ["M9", 607.520, 236.480],
+    ["M9", 607.520, 240.080],
+    ["M9", 607.520, 243.680],
+    ["M9", 607.520, 247.280],
+    ["M9", 607.520, 282.880],
+    ["M9", 607.520, 286.480],
+    ["M9", 607.520, 290.080],
+    ["M9", 607.520, 293.680],
+    ["M9", 607.520, 297.280],
+    ["M9", 557.520, 182.880],
+    ["M9", 557.520, 186.480],
+    ["M9", 557.520, 190.080],
+    ["M9", 557.520, 193.680],
+    ["M9", 557.520, 197.280],
+    ["M9", 557.520, 232.880],
+    ["M9", 557.520, 236.480],
+    ["M9", 557.520, 240.080],
+    ["M9", 557.520, 243.680],
+    ["M9", 557.520, 247.280],
+    ["M9", 557.520, 282.880],
+    ["M9", 557.520, 286.480],
+    ["M9", 557.520, 290.080],
+    ["M9", 557.520, 293.680],
+    ["M9", 557.520, 297.280],
+    ["M9", 507.520, 182.880],
+    ["M9", 507.520, 186.480],
+    ["M9", 507.520, 190.080],
+    ["M9", 507.520, 193.680],
+    ["M9", 507.520, 197.280],
+    ["M9", 507.520, 232.880],
+    ["M9", 507.520, 236.480],
+    ["M9", 507.520, 240.080],
+    ["M9", 507.520, 243.680],
+    ["M9", 507.520, 247.280],
+    ["M9", 507.520, 282.880],
+    ["M9", 507.520, 286.480],
+    ["M9", 507.520, 290.080],
+    ["M9", 507.520, 293.680],
+    ["M9", 507.520, 297.280],
+    ["M9", 457.520, 32.880],
+    ["M9", 457.520, 36.480],
+    ["M9", 457.520, 40.080],
+    ["M9", 457.520, 43.680],
+    ["M9", 457.520, 47.280],
+    ["M9", 457.520, 82.880],
+    ["M9", 457.520, 86.480],
+    ["M9", 457.520, 90.080],
+    ["M9", 457.520, 93.680],
+    ["M9", 457.520, 97.280],
+    ["M9", 457.520, 132.880],
+    ["M9", 457.520, 136.480],
+    ["M9", 457.520, 140.080],
+    ["M9", 457.520, 143.680],
+    ["M9", 457.520, 147.280],
+    ["M9", 457.520, 182.880],
+    ["M9", 457.520, 186.480],
+    ["M9", 457.520, 190.080],
+    ["M9", 457.520, 193.680],
+    ["M9", 457.520, 197.280],
+    ["M9", 457.520, 232.880],
+    ["M9", 457.520, 236.480],
+    ["M9", 457.520, 240.080],
+    ["M9", 457.520, 243.680],
+    ["M9", 457.520, 247.280],
+    ["M9", 457.520, 282.880],
+    ["M9", 457.520, 286.480],
+    ["M9", 457.520, 290.080],
+    ["M9", 457.520, 293.680],
+    ["M9", 457.520, 297.280],
+    ["M9", 407.520, 32.880],
+    ["M9", 407.520, 36.480],
+    ["M9", 407.520, 40.080],
+    ["M9", 407.520, 43.680],
+    ["M9", 407.520, 47.280],
+    ["M9", 407.520, 82.880],
+    ["M9", 407.520, 86.480],
+    ["M9", 407.520, 90.080],
+    ["M9", 407.520, 93.680],
+    ["M9", 407.520, 97.280],
+    ["M9", 407.520, 132.880],
+    ["M9", 407.520, 136.480],
+    ["M9", 407.520, 140.080],
+    ["M9", 407.520, 143.680],
+    ["M9", 407.520, 147.280],
+    ["M9", 407.520, 182.880],
+    ["M9", 407.520, 186.480],
+    ["M9", 407.520, 190.080],
+    ["M9", 407.520, 193.680],
+    ["M9", 407.520, 197.280],
+    ["M9", 407.520, 232.880],
+    ["M9", 407.520, 236.480],
+    ["M9", 407.520, 240.080],
+    ["M9", 407.520, 243.680],
+    ["M9", 407.520, 247.280],
+    ["M9", 407.520, 282.880],
+    ["M9", 407.520, 286.480],
+    ["M9", 407.520, 290.080],
+    ["M9", 407.520, 293.680],
+    ["M9", 407.520, 297.280],
+    ["M9", 357.520, 32.880],
+    ["M9", 357.520, 36.480],
+    ["M9", 357.520, 40.080],
+    ["M9", 357.520, 43.680],
+    ["M9", 357.520, 47.280],
+    ["M9", 357.520, 82.880],
+    ["M9", 357.520, 86.480],
+    ["M9", 357.520, 90.080],
+    ["M9", 357.520, 93.680],
+    ["M9", 357.520, 97.280],
+    ["M9", 357.520, 132.880],
+    ["M9", 357.520, 136.480],
+    ["M9", 357.520, 140.080],
+    ["M9", 357.520, 143.680],
+    ["M9", 357.520, 147.280],
+    ["M9", 357.520, 182.880],
+    ["M9", 357.520, 186.480],
+    ["M9", 357.520, 190.080],
+    ["M9", 357.520, 193.680],
+    ["M9", 357.520, 197.280],
+    ["M9", 357.520, 232.880],
+    ["M9", 357.520, 236.480],
+    ["M9", 357.520, 240.080],
+    ["M9", 357.520, 243.680],
+    ["M9", 357.520, 247.280],
+    ["M9", 357.520, 282.880],
+    ["M9", 357.520, 286.480],
+    ["M9", 357.520, 290.080],
+    ["M9", 357.520, 293.680],
+    ["M9", 357.520, 297.280],
+    ["M9", 307.520, 32.880],
+    ["M9", 307.520, 36.480],
+    ["M9", 307.520, 40.080],
+    ["M9", 307.520, 43.680],
+    ["M9", 307.520, 47.280],
+    ["M9", 307.520, 82.880],
+    ["M9", 307.520, 86.480],
+    ["M9", 307.520, 90.080],
+    ["M9", 307.520, 93.680],
+    ["M9", 307.520, 97.280],
+    ["M9", 307.520, 132.880],
+    ["M9", 307.520, 136.480],
+    ["M9", 307.520, 140.080],
+    ["M9", 307.520, 143.680],
+    ["M9", 307.520, 147.280],
+    ["M9", 307.520, 182.880],
+    ["M9", 307.520, 186.480],
+    ["M9", 307.520, 190.080],
+    ["M9", 307.520, 193.680],
+    ["M9", 307.520, 197.280],
+    ["M9", 307.520, 232.880],
+    ["M9", 307.520, 236.480],
+    ["M9", 307.520, 240.080],
+    ["M9", 307.520, 243.680],
+    ["M9", 307.520, 247.280],
+    ["M9", 307.520, 282.880],
+    ["M9", 307.520, 286.480],
+    ["M9", 307.520, 290.080],
+    ["M9", 307.520, 293.680],
+    ["M9", 307.520, 297.280],
+    ["M9", 257.520, 32.880],
+    ["M9", 257.520, 36.480],
+    ["M9", 257.520, 40.080],
+    ["M9", 257.520, 43.680],
+    ["M9", 257.520, 47.280],
+    ["M9", 257.520, 82.880],
+    ["M9", 257.520, 86.480],
+    ["M9", 257.520, 90.080],
+    ["M9", 257.520, 93.680],
+    ["M9", 257.520, 97.280],
+    ["M9", 257.520, 132.880],
+    ["M9", 257.520, 136.480],
+    ["M9", 257.520, 140.080],
+    ["M9", 257.520, 143.680],
+    ["M9", 257.520, 147.280],
+    ["M9", 257.520, 182.880],
+    ["M9", 257.520, 186.480],
+    ["M9", 257.520, 190.080],
+    ["M9", 257.520, 193.680],
+    ["M9", 257.520, 197.280],
+    ["M9", 257.520, 232.880],
+    ["M9", 257.520, 236.480],
+    ["M9", 257.520, 240.080],
+    ["M9", 257.520, 243.680],
+    ["M9", 257.520, 247.280],
+    ["M9", 257.520, 282.880],
+    ["M9", 257.520, 286.480],
+    ["M9", 257.520, 290.080],
+    ["M9", 257.520, 293.680],
+    ["M9", 257.520, 297.280],
+    ["M9", 207.520, 32.880],
+    ["M9", 207.520, 36.480],
+    ["M9", 207.520, 40.080],
+    ["M9", 207.520, 43.680],
+    ["M9", 207.520, 47.280],
+    ["M9", 207.520, 82.880],
+    ["M9", 207.520, 86.480],
+    ["M9", 207.520, 90.080],
+    ["M9", 207.520, 93.680],
+    ["M9", 207.520, 97.280],
+    ["M9", 207.520, 132.880],
+    ["M9", 207.520, 136.480],
+    ["M9", 207.520, 140.080],
+    ["M9", 207.520, 143.680],
+    ["M9", 207.520, 147.280],
+    ["M9", 207.520, 182.880],
+    ["M9", 207.520, 186.480],
+    ["M9", 207.520, 190.080],
+    ["M9", 207.520, 193.680],
+    ["M9", 207.520, 197.280],
+    ["M9", 207.520, 232.880],
+    ["M9", 207.520, 236.480],
+    ["M9", 207.520, 240.080],
+    ["M9", 207.520, 243.680],
+    ["M9", 207.520, 247.280],
+    ["M9", 207.520, 282.880],
+    ["M9", 207.520, 286.480],
+    ["M9", 207.520, 290.080],
+    ["M9", 207.520, 293.680],
+    ["M9", 207.520, 297.280],
+    ["M9", 157.520, 32.880],
+    ["M9", 157.520, 36.480],
+    ["M9", 157.520, 40.080],
+    ["M9", 157.520, 43.680],
+    ["M9", 157.520, 47.280],
+    ["M9", 157.520, 82.880],
+    ["M9", 157.520, 86.480],
+    ["M9", 157.520, 90.080],
+    ["M9", 157.520, 93.680],
+    ["M9", 157.520, 97.280],
+    ["M9", 157.520, 132.880],
+    ["M9", 157.520, 136.480],
+    ["M9", 157.520, 140.080],
+    ["M9", 157.520, 143.680],
+    ["M9", 157.520, 147.280],
+    ["M9", 157.520, 182.880],
+    ["M9", 157.520, 186.480],
+    ["M9", 157.520, 190.080],
+    ["M9", 157.520, 193.680],
+    ["M9", 157.520, 197.280],
+    ["M9", 157.520, 232.880],
+    ["M9", 157.520, 236.480],
+    ["M9", 157.520, 240.080],
+    ["M9", 157.520, 243.680],
+    ["M9", 157.520, 247.280],
+    ["M9", 157.520, 282.880],
+    ["M9", 157.520, 286.480],
+    ["M9", 157.520, 290.080],
+    ["M9", 157.520, 293.680],
+    ["M9", 157.520, 297.280],
+    ["M9", 107.520, 32.880],
+    ["M9", 107.520, 36.480],
+    ["M9", 107.520, 40.080],
+    ["M9", 107.520, 43.680],
+    ["M9", 107.520, 47.280],
+    ["M9", 107.520, 82.880],
+    ["M9", 107.520, 86.480],
+    ["M9", 107.520, 90.080],
+    ["M9", 107.520, 93.680],
+    ["M9", 107.520, 97.280],
+    ["M9", 107.520, 132.880],
+    ["M9", 107.520, 136.480],
+    ["M9", 107.520, 140.080],
+    ["M9", 107.520, 143.680],
+    ["M9", 107.520, 147.280],
+    ["M9", 107.520, 182.880],
+    ["M9", 107.520, 186.480],
+    ["M9", 107.520, 190.080],
+    ["M9", 107.520, 193.680],
+    ["M9", 107.520, 197.280],
+    ["M9", 107.520, 232.880],
+    ["M9", 107.520, 236.480],
+    ["M9", 107.520, 240.080],
+    ["M9", 107.520, 243.680],
+    ["M9", 107.520, 247.280],
+    ["M9", 107.520, 282.880],
+    ["M9", 107.520, 286.480],
+    ["M9", 107.520, 290.080],
+    ["M9", 107.520, 293.680],
+    ["M9", 107.520, 297.280],
+    ["M9", 57.520, 32.880],
+    ["M9", 57.520, 36.480],
+    ["M9", 57.520, 40.080],
+    ["M9", 57.520, 43.680],
+    ["M9", 57.520, 47.280],
+    ["M9", 57.520, 82.880],
+    ["M9", 57.520, 86.480],
+    ["M9", 57.520, 90.080],
+    ["M9", 57.520, 93.680],
+    ["M9", 57.520, 97.280],
+    ["M9", 57.520, 132.880],
+    ["M9", 57.520, 136.480],
+    ["M9", 57.520, 140.080],
+    ["M9", 57.520, 143.680],
+    ["M9", 57.520, 147.280],
+    ["M9", 57.520, 182.880],
+    ["M9", 57.520, 186.480],
+    ["M9", 57.520, 190.080],
+    ["M9", 57.520, 193.680],
+    ["M9", 57.520, 197.280],
+    ["M9", 57.520, 232.880],
+    ["M9", 57.520, 236.480],
+    ["M9", 57.520, 240.080],
+    ["M9", 57.520, 243.680],
+    ["M9", 57.520, 247.280],
+    ["M9", 57.520, 282.880],
+    ["M9", 57.520, 286.480],
+    ["M9", 57.520, 290.080],
+    ["M9", 57.520, 293.680],
+    ["M9", 57.520, 297.280]
 ]

@@ -159,17 +159,17 @@ def main():
             f"configuration {sorted(listed)}, bump list {sorted(written)}, drop reported on {sorted(top)}")
 
     # Check the pads against the bump array
-    # Each rail's pads stand on a 50 um grid, the rails half a pitch apart, each with its points
-    # on M9 under its 16 um.
+    # Each rail's pads stand on a 50 um grid, the VSS pads a quarter pitch east and half a pitch
+    # north of the VDD pads, each with its points on M9 under its 16 um.
     origin = None
-    for net, shift in (("VDD", 0.0), ("VSS", 0.5)):
+    for net, x_shift, y_shift in (("VDD", 0.0, 0.0), ("VSS", 0.25, 0.5)):
         found = pads(written.get(net, []))
         if origin is None and found:
             origin = (found[0][0], found[0][1])
         layers = {layer for layer, _, _ in written.get(net, [])}
         off = [pad for pad in found if origin is None
-               or not on_grid(pad[0], origin[0] + shift * BUMP_PITCH_UM)
-               or not on_grid(pad[1], origin[1] + shift * BUMP_PITCH_UM)
+               or not on_grid(pad[0], origin[0] + x_shift * BUMP_PITCH_UM)
+               or not on_grid(pad[1], origin[1] + y_shift * BUMP_PITCH_UM)
                or pad[2] > BUMP_SIZE_UM]
         verdict(bool(found) and not off and layers == {"M9"}, f"bumps/{net}",
                 f"{len(found)} pads on {sorted(layers)}, {len(off)} off the {BUMP_PITCH_UM:g} um grid or wider than "

@@ -39,7 +39,7 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch 
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {fmod($m9_offset, $m9_pitch)}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -66,8 +66,9 @@ add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 # Make the bump pins and list their feed points
-# Each rail has a 16 um pad every 50 um along its M9 straps, the two rails offset by half a
-# pitch. The strap under a pad becomes a supply pin, and the pad feeds points along it.
+# Each rail has a 16 um pad every 50 um on every other one of its M9 straps, the VSS pads a
+# quarter pitch east and half a pitch north of the VDD pads. The strap under a pad becomes a
+# supply pin, and the pad feeds points along it.
 # Pads that would reach past the die or into the notch are left out.
 set die [$block getDieArea]
 set die_x1 [ord::dbu_to_microns [$die xMax]]
@@ -80,7 +81,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 set half [expr {$bump_size / 2}]
 set sources [open $::env(RESULTS_DIR)/bump_sources.toml w]
-foreach net_name {VDD VSS} shift {0 0.5} {
+foreach net_name {VDD VSS} column_shift {0 0.25} shift {0 0.5} {
     set net [$block findNet $net_name]
     set port [odb::dbBTerm_create $net $net_name]
     $port setSigType [$net getSigType]
@@ -93,6 +94,10 @@ foreach net_name {VDD VSS} shift {0 0.5} {
                 continue
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set column [expr {($x - $anchor_x) / $bump_pitch - $column_shift}]
+            if {abs($column - round($column)) > 0.01} {
+                continue
+            }
             set y0 [ord::dbu_to_microns [$box yMin]]
             set y1 [ord::dbu_to_microns [$box yMax]]
             set first [expr {fmod($anchor_y + $shift * $bump_pitch, $bump_pitch)}]

@@ -74,9 +74,12 @@ set notch_setback 0.1
 
 # Power grid
 # Rails and M5/M6 straps repeat the tile's grid. M7 joins the tiles' M6 pins at twice the M6
-# pitch, M8 runs a pair of straps every 25 um, two to each bump row, and M9 carries the
-# bumps, each rail on a 50 um pitch of 16 um pads. The M7, M8 and M9 widths are ones that
-# the kit's deck is known to pass.
+# pitch. M8 and M9 carry power alone, and their straps may be no wider than 2 um, so the drop
+# across them is set by their pitch. With a pair every 25 um on M8 and each rail's M9 straps
+# only under its bumps, the SRAM corner dropped 4.6% on VDD and 9.0% on VSS at sign-off, so M8
+# runs a pair every 6.25 um and M9 a strap of each rail every 25 um, the bumps on every other
+# one. Each rail keeps a 50 um pitch of 16 um pads. The M7, M8 and M9 widths are ones that the
+# kit's deck is known to pass.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
@@ -89,7 +92,7 @@ set m6_offset 0.513
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 1.6
-set m8_pitch 25.0
+set m8_pitch 6.25
 set m9_width 1.6
 # Core straps stop 0.1 um short of a tile, over the 72 nm that wide metal needs
 set tile_grid_halo 0.1
@@ -98,6 +101,7 @@ set tile_grid_halo 0.1
 set sram_m5_pitch 2.7
 set sram_m5_offset 1.0
 set bump_pitch 50.0
+set m9_pitch 25.0
 set bump_size 16.0
 # The deck wants 45 nm between V6 and V8 cuts, where pdngen's default arrays stand closer.
 set v6_cut_pitch 0.078
