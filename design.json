@@ -79,7 +79,8 @@
       "+test=rates",
       "+test=edges",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=tiles"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,7 +33,8 @@
       "+test=resolve",
       "+test=forward",
       "+test=reset_pass",
-      "+test=reset"
+      "+test=reset",
+      "+test=packing"
     ]
   },
   "spec": "doc/specification.rst",

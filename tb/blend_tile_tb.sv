@@ -1337,6 +1337,303 @@ module blend_tile_tb;
     credit_delay_high = 1;
   endtask
 
+  // Pack lanes by the packing rule
+  // A splat whose entries all went into the free lanes of the cycle before, or
+  // that has none, still takes one cycle of its own. A splat whose first cycle
+  // as the current splat is also its last is marked unsure when the next splat
+  // could fill its free lanes, because the rule does not say whether a splat
+  // that has only just reached the packer fills them.
+  function automatic void pack_splats(input logic [BIN_ENTRIES-1:0] masks[$], output int start[$], output bit unsure[$]);
+    logic [BIN_ENTRIES-1:0] left;
+    logic [BIN_ENTRIES-1:0] next;
+    int packer_cycle;
+    int free;
+    bit first;
+    start.delete();
+    unsure.delete();
+    packer_cycle = 0;
+    next = (masks.size() > 0) ? masks[0] : '0;
+    foreach (masks[index]) begin
+      left = next;
+      next = (index + 1 < masks.size()) ? masks[index + 1] : '0;
+      start.push_back(packer_cycle);
+      unsure.push_back(1'b0);
+      first = 1'b1;
+      while ($countones(left) > LANES) begin
+        repeat (LANES) left &= left - 1;
+        packer_cycle++;
+        first = 1'b0;
+      end
+      free = (left == '0) ? 0 : LANES - $countones(left);
+      if (index + 1 < masks.size()) begin
+        for (int entry = 0; entry < BIN_ENTRIES && free > 0; entry++) begin
+          if (left[entry] && next[entry]) begin
+            break;
+          end
+          if (next[entry]) begin
+            unsure[index] = unsure[index] | first;
+            next[entry] = 1'b0;
+            free--;
+          end
+        end
+      end
+      packer_cycle++;
+    end
+  endfunction
+
+  // Words of the packing passes
+  word_t packing_words[$];
+  int packing_depths[$];
+
+  function automatic word_t point_splat(input int x0, input int y0, input int entry, input int opacity);
+    return splat_word(x0 + 16 * (entry % 8), y0 + 16 * (entry / 8), 0, 0, 0, opacity, random_colour(), 0);
+  endfunction
+
+  // Retire every entry outside the kept set, then wait for the retirements
+  function automatic void retire_except(input int x0, input int y0, input logic [BIN_ENTRIES-1:0] kept);
+    for (int entry = 0; entry < BIN_ENTRIES; entry++) begin
+      if (!kept[entry]) begin
+        packing_words.push_back(point_splat(x0, y0, entry, 255));
+        packing_words.push_back(point_splat(x0, y0, entry, 255));
+      end
+    end
+    for (int index = 0; index < 12; index++) begin
+      packing_words.push_back(splat_word(x0 - 16 * 64, y0, 0, 0, 0, 10, random_colour(), 0));
+    end
+  endfunction
+
+  // Time a pass against the packing rule
+  // The FIFO stays full, so each credit returns a fixed number of words after
+  // the packer takes up a splat. The window leaves out the words around the
+  // pass's start and end, and the depth must be the same in every pass.
+  task automatic time_packing(input int x0, input int y0, input string name, input int window_start);
+    logic [BIN_ENTRIES-1:0] masks[$];
+    logic [BIN_ENTRIES-1:0] mask;
+    entry_t state[BIN_ENTRIES];
+    int serials[$];
+    int start[$];
+    bit unsure[$];
+    int window_end;
+    int depths[$];
+    longint offset;
+    bit steady;
+
+    // Expect each splat's mask and first cycle
+    foreach (state[entry]) begin
+      clear_entry(state[entry]);
+    end
+    foreach (packing_words[index]) begin
+      mask = '0;
+      for (int entry = 0; entry < BIN_ENTRIES; entry++) begin
+        if (covers(16'(x0), 16'(y0), 1, packing_words[index], entry)) begin
+          mask[entry] = (state[entry].transmittance != 0);
+          blend_entry(state[entry], alpha_of(16'(x0), 16'(y0), 1, packing_words[index], entry), packing_words[index]);
+        end
+      end
+      masks.push_back(mask);
+    end
+    pack_splats(masks, start, unsure);
+    window_end = masks.size() - 8;
+    for (int index = window_start - 4; index < window_end; index++) begin
+      if (unsure[index]) begin
+        fail($sformatf("packing case %s: splat %0d packs in a way that the rule leaves open", name, index));
+      end
+    end
+
+    // Send the pass
+    label = $sformatf("packing case %s", name);
+    send_pass_start(x0, y0, 1, random_colour());
+    foreach (packing_words[index]) begin
+      serials.push_back(send_splat(packing_words[index]));
+    end
+    send_pass_end();
+    wait_idle();
+
+    // Find the depths at which the credits follow the packer
+    for (int depth = 0; depth <= 6; depth++) begin
+      steady = 1'b1;
+      offset = pop_cycle[serials[window_start + depth]] - start[window_start];
+      for (int index = window_start; index < window_end - depth; index++) begin
+        steady &= (pop_cycle[serials[index + depth]] - start[index] == offset);
+      end
+      if (steady) begin
+        depths.push_back(depth);
+      end
+    end
+    if (packing_depths.size() == 0) begin
+      packing_depths = depths;
+    end else begin
+      packing_depths = packing_depths.find(depth) with (depths.sum() with (int'(item == depth)) > 0);
+    end
+    if (packing_depths.size() == 0) begin
+      for (int index = window_start; index < window_end; index++) begin
+        $display("[%0d] %s: splat %0d mask %h, packer cycle %0d, credit at %0d", cycle, name, index, masks[index], start[index],
+                 pop_cycle[serials[index]]);
+      end
+      fail($sformatf("packing case %s: the credits do not follow the packing rule", name));
+    end
+    packing_words.delete();
+  endtask
+
+  // Time repeated patterns against the packing rule
+  task automatic run_packing();
+    int x0;
+    int y0;
+    logic [BIN_ENTRIES-1:0] kept;
+    int count;
+    int first;
+    int size;
+    word_t splat;
+
+    // Five entries, then a splat that covers none
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    if (!find_rectangle(x0, y0, 1, 0, 4, 0, 0, splat)) begin
+      fail("packing case: no five-entry splat found");
+    end
+    for (int index = 0; index < 24; index++) begin
+      packing_words.push_back(paint(splat, 1, 128));
+      packing_words.push_back(splat_word(x0 - 16 * 64, y0, 0, 0, 0, 10, random_colour(), 0));
+    end
+    time_packing(x0, y0, "five entries, then none", 8);
+
+    // Full-bin splats over seven entries in a row
+    for (first = 0; first + 7 <= BIN_ENTRIES; first++) begin
+      x0 = random_origin_x(1);
+      y0 = random_origin_y(1);
+      kept = '0;
+      for (int entry = first; entry < first + 7; entry++) begin
+        kept[entry] = 1'b1;
+      end
+      retire_except(x0, y0, kept);
+      count = packing_words.size();
+      for (int index = 0; index < 40; index++) begin
+        packing_words.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+      end
+      time_packing(x0, y0, $sformatf("entries %0d to %0d", first, first + 6), count + 8);
+    end
+    $display("[%0d] packing: seven-entry runs at every start timed", cycle);
+
+    // Fill the last lanes from the top row
+    // Each case keeps one entry set, with every splat full-bin or a rectangle
+    // over the set, so that the next splat's remainder after a fill is four.
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    retire_except(x0, y0, 32'hFC00_0000);
+    count = packing_words.size();
+    for (int index = 0; index < 40; index++) begin
+      packing_words.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+    end
+    time_packing(x0, y0, "entries 26 to 31", count + 8);
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    retire_except(x0, y0, 32'hFC00_0001);
+    count = packing_words.size();
+    for (int index = 0; index < 40; index++) begin
+      packing_words.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+    end
+    time_packing(x0, y0, "entries 0 and 26 to 31", count + 8);
+    for (first = 26; first <= 27; first++) begin
+      x0 = random_origin_x(1);
+      y0 = random_origin_y(1);
+      if (!find_rectangle(x0, y0, 1, first - 24, first - 20, 3, 3, splat)) begin
+        fail("packing case: no five-entry splat found in the last row");
+      end
+      kept = 32'h0000_0003;
+      for (int entry = first; entry < first + 5; entry++) begin
+        kept[entry] = 1'b1;
+      end
+      retire_except(x0, y0, kept);
+      count = packing_words.size();
+      for (int index = 0; index < 20; index++) begin
+        packing_words.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+        packing_words.push_back(paint(splat, 1, 128));
+      end
+      time_packing(x0, y0, $sformatf("entries 0, 1 and %0d to %0d", first, first + 4), count + 8);
+    end
+
+    // Full-bin splats over random entry sets
+    for (int round = 0; round < 40; round++) begin
+      x0 = random_origin_x(1);
+      y0 = random_origin_y(1);
+      size = (round % 8 == 0) ? 6 : pick(6, 13);
+      kept = '0;
+      while ($countones(kept) < size) begin
+        kept[pick(0, BIN_ENTRIES - 1)] = 1'b1;
+      end
+      retire_except(x0, y0, kept);
+      count = packing_words.size();
+      for (int index = 0; index < 40; index++) begin
+        packing_words.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+      end
+      time_packing(x0, y0, $sformatf("%0d entries %h", size, kept), count + 8);
+    end
+    $display("[%0d] packing: %0d bins checked, credits %0d words behind the packer", cycle, bins_checked, packing_depths[0]);
+
+    // Fill from sparse entry sets
+    // Small splats over a few kept entries end with one to three lanes free, and
+    // the next splat's entries land in every lane of the fill.
+    for (int round = 0; round < 48; round++) begin
+      int low;
+      int high;
+      int top_row;
+      int bottom_row;
+      int entry;
+      int opacity;
+      word_t splats[$];
+      x0 = random_origin_x(1);
+      y0 = random_origin_y(1);
+      size = pick(3, 12);
+      kept = '0;
+      if (round < 16) begin
+        kept[15 - round % 16] = 1'b1;
+        while ($countones(kept) < size) begin
+          kept[pick(16, BIN_ENTRIES - 1)] = 1'b1;
+        end
+      end else begin
+        while ($countones(kept) < size) begin
+          kept[pick(0, BIN_ENTRIES - 1)] = 1'b1;
+        end
+      end
+      retire_except(x0, y0, kept);
+      splats = packing_words;
+      packing_words.delete();
+      for (int index = 0; index < 24; index++) begin
+        case (pick(0, 3))
+          0: splat = full_bin_splat(x0, y0, 1, 1, 128);
+          1: begin
+            low = pick(0, 3);
+            high = pick(low, 3);
+            if (!find_rectangle(x0, y0, 1, 0, 7, low, high, splat)) begin
+              splat = full_bin_splat(x0, y0, 1, 1, 128);
+            end
+            splat = paint(splat, 1, 128);
+          end
+          2: begin
+            low = pick(0, 7);
+            high = pick(low, 7);
+            top_row = pick(0, 1);
+            bottom_row = pick(2, 3);
+            if (!find_rectangle(x0, y0, 1, low, high, top_row, bottom_row, splat)) begin
+              splat = place(x0, y0, 1, low, 0, 0, 0, 0, 0);
+            end
+            splat = paint(splat, 1, 128);
+          end
+          default: begin
+            entry = pick(0, BIN_ENTRIES - 1);
+            opacity = pick(1, 128);
+            splat = point_splat(x0, y0, entry, opacity);
+          end
+        endcase
+        splats.push_back(splat);
+      end
+      label = $sformatf("packing fill round %0d, %0d entries %h", round, size, kept);
+      queue_pass(x0, y0, 1, random_colour(), splats);
+    end
+    wait_idle();
+    $display("[%0d] packing: sparse fills, %0d bins checked", cycle, bins_checked);
+  endtask
+
   // Select the test
   initial begin
     int seed;
@@ -1358,6 +1655,7 @@ module blend_tile_tb;
       "forward": run_forward();
       "reset_pass": run_reset_pass();
       "reset": run_reset();
+      "packing": run_packing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -1731,6 +1731,179 @@ module sajama_fsc_tb;
     check_status();
   endtask
 
+  // Tile streams: entry sets, fills and forwarding in chosen tiles
+  function automatic word_t entry_splat(input bin_t bin, input int entry, input int opacity);
+    return make_splat(int'(bin.x0) + 16 * bin.step * (entry % 8), int'(bin.y0) + 16 * bin.step * (entry / 8), 0, 0, 0,
+                      opacity, random_colour(), 0);
+  endfunction
+
+  // Cover the whole bin, and the edge rows of the bins above and below
+  function automatic word_t whole_bin_splat(input bin_t bin);
+    return make_splat(int'(bin.x0) + 56, int'(bin.y0) + 24, conic_term(random_range(120, 400)), random_range(-8, 8),
+                      conic_term(random_range(120, 400)), random_range(8, 100), random_colour(), 4);
+  endfunction
+
+  // Cover the top two rows from above, or the bottom two from below
+  function automatic word_t rows_splat(input bin_t bin, input bit top);
+    return make_splat(int'(bin.x0) + 56, int'(bin.y0) + (top ? -40 : 88), conic_term(random_range(120, 400)), random_range(-8, 8),
+                      conic_term(random_range(120, 400)), random_range(8, 100), random_colour(), 4);
+  endfunction
+
+  function automatic void retire_except(input bin_t bin, input logic [31:0] kept, inout word_t words[$]);
+    for (int entry = 0; entry < 32; entry++) begin
+      if (!kept[entry]) begin
+        words.push_back(entry_splat(bin, entry, 255));
+        words.push_back(entry_splat(bin, entry, 255));
+      end
+    end
+  endfunction
+
+  task automatic test_tiles();
+    frame_config_t full;
+    frame_config_t half;
+    bin_t schedule[$];
+    word_t words[$];
+    logic [31:0] kept;
+    int cases[10][2];
+    int order[32];
+    int first_log;
+    int strays;
+    int busy;
+    int neighbour;
+    longint span;
+    watchdog_limit = 30000;
+    full = make_config(5, 1, 0, 0, 4095, 4095, 4095, random_colour(), 4095);
+    half = make_config(2, 1, 0, 0, 0, 4095, 4095, random_colour(), 4095);
+    bring_up(full);
+    configure(half);
+    repeat (TAKE_MARGIN + 1) @(posedge ring_clk);
+    ready_mode = READY_ALWAYS;
+    valid_gap_percent = 0;
+
+    // Full rate, ten passes
+    // Tile 2 keeps entry 15 and a run from 16 up, which tests the prefix
+    // counts of the lanes' first entries. Tile 5 loses its entries one by one,
+    // and splats over all rows or two of them fill from one another. Tile 7
+    // takes 2 x 2 splats, each followed by a one-entry splat on its last entry,
+    // which lane 0 takes from lane 3 in the next cycle.
+    cases = '{'{18, 2}, '{19, 3}, '{20, 3}, '{24, 1}, '{25, 1}, '{29, 1}, '{29, 2}, '{30, 1}, '{30, 3}, '{21, 2}};
+    frame_bins(full, schedule);
+    words = {};
+    words.push_back(control_word(KIND_FRAME_START, newest_number));
+    for (int pass = 0; pass < 10; pass++) begin
+      bin_t bin;
+
+      // Retire tile 2's entries outside its case
+      bin = schedule[8 * pass + 2];
+      kept = 32'h0000_8000;
+      for (int entry = cases[pass][0] - cases[pass][1] + 1; entry <= cases[pass][0] + 1; entry++) begin
+        kept[entry] = 1'b1;
+      end
+      retire_except(bin, kept, words);
+
+      // Retire tile 5's entries down to sixteen, then one by one
+      bin = schedule[8 * pass + 5];
+      foreach (order[index]) begin
+        order[index] = index;
+      end
+      foreach (order[index]) begin
+        int other;
+        int swap;
+        other = random_range(index, 31);
+        swap = order[index];
+        order[index] = order[other];
+        order[other] = swap;
+      end
+      for (int index = 0; index < 29; index++) begin
+        words.push_back(entry_splat(bin, order[index], 255));
+        words.push_back(entry_splat(bin, order[index], 255));
+        if (index >= 16) begin
+          words.push_back(rows_splat(bin, 1'b0));
+          words.push_back(whole_bin_splat(bin));
+          words.push_back(rows_splat(bin, 1'b1));
+          words.push_back(whole_bin_splat(bin));
+        end
+      end
+
+      // Squares and their last entries
+      bin = schedule[8 * pass + 7];
+      for (int group = 0; group < 3; group++) begin
+        words.push_back(whole_bin_splat(bin));
+        for (int pair = 0; pair < 4; pair++) begin
+          int column;
+          int row;
+          column = random_range(0, 6);
+          row = random_range(0, 2);
+          words.push_back(make_splat(int'(bin.x0) + 16 * column + 8, int'(bin.y0) + 16 * row + 8,
+                                     conic_term(random_range(16, 64)), 0, conic_term(random_range(16, 64)),
+                                     random_range(40, 200), random_colour(), 1));
+          words.push_back(entry_splat(bin, 8 * (row + 1) + column + 1, random_range(40, 200)));
+        end
+      end
+
+      // Whole-bin splats over tile 2's case
+      for (int index = 0; index < 4; index++) begin
+        words.push_back(whole_bin_splat(schedule[8 * pass + 2]));
+      end
+      words.push_back(control_word(KIND_PASS_END, 8'(random_word())));
+    end
+    words.push_back(control_word(KIND_FRAME_END, 8'(random_word())));
+    queue_words(words);
+    wait_output_done();
+    $display("[cycle %0d] tiles: entry sets in tiles 2 and 5, forwarding from lane 3 to lane 0 in tile 7", cycle);
+
+    // Half rate: the feeder's overlap test
+    // Eight whole-bin splats fill tile 1's FIFO. One-entry splats on the first
+    // columns of the bin to its right follow, which no other tile needs, so
+    // the input takes them as fast as that tile packs them.
+    frame_bins(half, schedule);
+    busy = 1;
+    neighbour = -1;
+    foreach (schedule[index]) begin
+      if (schedule[index].y0 == schedule[busy].y0 && schedule[index].x0 == schedule[busy].x0 + 16'sd256) begin
+        neighbour = index;
+      end
+    end
+    if (schedule.size() != 8 || neighbour < 0) begin
+      fail("tiles case: the half-rate screen has no bin beside tile 1");
+    end
+    words = {};
+    words.push_back(control_word(KIND_FRAME_START, newest_number));
+    for (int index = 0; index < 8; index++) begin
+      words.push_back(make_splat(int'(schedule[busy].x0) + 112, int'(schedule[busy].y0) - 16, conic_term(random_range(200, 600)), 0,
+                                 conic_term(random_range(200, 600)), random_range(20, 120), random_colour(), 7));
+    end
+    strays = 16;
+    for (int index = 0; index < strays; index++) begin
+      words.push_back(entry_splat(schedule[neighbour], 8 * (index % 4) + index / 4, random_range(20, 120)));
+    end
+    for (int index = 1; index < words.size(); index++) begin
+      for (int bin = 0; bin < 8; bin++) begin
+        int covered;
+        covered = 0;
+        for (int entry = 0; entry < 32; entry++) begin
+          covered += int'(covers(schedule[bin].x0, schedule[bin].y0, schedule[bin].step, words[index], entry));
+        end
+        if (covered != ((index <= 8) ? ((bin == busy) ? 32 : 0) : ((bin == neighbour) ? 1 : 0))) begin
+          fail($sformatf("tiles case: word %0d covers %0d entries of bin %0d", index, covered, bin));
+        end
+      end
+    end
+    words.push_back(control_word(KIND_PASS_END, 8'(random_word())));
+    words.push_back(control_word(KIND_FRAME_END, 8'(random_word())));
+    first_log = splat_log_cycle.size();
+    queue_words(words);
+    wait_output_done();
+
+    // Each one-entry splat takes at most two packer cycles; allow 16 cycles of pipeline
+    span = splat_log_cycle[first_log + 8 + strays - 1] - splat_log_cycle[first_log + 8];
+    $display("[cycle %0d] tiles: %0d one-entry splats beside a full FIFO taken in %0d cycles", cycle, strays, span);
+    if (span > 2 * strays + 16) begin
+      fail($sformatf("%0d one-entry splats for one tile took %0d cycles while a tile that they miss was busy", strays, span));
+    end
+    check_status();
+  endtask
+
   // Watchdog and main sequence
   initial begin
     forever begin
@@ -1774,6 +1947,7 @@ module sajama_fsc_tb;
       "edges": test_edges();
       "resets": test_resets();
       "errors": test_errors();
+      "tiles": test_tiles();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
