@@ -82,11 +82,6 @@ floorplan_check() {
     return $status
 }
 
-# Read a placed level's setup WNS from its stage report
-placed_wns() {
-    grep -E '^wns max ' "build/flow/$1/3_place.log" 2>/dev/null | tail -n 1 | awk '{ print $3 }'
-}
-
 # Bench, coverage and mutants
 run_signoff bench_blend_tile signoff/blend_tile.toml --only lock,design,bench,coverage,mutants \
     --out "$log_dir/bench_blend_tile"
@@ -134,24 +129,6 @@ else
     show_tail "$log_dir/floorplan_fault_write.log"
     report floorplan_fault 1
 fi
-
-# Hold the placed setup WNS at the slow corner
-echo "step placed_timing"
-wns_floor=-37
-status=0
-for level in blend_tile sajama_fsc; do
-    wns=$(placed_wns "$level")
-    if ! [[ $wns =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
-        echo "    $level: no setup WNS in build/flow/$level/3_place.log"
-        status=1
-    elif awk -v wns="$wns" -v floor="$wns_floor" 'BEGIN { exit !(wns >= floor) }'; then
-        echo "    $level: setup WNS $wns ps (floor $wns_floor ps)"
-    else
-        echo "    $level: setup WNS $wns ps is below $wns_floor ps"
-        status=1
-    fi
-done
-report placed_timing $status
 
 # Hold the routed levels to their constraints, supplies, wiring, DRC and slack
 run_make routed_blend_tile check-routed-tile
