@@ -100,7 +100,10 @@ Power
 The tile carries M1/M2 rails and M5/M6 straps, with its supply pins on M6.
 The top repeats that grid, adds M7 straps that join the tiles' M6 pins, and
 M8/M9 straps under an assumed bump array, each rail on a 50 um grid of 16 um
-pads on M9. M5 straps cross every SRAM's M4 supply pins. The 3% static drop is
+pads on M9, the VSS pads a quarter pitch east and half a pitch north of the
+VDD pads. M8 carries a pair of straps every 6.25 um and M9 a strap of each
+rail every 25 um, because straps on those layers may be no wider than 2 um and
+the SRAM corner needs that much metal (``runs/06_top_routed.rst``). M5 straps cross every SRAM's M4 supply pins. The 3% static drop is
 shared 0.5% in the tile and 2.5% at the top, with 3 mW assumed for each SRAM.
 
 Vt

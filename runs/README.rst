@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record here. The pictures are made by
-``make pictures`` from the placed DEFs.
+Each run that decided something has a record here. The placed pictures are made by
+``make pictures``, and the routed ones by ``make tile-picture`` and ``make top-picture``.
+``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off
+command's record check compares against.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +63,21 @@ Each run that decided something has a record here. The pictures are made by
      -
      -
      - 143,777 um2 with macros
+   * - ``05_tile_routed``
+     - tile
+     - GDS, whole sign-off
+     - +10.7 (extracted); +14.5 at sign-off
+     - 0
+     - +13.4 (FF); +12.1 at sign-off
+     - none
+     - 0
+     - die 15,627 um2, routed 62.1%
+   * - ``06_top_routed``
+     - top
+     - GDS on the routed tile
+     - +3.5 (extracted)
+     - 0
+     - +5.3
+     - none
+     - 0
+     - die 186,656 um2
