@@ -61,7 +61,7 @@ run_signoff sajama_fsc
 run_make routed check-routed
 run_make equivalence equiv
 run_make scan_and_reset sim-checks
-run_make physical check-phys
+run_make physical -k check-phys
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -74,7 +74,8 @@ fit. The same check then passed::
     drop/VDD 2.3253 % (at most 2.5), 16.3 mV at u_row_buffer.g_bank[0].u_sram.u_macro
     drop/VSS 1.3189 % (at most 2.5), 9.23 mV at u_tile5
 
-With the tile's 0.43%, the two levels add to 2.76% against 3%. The SRAMs'
+With the tile's drops, the two levels add to 2.73% on VDD and 1.75% on VSS
+against 3% (``make check-ir``). The SRAMs'
 power is the assumed 3 mW each, so these drops are estimates.
 
 Other findings
