@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_full_bin_splat_cycles"
 max = 8.0
+
+# Outline frozen at RTL freeze: 114.156 x 136.890 um, sized for 62% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15630

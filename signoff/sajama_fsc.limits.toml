@@ -96,3 +96,8 @@ max = 8.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# Outline frozen at RTL freeze: an L shape in a 720.144 x 311.040 um box, counted as its box
+[[goal]]
+figure = "die_area_um2"
+max = 224000
