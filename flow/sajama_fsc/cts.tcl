@@ -135,6 +135,9 @@ foreach inst $srams {
 }
 global_connect
 
+# Stitch the scan chains again by clock leaf
+source flow/common/scan_reorder.tcl
+
 # Legalize the tree
 detailed_placement
 
