@@ -33,6 +33,12 @@ $(TOP_FLOW)/6_final.gds: $(TOP_FLOW)/5_3_fill.odb flow/sajama_fsc/final.tcl $(TO
 	@test -s $(TOP_FLOW)/6_final.def
 	@test -s $@
 
+# Hold buffers by interface
+.PHONY: top-hold-census
+top-hold-census: $(TOP_FLOW)/6_final.gds flow/common/hold_census.tcl
+	CENSUS_DATABASE=$(TOP_FLOW)/6_final.odb $(PNR) flow/common/hold_census.tcl | grep '^hold buffers' \
+		| tee $(TOP_FLOW)/hold_census.txt
+
 # Picture of the routed top
 .PHONY: top-picture
 top-picture: runs/sajama_fsc_routed.png
