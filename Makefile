@@ -139,3 +139,5 @@ pictures: $(TILE_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 
 # Equivalence
 include tools/equiv.mk
+
+include flow/views.mk

@@ -1,0 +1,109 @@
+# Hand-off views
+
+VIEWS := build/views
+VIEWS_THREADS := 4
+VIEWS_PNR = $(subst -threads $(THREADS),-threads $(VIEWS_THREADS),$(PNR))
+VIEW_MODES := func scan_shift
+TOP_VIEW_CORNERS := slow fast
+TOP_VIEW_SDC := $(TOP_FLOW)/sajama_fsc.views.sdc
+
+# Record the commit of each written file
+# The manifest takes the last line for each file, so a file that make leaves alone keeps the
+# commit that it was built from.
+view_stamp = echo "$(notdir $(1)) $$(git describe --always --dirty)" >> $(VIEWS)/built.txt
+
+VIEW_FILES := \
+	$(foreach level,blend_tile sajama_fsc,$(addprefix $(VIEWS)/$(level),.gds .lef .v .pg.v _slow.spef _fast.spef \
+		$(VIEW_MODES:%=.%.sdc))) \
+	$(TILE_CORNERS:%=$(VIEWS)/blend_tile_%.lib) $(TOP_VIEW_CORNERS:%=$(VIEWS)/sajama_fsc_%.lib)
+
+.PHONY: views
+views: $(VIEWS)/manifest.txt
+
+$(VIEWS)/manifest.txt: $(VIEW_FILES) flow/views_manifest.py
+	python3 flow/views_manifest.py $(VIEWS) > $@.new
+	mv $@.new $@
+	cat $@
+
+# Name the final databases
+# Each level's final stage writes its database beside the GDS, which is the stage's target.
+$(TILE_FLOW)/6_final.odb: $(TILE_FLOW)/6_final.gds
+	@test -s $@
+
+$(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.gds
+	@test -s $@
+
+# Check the thread count and make the folder
+$(VIEWS)/.folder:
+	@case "$(VIEWS_PNR) " in *"-threads $(VIEWS_THREADS) "*) ;; *) echo "no -threads $(VIEWS_THREADS) in: $(VIEWS_PNR)"; exit 1 ;; esac
+	mkdir -p $(VIEWS)
+	touch $@
+
+# Copy the layouts, constraints and the tile's views
+$(VIEWS)/blend_tile.gds: $(TILE_FLOW)/6_final.gds | $(VIEWS)/.folder
+	cp $< $@
+	@$(call view_stamp,$@)
+
+$(VIEWS)/sajama_fsc.gds: $(TOP_FLOW)/6_final.gds | $(VIEWS)/.folder
+	cp $< $@
+	@$(call view_stamp,$@)
+
+$(VIEWS)/blend_tile.lef $(TILE_CORNERS:%=$(VIEWS)/blend_tile_%.lib): $(VIEWS)/%: $(TILE_FLOW)/% | $(VIEWS)/.folder
+	cp $< $@
+	@$(call view_stamp,$@)
+
+$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)/.folder
+	cp $< $@
+	@$(call view_stamp,$@)
+
+# Write the netlists and parasitics
+# The kit has one set of extraction rules, so the fast corner's file is the slow corner's. The
+# netlists take the SPEF's time, so that make counts them as written with it.
+$(VIEWS)/blend_tile_slow.spef: $(TILE_FLOW)/6_final.odb flow/common/handoff.tcl $(TILE_SETTINGS) | $(VIEWS)/.folder
+	DESIGN_NAME=blend_tile FLOW_SETTINGS=flow/blend_tile/settings.tcl VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) \
+		VIEW_SPEF=$@ $(VIEWS_PNR) -log $(VIEWS)/blend_tile_handoff.log flow/common/handoff.tcl
+	@test -s $@ && test -s $(VIEWS)/blend_tile.v && test -s $(VIEWS)/blend_tile.pg.v
+	@touch -r $@ $(VIEWS)/blend_tile.v $(VIEWS)/blend_tile.pg.v
+	@$(call view_stamp,$(VIEWS)/blend_tile.v) && $(call view_stamp,$(VIEWS)/blend_tile.pg.v) && $(call view_stamp,$@)
+
+$(VIEWS)/sajama_fsc_slow.spef: $(TOP_FLOW)/6_final.odb flow/common/handoff.tcl $(TOP_SCRIPTS) | $(VIEWS)/.folder
+	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) \
+		VIEW_SPEF=$@ $(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_handoff.log flow/common/handoff.tcl
+	@test -s $@ && test -s $(VIEWS)/sajama_fsc.v && test -s $(VIEWS)/sajama_fsc.pg.v
+	@touch -r $@ $(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc.pg.v
+	@$(call view_stamp,$(VIEWS)/sajama_fsc.v) && $(call view_stamp,$(VIEWS)/sajama_fsc.pg.v) && $(call view_stamp,$@)
+
+$(VIEWS)/blend_tile.v $(VIEWS)/blend_tile.pg.v: $(VIEWS)/blend_tile_slow.spef
+	@test -s $@
+
+$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc.pg.v: $(VIEWS)/sajama_fsc_slow.spef
+	@test -s $@
+
+$(VIEWS)/%_fast.spef: $(VIEWS)/%_slow.spef
+	ln -f $< $@
+	@$(call view_stamp,$@)
+
+# Write the top's abstract
+$(VIEWS)/sajama_fsc.lef: $(TOP_FLOW)/6_final.odb flow/sajama_fsc/abstract.tcl $(TOP_SCRIPTS) | $(VIEWS)/.folder
+	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_LEF=$@ \
+		$(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_lef.log flow/sajama_fsc/abstract.tcl
+	@test -s $@
+	@$(call view_stamp,$@)
+
+# Write the top's timing views
+# Each corner is written in a session of its own with only its libraries and the tile's view of
+# the same corner. The SDC loses its driving cells, which the model would otherwise add to every
+# arc.
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(TOP_FLOW)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(TOP_VIEW_CORNERS:%=$(VIEWS)/sajama_fsc_%.lib): $(VIEWS)/sajama_fsc_%.lib: $(TOP_FLOW)/6_final.odb $(VIEWS)/sajama_fsc_%.spef \
+		$(TOP_VIEW_SDC) $(TILE_VIEWS)/blend_tile_%.lib flow/sajama_fsc/timing_view.tcl $(TOP_SCRIPTS)
+	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) \
+		VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/sajama_fsc_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) \
+		VIEW_TILE_LIB=$(TILE_VIEWS)/blend_tile_$*.lib $(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_$*.log \
+		flow/sajama_fsc/timing_view.tcl
+	@test -s $@
+	@$(call view_stamp,$@)
