@@ -107,3 +107,6 @@ $(TOP_VIEW_CORNERS:%=$(VIEWS)/sajama_fsc_%.lib): $(VIEWS)/sajama_fsc_%.lib: $(TO
 		flow/sajama_fsc/timing_view.tcl
 	@test -s $@
 	@$(call view_stamp,$@)
+
+# Checks of the top's views
+include checks/views/checks.mk

@@ -1,0 +1,31 @@
+# View checks
+
+VIEWS_CHECK := build/viewchecks
+VIEWS_CHECK_FAULTS := $(VIEWS_CHECK)/faults
+
+# Check commands
+# The LEF check takes the LEF, the routed database and a work folder.
+views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_FLOW)/6_final.odb $(2)
+
+.PHONY: check-views check-views-lef check-views-faults
+
+check-views: check-views-lef
+
+# Compare the top's LEF with its routed database
+check-views-lef: $(VIEWS)/sajama_fsc.lef
+	$(call views_lef,$<,$(VIEWS_CHECK)/lef)
+
+# Show the checks failing on damaged views
+# Each damage is a sed rule in tests/cases/. A fault passes only if the check exits 1 with its
+# own FAIL line, not by a crash.
+define views_fault
+	@mkdir -p $(VIEWS_CHECK_FAULTS)
+	sed -f tests/cases/$(1).sed $(2) > $(VIEWS_CHECK_FAULTS)/$(notdir $(2))
+	@! cmp -s $(2) $(VIEWS_CHECK_FAULTS)/$(notdir $(2)) || { echo "FAIL  fault/$(1): the rule changed nothing"; exit 1; }
+	@$(3) > $(VIEWS_CHECK_FAULTS)/$(1).log 2>&1; status=$$?; tail -n 4 $(VIEWS_CHECK_FAULTS)/$(1).log; \
+	if [ $$status -eq 1 ] && grep -q '$(4)' $(VIEWS_CHECK_FAULTS)/$(1).log; then echo "PASS  fault/$(1): the check failed"; \
+	else echo "FAIL  fault/$(1): exit $$status without '$(4)'"; exit 1; fi
+endef
+
+check-views-faults: $(VIEWS)/sajama_fsc.lef
+	$(call views_fault,views_lef_fault,$(VIEWS)/sajama_fsc.lef,$(call views_lef,$(VIEWS_CHECK_FAULTS)/sajama_fsc.lef,$(VIEWS_CHECK_FAULTS)/lef),^fault: pin shape)
