@@ -2,20 +2,32 @@
 
 VIEWS_CHECK := build/viewchecks
 VIEWS_CHECK_FAULTS := $(VIEWS_CHECK)/faults
+view_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # Check commands
-# The LEF check takes the LEF, the routed database and a work folder.
+# The LEF check takes the LEF, the routed database and a work folder; the Liberty check a corner,
+# the view, the routed netlist and SPEF, the tile's views and a work folder.
 views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_FLOW)/6_final.odb $(2)
+views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py $(call view_corner,$(1)) $(2) \
+	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(TILE_VIEWS)/blend_tile_$(1).lib $(TILE_LEF) $(3)
 
-.PHONY: check-views check-views-lef check-views-faults
+.PHONY: check-views check-views-lef check-views-liberty check-views-liberty-slow check-views-liberty-fast \
+	check-views-faults
 
-check-views: check-views-lef
+check-views: check-views-lef check-views-liberty
 
 # Compare the top's LEF with its routed database
 check-views-lef: $(VIEWS)/sajama_fsc.lef
 	$(call views_lef,$<,$(VIEWS_CHECK)/lef)
 
-# Show the checks failing on damaged views
+# Compare the top's Liberty with its routed netlist
+check-views-liberty: check-views-liberty-slow check-views-liberty-fast
+
+check-views-liberty-slow check-views-liberty-fast: check-views-liberty-%: $(VIEWS)/sajama_fsc_%.lib \
+		$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_%.spef
+	$(call views_liberty,$*,$<,$(VIEWS_CHECK)/liberty_$*)
+
+# Show both checks failing on damaged views
 # Each damage is a sed rule in tests/cases/. A fault passes only if the check exits 1 with its
 # own FAIL line, not by a crash.
 define views_fault
@@ -27,5 +39,6 @@ define views_fault
 	else echo "FAIL  fault/$(1): exit $$status without '$(4)'"; exit 1; fi
 endef
 
-check-views-faults: $(VIEWS)/sajama_fsc.lef
+check-views-faults: $(VIEWS)/sajama_fsc.lef $(VIEWS)/sajama_fsc_slow.lib $(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_slow.spef
 	$(call views_fault,views_lef_fault,$(VIEWS)/sajama_fsc.lef,$(call views_lef,$(VIEWS_CHECK_FAULTS)/sajama_fsc.lef,$(VIEWS_CHECK_FAULTS)/lef),^fault: pin shape)
+	$(call views_fault,views_liberty_fault,$(VIEWS)/sajama_fsc_slow.lib,$(call views_liberty,slow,$(VIEWS_CHECK_FAULTS)/sajama_fsc_slow.lib,$(VIEWS_CHECK_FAULTS)/liberty),^FAIL: [0-9]* of [0-9]* arcs)
