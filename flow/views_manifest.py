@@ -71,6 +71,8 @@ def main():
     print("libraries. The SRAM has a typical view alone, which every corner takes.")
     print("The top's Liberty is written from its routed database and the SPEF above, with propagated")
     print("clocks and the functional SDC without its driving cells.")
+    print("A commit is that of the checkout when make wrote the file here. A file copied from a level's")
+    print("flow folder is as new as that folder's build, which a clean checkout makes at the same commit.")
 
 
 if __name__ == "__main__":
