@@ -1,94 +1,474 @@
 Integration notes
 =================
 
-Sajama-FSC is handed to chip integration as one hard macro, ``sajama_fsc``,
-with its GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. The SoC places
-two of them, one for each eye. This page lists what the neighbours of the
-block must do. Ports and formats are in the interface specification.
+Sajama-FSC reaches chip integration as one hard macro, ``sajama_fsc``, an
+L-shaped block with eight ``blend_tile`` instances and twelve SRAMs inside.
+The SoC places two of them, one for each eye. This guide gives you the views,
+the outline and pins, the clocks and port budgets, the reset sequence, the
+power connection and the test ports. Port functions and protocols are in the
+interface specification.
 
-Neighbours
-----------
+Unless a row says otherwise, the figures come from the routed top and tile of
+commit ``42882b4``, read by ``make views`` and ``make check-views`` on commit
+``fe0c3a6``.
+
+Views
+-----
+
+You build every view of both levels from a clean checkout with
+``make views``. It writes them to ``build/views/``, together with
+``manifest.txt``, which lists each file with its level, corner, mode and the
+commit it was built from.
 
 .. list-table::
    :header-rows: 1
 
-   * - Neighbour
-     - Edge
+   * - File
+     - Contents
+     - Corners or modes
+   * - ``sajama_fsc.gds``, ``blend_tile.gds``
+     - layout, the tile's cells merged into the top's
+     -
+   * - ``sajama_fsc.lef``, ``blend_tile.lef``
+     - abstract
+     -
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - final netlist without and with supply pins
+     -
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed layout
+     - slow, fast (one RC set)
+   * - ``sajama_fsc_CORNER.lib``
+     - timing model of the top
+     - slow, fast
+   * - ``blend_tile_CORNER.lib``
+     - timing model of the tile
+     - slow, typical, fast
+   * - ``LEVEL.MODE.sdc``
+     - constraints
+     - ``func``, ``scan_shift``
+
+The corners are those of the ASAP7 libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Supply
+     - Temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+The kit has one set of extraction rules, with no minimum or maximum RC. The
+slow and fast SPEF of a level are therefore the same extraction (the second
+is a hard link to the first), and the corners differ in their cell libraries
+alone. The SRAM has only a typical view, which every corner takes.
+
+The top's Liberty is written from the routed database and the SPEF above,
+with propagated clocks, each corner in a session of its own with only that
+corner's libraries and the tile's view of the same corner. Its SDC is the
+functional one without ``set_driving_cell``, because the model would otherwise
+add the driver's delay to every arc. ``scan_en`` is left free, so the shift
+paths are in the model, and you hold it in each of your modes.
+
+``make check-views`` checks the top's two views against the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Result
+   * - ``check-views-lef``
+     - every pin shape (name, layer, box), the size and the obstructions of the
+       LEF read into an empty design, against the routed database
+     - pass, 309 pins with 440 shapes
+   * - ``check-views-liberty``
+     - 30 boundary arcs timed from the Liberty and from the routed netlist
+       with its SPEF, at SS and FF, within 1% or 2 ps (whichever is larger)
+     - pass, worst difference 0.8 ps at both corners
+
+``make check-views-faults`` shows each check failing on a damaged copy (a pin
+moved to another layer, and swapped setup and hold checks of
+``splat_in_valid``). The arc check samples 15 of the 307 signal ports, so an
+error in an arc of another port would go unseen. The tile's views are not
+checked against its layout here.
+
+Outline and pins
+----------------
+
+The die is a 720.144 x 311.040 um box with a notch of 240.084 x 155.520 um cut
+from its southeast corner, from (480.060, 0) to (720.144, 155.520). The notch
+is left for the display-link controller, and the block has no cell, wire or
+obstruction there.
+
+LEF cannot carry this outline as a polygon, because the kit's technology LEF
+defines no OVERLAP layer. ``SIZE`` is therefore the box, and the obstructions
+on M1 to M7 and the layers below cover the L shape alone, so that your router
+can use the notch. M8 and M9 have no obstruction. The block's own M8 and M9
+straps are there (see Power), so the chip must run nothing on M8 or M9 over
+the block other than its power onto the block's M9 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
      - Ports
-     - Budget outside the block
-   * - sort unit
-     - west
-     - ``splat_in_*``, with ``clk`` and ``rst_n``
+     - Neighbour
+   * - west, x = 0, y = 139.164 to 171.852 um along the spine
+     - M4
+     - ``splat_in_valid``, ``splat_in_ready``, ``splat_in_data[127:0]``,
+       ``clk``, ``rst_n`` (132 pins)
+     - sort unit
+   * - notch's top edge, y = 155.520 um (0.1 um back), x = 529.164 to
+       671.052 um
+     - M5
+     - ``pix_out_valid``, ``pix_out_ready``, ``pix_out_data[63:0]`` (66 pins)
+     - display-link controller
+   * - north, y = 311.040 um, x = 479.196 to 570.780 um
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*`` (36 pins)
+     - register ring
+   * - south, y = 0, x = 116.412 to 363.612 um, in the channels between the
+       southern tiles
+     - M5
+     - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en`` (73 pins)
+     - scan controller
+   * - area, on the M9 straps
+     - M9
+     - ``VDD`` (64 pads), ``VSS`` (69 pads)
+     - bump array
+
+Every signal pin is 0.24 um deep, of the layer's least width, and centred on
+a track of the kit's grid (12 nm past a multiple of 48 nm).
+
+Orientation
+-----------
+
+The LEF declares ``SYMMETRY X Y``, so the block may be placed N, FN, FS or S.
+A flip keeps every layer's direction, and the outline's width and height are
+whole multiples of the site (0.054 x 0.270 um) and of the M4 and M5 pitch
+(0.048 um). A flip moves the pins by half a track, which the instance's
+origin must take up. A rotation by 90 degrees would turn every layer against
+its direction and is not allowed. The pin positions above are those of N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Notch
+     - Sort-unit pins
+     - Origin on the kit's tracks and sites
+   * - N
+     - southeast
+     - west edge
+     - x a multiple of 0.432 um, y a multiple of 2.16 um
+   * - FN
+     - southwest
+     - east edge
+     - x = 0.216 um + a multiple of 0.432 um, y as in N
+   * - FS
+     - northeast
+     - west edge
+     - x as in N, y = 1.08 um + a multiple of 2.16 um
+   * - S
+     - northwest
+     - east edge
+     - x as in FN, y as in FS
+
+The second compositor is this block placed FN, mirrored about its vertical
+axis. It takes the same GDS, LEF, netlists, SPEF and Liberty, since a flip
+changes no connection and no parasitic. The sort unit then sits on its east
+edge and the display-link controller in its southwest notch, and the ring and
+scan pins stay on the north and south edges. The bump pattern mirrors with it,
+so the chip's bumps over the second block must be mirrored too (see Power).
+
+Clocks
+------
+
+Both clocks enter as ports and are propagated through the block's own trees.
+The insertion delay below is the mean clock arrival at the block's registers
+from its clock pin, at an ideal slew on the pin. The Liberty carries it as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion at SS
+     - Insertion at FF
+   * - ``clk``
+     - 740.7 ps
+     - 522.8 ps
+     - 317.0 ps
+   * - ``ring_clk``
+     - 10 ns
+     - 222.8 ps
+     - 131.0 ps
+
+With the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, the routed top's final
+stage read 546.0 ps for ``clk`` and 231.4 ps for ``ring_clk`` at SS (run record
+Top routed on the routed tile), and 326.4 ps and 135.0 ps at FF (the same
+stage's log, ``build/flow/sajama_fsc/6_final.log``). The difference, 23 ps at
+SS, is mostly the driver's own delay. The two clocks are asynchronous, and
+every crossing inside the block is synchronized.
+
+Port budgets
+~~~~~~~~~~~~
+
+The SDC counts each port delay from the mean clock arrival of the block's own
+registers, not from the clock pin. Clock the neighbour's registers at the
+same time as the block's, that is an insertion delay after the block's clock
+pin, and the budgets below are what the neighbour may use. The SDC files get
+that arrival from the sign-off command's SDC helper (``at_mean_arrival``), so
+your timer needs that helper, or a reference pin in its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside, max
+     - Delay outside, min
+     - Load
+   * - ``splat_in_valid``, ``splat_in_data``
+     - ``clk``
      - 300 ps
-   * - display-link controller
-     - the notch's top edge
-     - ``pix_out_*``
+     - 0
+     -
+   * - ``splat_in_ready``
+     - ``clk``
+     - 300 ps
+     - 0
+     - 5 fF
+   * - ``pix_out_valid``, ``pix_out_data``
+     - ``clk``
      - 330 ps
-   * - register ring
-     - north
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
+     - 0
+     - 10 fF
+   * - ``pix_out_ready``
+     - ``clk``
+     - 330 ps
+     - 0
+     -
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
      - 5 ns
-   * - scan controller
-     - south, west part
-     - ``scan_in``, ``scan_out``, ``scan_en``
-     - 1.5 ns at 5 ns in scan shift
+     - 0
+     - 5 fF
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - bound of 740.7 ps, no hold check
+     -
+     -
+   * - every port in ``scan_shift``
+     - ``clk``, or ``ring_clk`` for ring ports and chain 35
+     - 1.5 ns of 5 ns
+     - 0
+     - 5 fF
 
-The southeast corner of the bounding box, a third of its width by half its
-height, is left free for the display-link controller. The block has no cell
-and no wire there.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` in the SDC. Clock uncertainty is
+25 ps for setup and 8 ps for hold, and delays are derated by 5% early and
+late (10% on the SRAMs). The budgets come from
+``constraints/sajama_fsc.func.sdc`` and
+``constraints/sajama_fsc.scan_shift.sdc``.
 
-Sort unit
----------
+Seen from the clock pin, as the Liberty gives them, the arcs are large,
+because the block's tree is inside them. These were sampled by
+``make check-views`` at a 20 ps input slew with the loads above:
 
-The sort unit derives the same pass schedule as the block from the
-configuration that it names in each frame-start word, and sends the splats of
-each pass front to back, then a pass end, and a frame end after the last
-pass. It may use any configuration that the block had taken by the time it
-processed the previous frame-start word. The number of the newest one is in
-bits [15:8] of the ``status`` register. Splat centres are given from the
-screen centre, so a splat up to 255 pixels outside a 2048-pixel screen can
-still be sent. ``splat_in_ready`` is low until the block holds a
-configuration.
+.. list-table::
+   :header-rows: 1
 
-Display-link controller
------------------------
+   * - Arc
+     - SS
+     - FF
+   * - setup of ``splat_in_*`` (4 ports)
+     - -327.4 to -223.1 ps
+     - -194.8 to -131.3 ps
+   * - hold of ``splat_in_*`` (4 ports)
+     - 428.3 to 476.7 ps
+     - 253.7 to 283.8 ps
+   * - setup, hold of ``pix_out_ready``
+     - -188.5, 429.2 ps
+     - -120.2, 265.2 ps
+   * - clock to output of ``pix_out_*`` (3 ports), min to max
+     - 601.8 to 790.7 ps
+     - 356.5 to 459.6 ps
+   * - clock to output of ``splat_in_ready``, min to max
+     - 720.1 to 816.1 ps
+     - 427.8 to 484.6 ps
+   * - setup of ``ring_in_*`` (3 ports)
+     - -109.2 to -79.3 ps
+     - -68.0 to -51.9 ps
+   * - hold of ``ring_in_*`` (3 ports)
+     - 159.9 to 173.0 ps
+     - 98.6 to 104.5 ps
+   * - clock to output of ``ring_out_*`` (3 ports), min to max
+     - 378.1 to 471.1 ps
+     - 212.1 to 259.3 ps
 
-Pixels leave block by block (32 x 16 pixels) in block raster order, each
-block as 16 lines of 16 beats, two pixels a beat. The controller must store
-the 16 lines of one block row before it scans them out, because a block row at
-full rate holds up to 1,024 bins and the block buffers 128. Flags in each beat
-mark the first beat of a frame and of a block, and the last beat of a frame.
-
-Register ring
--------------
-
-The block is one node of the 16-bit ring. Configuration is written into
-staging registers and takes effect through a write to ``commit``. The block
-takes at most one new configuration at each frame start, so a burst of gaze
-updates within a frame costs nothing but the latest one. Status lags the core
-by a few ring cycles.
+A hold arc of some 430 ps at SS is met only if the sort unit's registers are
+clocked about one insertion delay after the block's clock pin, as the port
+budgets assume. Flat timing of both levels together reads -7.3 ps of hold at
+SS on ``splat_in_data[61]``, because its mean clock arrival takes in the
+tiles' registers, while the top alone reads at least +7.9 ps (project
+overview, Open items). Leave 8 ps of hold margin on the sort unit's side.
 
 Resets
 ------
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for
-at least 8 ``ring_clk`` cycles, with both clocks running. Either can be
-asserted alone. After a core reset the block takes the committed
-configuration again before it raises ``splat_in_ready``, and drops the rest of
-any frame that was open.
+Each reset is active low, asserted at any time and released through a
+two-stage synchronizer in its own domain. Both clocks must run while a reset
+is low. The minimum lengths come from the specification (Clocks, resets and
+crossings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - clears every core pipeline, FIFO and accumulator, and the held
+       configurations; ``splat_in_ready`` stays low until the core has taken
+       a configuration again
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - clears the ring node and the staging registers; the core's held
+       configurations stay
+
+At power-on:
+
+1. Start ``clk`` and ``ring_clk``.
+2. Hold ``rst_n`` low for 16 ``clk`` cycles and ``ring_rst_n`` for 8
+   ``ring_clk`` cycles.
+3. Release both. The first transfer can be accepted in cycle 1 after each
+   synchronizer deasserts.
+4. Write the configuration over the ring and write ``commit``.
+5. Wait for ``splat_in_ready``. After a core reset the core waits 63 ``clk``
+   cycles before its first request to the ring side, which holds for a
+   ``ring_clk`` period of at most 19 ns.
+
+Either reset can also be asserted alone. A core reset drops the rest of any
+open frame.
 
 Power
 -----
 
-The block is fed on M9 from the SoC's bump array, on a 50 um grid of 16 um
-pads for each rail. The static IR drop target is 3% with 3 mW for each SRAM,
-0.5% of it inside each tile and 2.5% in the top's grid. M8 and M9 carry power
-only. Measured figures are in the README.
+The block's grid runs from the M1 rails to M9, and you feed it through bumps
+onto its M9 supply pins. The settings are in ``flow/sajama_fsc/settings.tcl``
+and ``flow/sajama_fsc/pdn.tcl``.
 
-Image quality
--------------
+.. list-table::
+   :header-rows: 1
 
-Quarter-rate accumulators are point samples of the Gaussian, so a small splat
-that moves can flicker in the outer rings. Retirement of an accumulator below
-1/4096 seldom fires at low opacity, so the throughput plan does not count on
-it.
+   * - Layer
+     - Straps
+   * - M7
+     - 0.544 um wide, every 10.8 um, joining the tiles' M6 pins
+   * - M8
+     - 1.6 um wide, a VDD and VSS pair every 6.25 um
+   * - M9
+     - 1.6 um wide, a strap of each rail every 25 um
+   * - bumps
+     - 16 um pads on every other M9 strap of a rail, so each rail has a pad
+       every 50 um in x and y
+
+The first VDD pad is centred at (45.020, 15.080) um and the first VSS pad at
+(57.520, 40.080) um, a quarter pitch east and half a pitch north. Pads that
+would reach past the die or into the notch are left out, which leaves 64 VDD
+and 69 VSS pads. The LEF gives each one as a 1.6 x 16 um pin on M9, and the
+sign-off configuration (``signoff/sajama_fsc.toml``, ``[power]``) feeds each
+at five points along its strap. In FN the pads mirror about x = 360.072 um, so
+the VSS pads stand a quarter pitch west of the VDD pads.
+
+The static IR drop of 3% is split between 0.5% inside each tile and 2.5% in
+the top's grid. The figures come from the ``make signoff`` run of commit
+``65d4c0f`` (project overview, Targets and results):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Limit
+     - Measured
+   * - tile
+     - 0.5%
+     - 0.43%
+   * - top's grid
+     - 2.5%
+     - 2.33% on VDD, 1.32% on VSS
+   * - both
+     - 3%
+     - 2.73% on VDD, 1.75% on VSS
+
+The drop of the top and of both together is an estimate, because each SRAM
+is taken to draw 3 mW (36 mW for the twelve). That figure is assumed in the
+statement of work, not measured.
+
+Test
+----
+
+Scan is mux-D with 36 chains, all shifted at 200 MHz in ``scan_shift``.
+``scan_en`` is the only test-mode pin. It selects shift in every scan flop and
+is the test enable of every clock gate, so it must be low in functional mode.
+There is no separate test-mode or bypass pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops per chain
+   * - 0 to 31, chain ``4 t + k`` is tile ``t``'s chain ``k``
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - 1,864 or 1,865
+   * - 32 to 34, the top's core chains
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - ``clk``
+     - 3,325, 3,326, 3,326
+   * - 35, the top's ring chain
+     - ``scan_in[35]``, ``scan_out[35]``
+     - ``ring_clk``
+     - 424
+
+The chains hold 70,057 flops in all, and the longest takes 3,326 shift
+cycles. The tiles' chain lengths and the total come from the scan shift check
+(project overview, The project's own checks), and the top's own from the
+placement stage of the routed top (``build/flow/sajama_fsc/3_place.log``).
+No chain mixes the clocks, and ``SDFHx1`` has only an inverted output, so a
+chain inverts at every flop.
+
+Estimates
+---------
+
+These figures are not measured on a final model of every part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Why it is an estimate
+   * - every path through an SRAM, at SS and FF
+     - the SRAM has a typical view only, derated by 10% either way
+   * - top and total IR drop
+     - each SRAM's power is assumed to be 3 mW
+   * - SPEF at the slow and fast corners
+     - the kit has no minimum or maximum RC, so both are the nominal extraction
