@@ -99,6 +99,9 @@ check-phys-faults: phys-threads
 	@rm -rf $(PHYS_FAULTS) && mkdir -p $(PHYS_FAULTS)
 	@echo "fault flat_timing: a quarter period of setup and 300 ps of hold uncertainty"
 	@$(call phys_expect_fail,$(call phys_flat,slow,tests/cases/flat_timing_fault.sdc,$(PHYS_FAULTS)),flat_timing)
+	@echo "fault flat_reference: the top's constraints without a reference pin"
+	@$(call phys_expect_fail,CHECK_TOP_CONSTRAINTS=tests/cases/flat_reference_fault.sdc \
+		$(call phys_flat,slow,$(PHYS_FLAT_SDC),$(PHYS_FAULTS)),flat_reference)
 	@echo "fault slvt: 40% of the tile's cells turned SLVT"
 	@CHECK_DATABASE=$(PHYS_TILE_DB) FAULT_DATABASE=$(PHYS_FAULTS)/slvt.odb $(PHYS_PNR) tests/cases/slvt_fault.tcl \
 		> $(PHYS_FAULTS)/slvt_write.log 2>&1 \

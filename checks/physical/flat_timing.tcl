@@ -61,6 +61,54 @@ proc print_paths {title paths} {
     }
 }
 
+# Read the reference pin of each clock's port delays in the top's own sign-off
+proc top_references {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set found [dict create]
+    foreach {- clock pin} [regexp -all -inline -line \
+            {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set found $clock $pin 1
+    }
+    return $found
+}
+
+# Write the SDC with the top's reference pins in place of the mean arrival
+# The sign-off of the top counts the port budgets from the mean clock arrival of the top's own
+# registers, since the tiles' registers sit inside their views there. The flat design's mean
+# takes in the tiles' registers as well, and would move every port budget by their offset, so
+# the flat check counts from the pin that the top's sign-off chose. A sourced project SDC is
+# written out in the same way.
+proc flat_sdc {path references} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set out {}
+    set replaced 0
+    set problems {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $line -> inner]} {
+            lassign [flat_sdc $inner $references] inner_text inner_replaced inner_problems
+            lappend out $inner_text
+            incr replaced $inner_replaced
+            lappend problems {*}$inner_problems
+            continue
+        }
+        while {[regexp {\[at_mean_arrival\s+([A-Za-z0-9_]+)\]} $line match clock]} {
+            set pins [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {}}]
+            if {[llength $pins] != 1} {
+                lappend problems "[llength $pins] reference pins for $clock in the top's sign-off"
+                set pins [list "none"]
+            }
+            set line [string map [list $match "\[list -clock $clock -reference_pin \[get_pins {[lindex $pins 0]}\]\]"] $line]
+            incr replaced
+        }
+        lappend out $line
+    }
+    return [list [join $out \n] $replaced $problems]
+}
+
 set start [clock milliseconds]
 puts "flat timing of $top_module with $tile_module at the $corner corner"
 puts "top run $top_run, tile run $tile_run"
@@ -76,6 +124,8 @@ set inputs [dict create \
     tile_parasitics $tile_run/parasitics/$spef_corner.spef \
     top_netlist $top_run/layout/final.v \
     top_parasitics $top_run/parasitics/$spef_corner.spef \
+    top_constraints [expr {[info exists ::env(CHECK_TOP_CONSTRAINTS)] ? $::env(CHECK_TOP_CONSTRAINTS) :
+        "$top_run/timing/func/$spef_corner/effective.sdc"}] \
     sdc $sdc]
 set missing {}
 dict for {name path} $inputs {
@@ -165,10 +215,20 @@ if {[catch {
         [llength $bare] [expr {[llength $bare] ? " ([lrange $bare 0 4])" : ""}] $unloaded $ties]
 
     # Read the functional constraints
-    # The port budgets count from the registers' mean clock arrival, which the SDC's helper takes
-    # from the built trees of both levels.
+    # The port budgets count from the top's own reference pins (see flat_sdc).
     set ::clock_tree_built 1
-    read_sdc $sdc
+    set references [top_references [dict get $inputs top_constraints]]
+    lassign [flat_sdc $sdc $references] flat_text replaced problems
+    verdict [expr {$replaced > 0 && [llength $problems] == 0}] reference [format "%d mean-arrival references, %s" $replaced \
+        [expr {[llength $problems] ? [join $problems {, }] : [join [lmap {clock pins} $references {format "%s at %s" $clock [dict keys $pins]}] {, }]}]]
+    if {$replaced == 0 || [llength $problems]} {
+        finish "flat timing"
+    }
+    set flat_file $out/flat_input_$corner.sdc
+    set stream [open $flat_file w]
+    puts $stream $flat_text
+    close $stream
+    read_sdc $flat_file
     foreach clock [all_clocks] {
         if {![get_property $clock is_virtual]} {
             set_propagated_clock $clock
