@@ -1,7 +1,7 @@
 # Blend tile final database
 
 source $::env(FLOW_SETTINGS)
-set open_database $::env(RESULTS_DIR)/5_3_fill.odb
+set open_database $::env(RESULTS_DIR)/5_4_eco.odb
 set lib_corners {SS FF}
 source flow/common/setup.tcl
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # Sajama-FSC top final database
 
 source $::env(FLOW_SETTINGS)
-set open_database $::env(RESULTS_DIR)/5_3_fill.odb
+set open_database $::env(RESULTS_DIR)/5_4_eco.odb
 set lib_corners {SS FF}
 source flow/common/setup.tcl
 set tile_libs [dict create SS $::env(TILE_LIB) FF $::env(TILE_FAST_LIB)]

@@ -1,0 +1,24 @@
+# Sajama-FSC top ECO
+
+source $::env(FLOW_SETTINGS)
+set open_database $::env(RESULTS_DIR)/5_3_fill.odb
+set lib_corners {SS FF}
+source flow/common/setup.tcl
+set tile_libs [dict create SS $::env(TILE_LIB) FF $::env(TILE_FAST_LIB)]
+dict for {corner tile_lib} $tile_libs {
+    read_liberty -corner $corner $sram_lib
+    read_liberty -corner $corner $tile_lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Route as the routing stage does
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set top_routing_layer M7
+
+# Repair hold to the margin kept on extracted wires
+set eco_hold_margin $routed_hold_margin
+source flow/common/eco.tcl
