@@ -1,5 +1,5 @@
 # Sajama-FSC top sign-off
-include = "signoff/sajama_fsc.limits.toml"
+include = ["signoff/sajama_fsc.limits.toml", "signoff/sajama_fsc.power.toml"]
 design = "design.json"
 
 [files]
@@ -68,678 +68,3 @@ reason = "scan_in reaches only scan flops' SI pins, in the tiles and at the top,
 what = "constant_output"
 names = ["pix_out_data[63]"]
 reason = "the specification (Reconstruction filter, Pixel stream) defines bit 63 of a pixel beat as zero; bits 62:60 carry the frame and block marks"
-
-# Bump array
-# Each rail has a 16 um pad every 50 um on its M9 straps, the VSS pads a quarter pitch east and half
-# a pitch north of the VDD pads, and each pad feeds five points along the strap under it. The grid stage writes this list beside
-# its database.
-[power]
-sources.VDD = [
-    ["M9", 695.020, 207.880],
-    ["M9", 695.020, 211.480],
-    ["M9", 695.020, 215.080],
-    ["M9", 695.020, 218.680],
-    ["M9", 695.020, 222.280],
-    ["M9", 695.020, 257.880],
-    ["M9", 695.020, 261.480],
-    ["M9", 695.020, 265.080],
-    ["M9", 695.020, 268.680],
-    ["M9", 695.020, 272.280],
-    ["M9", 645.020, 207.880],
-    ["M9", 645.020, 211.480],
-    ["M9", 645.020, 215.080],
-    ["M9", 645.020, 218.680],
-    ["M9", 645.020, 222.280],
-    ["M9", 645.020, 257.880],
-    ["M9", 645.020, 261.480],
-    ["M9", 645.020, 265.080],
-    ["M9", 645.020, 268.680],
-    ["M9", 645.020, 272.280],
-    ["M9", 595.020, 207.880],
-    ["M9", 595.020, 211.480],
-    ["M9", 595.020, 215.080],
-    ["M9", 595.020, 218.680],
-    ["M9", 595.020, 222.280],
-    ["M9", 595.020, 257.880],
-    ["M9", 595.020, 261.480],
-    ["M9", 595.020, 265.080],
-    ["M9", 595.020, 268.680],
-    ["M9", 595.020, 272.280],
-    ["M9", 545.020, 207.880],
-    ["M9", 545.020, 211.480],
-    ["M9", 545.020, 215.080],
-    ["M9", 545.020, 218.680],
-    ["M9", 545.020, 222.280],
-    ["M9", 545.020, 257.880],
-    ["M9", 545.020, 261.480],
-    ["M9", 545.020, 265.080],
-    ["M9", 545.020, 268.680],
-    ["M9", 545.020, 272.280],
-    ["M9", 495.020, 207.880],
-    ["M9", 495.020, 211.480],
-    ["M9", 495.020, 215.080],
-    ["M9", 495.020, 218.680],
-    ["M9", 495.020, 222.280],
-    ["M9", 495.020, 257.880],
-    ["M9", 495.020, 261.480],
-    ["M9", 495.020, 265.080],
-    ["M9", 495.020, 268.680],
-    ["M9", 495.020, 272.280],
-    ["M9", 445.020, 7.880],
-    ["M9", 445.020, 11.480],
-    ["M9", 445.020, 15.080],
-    ["M9", 445.020, 18.680],
-    ["M9", 445.020, 22.280],
-    ["M9", 445.020, 57.880],
-    ["M9", 445.020, 61.480],
-    ["M9", 445.020, 65.080],
-    ["M9", 445.020, 68.680],
-    ["M9", 445.020, 72.280],
-    ["M9", 445.020, 107.880],
-    ["M9", 445.020, 111.480],
-    ["M9", 445.020, 115.080],
-    ["M9", 445.020, 118.680],
-    ["M9", 445.020, 122.280],
-    ["M9", 445.020, 157.880],
-    ["M9", 445.020, 161.480],
-    ["M9", 445.020, 165.080],
-    ["M9", 445.020, 168.680],
-    ["M9", 445.020, 172.280],
-    ["M9", 445.020, 207.880],
-    ["M9", 445.020, 211.480],
-    ["M9", 445.020, 215.080],
-    ["M9", 445.020, 218.680],
-    ["M9", 445.020, 222.280],
-    ["M9", 445.020, 257.880],
-    ["M9", 445.020, 261.480],
-    ["M9", 445.020, 265.080],
-    ["M9", 445.020, 268.680],
-    ["M9", 445.020, 272.280],
-    ["M9", 395.020, 7.880],
-    ["M9", 395.020, 11.480],
-    ["M9", 395.020, 15.080],
-    ["M9", 395.020, 18.680],
-    ["M9", 395.020, 22.280],
-    ["M9", 395.020, 57.880],
-    ["M9", 395.020, 61.480],
-    ["M9", 395.020, 65.080],
-    ["M9", 395.020, 68.680],
-    ["M9", 395.020, 72.280],
-    ["M9", 395.020, 107.880],
-    ["M9", 395.020, 111.480],
-    ["M9", 395.020, 115.080],
-    ["M9", 395.020, 118.680],
-    ["M9", 395.020, 122.280],
-    ["M9", 395.020, 157.880],
-    ["M9", 395.020, 161.480],
-    ["M9", 395.020, 165.080],
-    ["M9", 395.020, 168.680],
-    ["M9", 395.020, 172.280],
-    ["M9", 395.020, 207.880],
-    ["M9", 395.020, 211.480],
-    ["M9", 395.020, 215.080],
-    ["M9", 395.020, 218.680],
-    ["M9", 395.020, 222.280],
-    ["M9", 395.020, 257.880],
-    ["M9", 395.020, 261.480],
-    ["M9", 395.020, 265.080],
-    ["M9", 395.020, 268.680],
-    ["M9", 395.020, 272.280],
-    ["M9", 345.020, 7.880],
-    ["M9", 345.020, 11.480],
-    ["M9", 345.020, 15.080],
-    ["M9", 345.020, 18.680],
-    ["M9", 345.020, 22.280],
-    ["M9", 345.020, 57.880],
-    ["M9", 345.020, 61.480],
-    ["M9", 345.020, 65.080],
-    ["M9", 345.020, 68.680],
-    ["M9", 345.020, 72.280],
-    ["M9", 345.020, 107.880],
-    ["M9", 345.020, 111.480],
-    ["M9", 345.020, 115.080],
-    ["M9", 345.020, 118.680],
-    ["M9", 345.020, 122.280],
-    ["M9", 345.020, 157.880],
-    ["M9", 345.020, 161.480],
-    ["M9", 345.020, 165.080],
-    ["M9", 345.020, 168.680],
-    ["M9", 345.020, 172.280],
-    ["M9", 345.020, 207.880],
-    ["M9", 345.020, 211.480],
-    ["M9", 345.020, 215.080],
-    ["M9", 345.020, 218.680],
-    ["M9", 345.020, 222.280],
-    ["M9", 345.020, 257.880],
-    ["M9", 345.020, 261.480],
-    ["M9", 345.020, 265.080],
-    ["M9", 345.020, 268.680],
-    ["M9", 345.020, 272.280],
-    ["M9", 295.020, 7.880],
-    ["M9", 295.020, 11.480],
-    ["M9", 295.020, 15.080],
-    ["M9", 295.020, 18.680],
-    ["M9", 295.020, 22.280],
-    ["M9", 295.020, 57.880],
-    ["M9", 295.020, 61.480],
-    ["M9", 295.020, 65.080],
-    ["M9", 295.020, 68.680],
-    ["M9", 295.020, 72.280],
-    ["M9", 295.020, 107.880],
-    ["M9", 295.020, 111.480],
-    ["M9", 295.020, 115.080],
-    ["M9", 295.020, 118.680],
-    ["M9", 295.020, 122.280],
-    ["M9", 295.020, 157.880],
-    ["M9", 295.020, 161.480],
-    ["M9", 295.020, 165.080],
-    ["M9", 295.020, 168.680],
-    ["M9", 295.020, 172.280],
-    ["M9", 295.020, 207.880],
-    ["M9", 295.020, 211.480],
-    ["M9", 295.020, 215.080],
-    ["M9", 295.020, 218.680],
-    ["M9", 295.020, 222.280],
-    ["M9", 295.020, 257.880],
-    ["M9", 295.020, 261.480],
-    ["M9", 295.020, 265.080],
-    ["M9", 295.020, 268.680],
-    ["M9", 295.020, 272.280],
-    ["M9", 245.020, 7.880],
-    ["M9", 245.020, 11.480],
-    ["M9", 245.020, 15.080],
-    ["M9", 245.020, 18.680],
-    ["M9", 245.020, 22.280],
-    ["M9", 245.020, 57.880],
-    ["M9", 245.020, 61.480],
-    ["M9", 245.020, 65.080],
-    ["M9", 245.020, 68.680],
-    ["M9", 245.020, 72.280],
-    ["M9", 245.020, 107.880],
-    ["M9", 245.020, 111.480],
-    ["M9", 245.020, 115.080],
-    ["M9", 245.020, 118.680],
-    ["M9", 245.020, 122.280],
-    ["M9", 245.020, 157.880],
-    ["M9", 245.020, 161.480],
-    ["M9", 245.020, 165.080],
-    ["M9", 245.020, 168.680],
-    ["M9", 245.020, 172.280],
-    ["M9", 245.020, 207.880],
-    ["M9", 245.020, 211.480],
-    ["M9", 245.020, 215.080],
-    ["M9", 245.020, 218.680],
-    ["M9", 245.020, 222.280],
-    ["M9", 245.020, 257.880],
-    ["M9", 245.020, 261.480],
-    ["M9", 245.020, 265.080],
-    ["M9", 245.020, 268.680],
-    ["M9", 245.020, 272.280],
-    ["M9", 195.020, 7.880],
-    ["M9", 195.020, 11.480],
-    ["M9", 195.020, 15.080],
-    ["M9", 195.020, 18.680],
-    ["M9", 195.020, 22.280],
-    ["M9", 195.020, 57.880],
-    ["M9", 195.020, 61.480],
-    ["M9", 195.020, 65.080],
-    ["M9", 195.020, 68.680],
-    ["M9", 195.020, 72.280],
-    ["M9", 195.020, 107.880],
-    ["M9", 195.020, 111.480],
-    ["M9", 195.020, 115.080],
-    ["M9", 195.020, 118.680],
-    ["M9", 195.020, 122.280],
-    ["M9", 195.020, 157.880],
-    ["M9", 195.020, 161.480],
-    ["M9", 195.020, 165.080],
-    ["M9", 195.020, 168.680],
-    ["M9", 195.020, 172.280],
-    ["M9", 195.020, 207.880],
-    ["M9", 195.020, 211.480],
-    ["M9", 195.020, 215.080],
-    ["M9", 195.020, 218.680],
-    ["M9", 195.020, 222.280],
-    ["M9", 195.020, 257.880],
-    ["M9", 195.020, 261.480],
-    ["M9", 195.020, 265.080],
-    ["M9", 195.020, 268.680],
-    ["M9", 195.020, 272.280],
-    ["M9", 145.020, 7.880],
-    ["M9", 145.020, 11.480],
-    ["M9", 145.020, 15.080],
-    ["M9", 145.020, 18.680],
-    ["M9", 145.020, 22.280],
-    ["M9", 145.020, 57.880],
-    ["M9", 145.020, 61.480],
-    ["M9", 145.020, 65.080],
-    ["M9", 145.020, 68.680],
-    ["M9", 145.020, 72.280],
-    ["M9", 145.020, 107.880],
-    ["M9", 145.020, 111.480],
-    ["M9", 145.020, 115.080],
-    ["M9", 145.020, 118.680],
-    ["M9", 145.020, 122.280],
-    ["M9", 145.020, 157.880],
-    ["M9", 145.020, 161.480],
-    ["M9", 145.020, 165.080],
-    ["M9", 145.020, 168.680],
-    ["M9", 145.020, 172.280],
-    ["M9", 145.020, 207.880],
-    ["M9", 145.020, 211.480],
-    ["M9", 145.020, 215.080],
-    ["M9", 145.020, 218.680],
-    ["M9", 145.020, 222.280],
-    ["M9", 145.020, 257.880],
-    ["M9", 145.020, 261.480],
-    ["M9", 145.020, 265.080],
-    ["M9", 145.020, 268.680],
-    ["M9", 145.020, 272.280],
-    ["M9", 95.020, 7.880],
-    ["M9", 95.020, 11.480],
-    ["M9", 95.020, 15.080],
-    ["M9", 95.020, 18.680],
-    ["M9", 95.020, 22.280],
-    ["M9", 95.020, 57.880],
-    ["M9", 95.020, 61.480],
-    ["M9", 95.020, 65.080],
-    ["M9", 95.020, 68.680],
-    ["M9", 95.020, 72.280],
-    ["M9", 95.020, 107.880],
-    ["M9", 95.020, 111.480],
-    ["M9", 95.020, 115.080],
-    ["M9", 95.020, 118.680],
-    ["M9", 95.020, 122.280],
-    ["M9", 95.020, 157.880],
-    ["M9", 95.020, 161.480],
-    ["M9", 95.020, 165.080],
-    ["M9", 95.020, 168.680],
-    ["M9", 95.020, 172.280],
-    ["M9", 95.020, 207.880],
-    ["M9", 95.020, 211.480],
-    ["M9", 95.020, 215.080],
-    ["M9", 95.020, 218.680],
-    ["M9", 95.020, 222.280],
-    ["M9", 95.020, 257.880],
-    ["M9", 95.020, 261.480],
-    ["M9", 95.020, 265.080],
-    ["M9", 95.020, 268.680],
-    ["M9", 95.020, 272.280],
-    ["M9", 45.020, 7.880],
-    ["M9", 45.020, 11.480],
-    ["M9", 45.020, 15.080],
-    ["M9", 45.020, 18.680],
-    ["M9", 45.020, 22.280],
-    ["M9", 45.020, 57.880],
-    ["M9", 45.020, 61.480],
-    ["M9", 45.020, 65.080],
-    ["M9", 45.020, 68.680],
-    ["M9", 45.020, 72.280],
-    ["M9", 45.020, 107.880],
-    ["M9", 45.020, 111.480],
-    ["M9", 45.020, 115.080],
-    ["M9", 45.020, 118.680],
-    ["M9", 45.020, 122.280],
-    ["M9", 45.020, 157.880],
-    ["M9", 45.020, 161.480],
-    ["M9", 45.020, 165.080],
-    ["M9", 45.020, 168.680],
-    ["M9", 45.020, 172.280],
-    ["M9", 45.020, 207.880],
-    ["M9", 45.020, 211.480],
-    ["M9", 45.020, 215.080],
-    ["M9", 45.020, 218.680],
-    ["M9", 45.020, 222.280],
-    ["M9", 45.020, 257.880],
-    ["M9", 45.020, 261.480],
-    ["M9", 45.020, 265.080],
-    ["M9", 45.020, 268.680],
-    ["M9", 45.020, 272.280]
-]
-sources.VSS = [
-    ["M9", 707.520, 182.880],
-    ["M9", 707.520, 186.480],
-    ["M9", 707.520, 190.080],
-    ["M9", 707.520, 193.680],
-    ["M9", 707.520, 197.280],
-    ["M9", 707.520, 232.880],
-    ["M9", 707.520, 236.480],
-    ["M9", 707.520, 240.080],
-    ["M9", 707.520, 243.680],
-    ["M9", 707.520, 247.280],
-    ["M9", 707.520, 282.880],
-    ["M9", 707.520, 286.480],
-    ["M9", 707.520, 290.080],
-    ["M9", 707.520, 293.680],
-    ["M9", 707.520, 297.280],
-    ["M9", 657.520, 182.880],
-    ["M9", 657.520, 186.480],
-    ["M9", 657.520, 190.080],
-    ["M9", 657.520, 193.680],
-    ["M9", 657.520, 197.280],
-    ["M9", 657.520, 232.880],
-    ["M9", 657.520, 236.480],
-    ["M9", 657.520, 240.080],
-    ["M9", 657.520, 243.680],
-    ["M9", 657.520, 247.280],
-    ["M9", 657.520, 282.880],
-    ["M9", 657.520, 286.480],
-    ["M9", 657.520, 290.080],
-    ["M9", 657.520, 293.680],
-    ["M9", 657.520, 297.280],
-    ["M9", 607.520, 182.880],
-    ["M9", 607.520, 186.480],
-    ["M9", 607.520, 190.080],
-    ["M9", 607.520, 193.680],
-    ["M9", 607.520, 197.280],
-    ["M9", 607.520, 232.880],
-    ["M9", 607.520, 236.480],
-    ["M9", 607.520, 240.080],
-    ["M9", 607.520, 243.680],
-    ["M9", 607.520, 247.280],
-    ["M9", 607.520, 282.880],
-    ["M9", 607.520, 286.480],
-    ["M9", 607.520, 290.080],
-    ["M9", 607.520, 293.680],
-    ["M9", 607.520, 297.280],
-    ["M9", 557.520, 182.880],
-    ["M9", 557.520, 186.480],
-    ["M9", 557.520, 190.080],
-    ["M9", 557.520, 193.680],
-    ["M9", 557.520, 197.280],
-    ["M9", 557.520, 232.880],
-    ["M9", 557.520, 236.480],
-    ["M9", 557.520, 240.080],
-    ["M9", 557.520, 243.680],
-    ["M9", 557.520, 247.280],
-    ["M9", 557.520, 282.880],
-    ["M9", 557.520, 286.480],
-    ["M9", 557.520, 290.080],
-    ["M9", 557.520, 293.680],
-    ["M9", 557.520, 297.280],
-    ["M9", 507.520, 182.880],
-    ["M9", 507.520, 186.480],
-    ["M9", 507.520, 190.080],
-    ["M9", 507.520, 193.680],
-    ["M9", 507.520, 197.280],
-    ["M9", 507.520, 232.880],
-    ["M9", 507.520, 236.480],
-    ["M9", 507.520, 240.080],
-    ["M9", 507.520, 243.680],
-    ["M9", 507.520, 247.280],
-    ["M9", 507.520, 282.880],
-    ["M9", 507.520, 286.480],
-    ["M9", 507.520, 290.080],
-    ["M9", 507.520, 293.680],
-    ["M9", 507.520, 297.280],
-    ["M9", 457.520, 32.880],
-    ["M9", 457.520, 36.480],
-    ["M9", 457.520, 40.080],
-    ["M9", 457.520, 43.680],
-    ["M9", 457.520, 47.280],
-    ["M9", 457.520, 82.880],
-    ["M9", 457.520, 86.480],
-    ["M9", 457.520, 90.080],
-    ["M9", 457.520, 93.680],
-    ["M9", 457.520, 97.280],
-    ["M9", 457.520, 132.880],
-    ["M9", 457.520, 136.480],
-    ["M9", 457.520, 140.080],
-    ["M9", 457.520, 143.680],
-    ["M9", 457.520, 147.280],
-    ["M9", 457.520, 182.880],
-    ["M9", 457.520, 186.480],
-    ["M9", 457.520, 190.080],
-    ["M9", 457.520, 193.680],
-    ["M9", 457.520, 197.280],
-    ["M9", 457.520, 232.880],
-    ["M9", 457.520, 236.480],
-    ["M9", 457.520, 240.080],
-    ["M9", 457.520, 243.680],
-    ["M9", 457.520, 247.280],
-    ["M9", 457.520, 282.880],
-    ["M9", 457.520, 286.480],
-    ["M9", 457.520, 290.080],
-    ["M9", 457.520, 293.680],
-    ["M9", 457.520, 297.280],
-    ["M9", 407.520, 32.880],
-    ["M9", 407.520, 36.480],
-    ["M9", 407.520, 40.080],
-    ["M9", 407.520, 43.680],
-    ["M9", 407.520, 47.280],
-    ["M9", 407.520, 82.880],
-    ["M9", 407.520, 86.480],
-    ["M9", 407.520, 90.080],
-    ["M9", 407.520, 93.680],
-    ["M9", 407.520, 97.280],
-    ["M9", 407.520, 132.880],
-    ["M9", 407.520, 136.480],
-    ["M9", 407.520, 140.080],
-    ["M9", 407.520, 143.680],
-    ["M9", 407.520, 147.280],
-    ["M9", 407.520, 182.880],
-    ["M9", 407.520, 186.480],
-    ["M9", 407.520, 190.080],
-    ["M9", 407.520, 193.680],
-    ["M9", 407.520, 197.280],
-    ["M9", 407.520, 232.880],
-    ["M9", 407.520, 236.480],
-    ["M9", 407.520, 240.080],
-    ["M9", 407.520, 243.680],
-    ["M9", 407.520, 247.280],
-    ["M9", 407.520, 282.880],
-    ["M9", 407.520, 286.480],
-    ["M9", 407.520, 290.080],
-    ["M9", 407.520, 293.680],
-    ["M9", 407.520, 297.280],
-    ["M9", 357.520, 32.880],
-    ["M9", 357.520, 36.480],
-    ["M9", 357.520, 40.080],
-    ["M9", 357.520, 43.680],
-    ["M9", 357.520, 47.280],
-    ["M9", 357.520, 82.880],
-    ["M9", 357.520, 86.480],
-    ["M9", 357.520, 90.080],
-    ["M9", 357.520, 93.680],
-    ["M9", 357.520, 97.280],
-    ["M9", 357.520, 132.880],
-    ["M9", 357.520, 136.480],
-    ["M9", 357.520, 140.080],
-    ["M9", 357.520, 143.680],
-    ["M9", 357.520, 147.280],
-    ["M9", 357.520, 182.880],
-    ["M9", 357.520, 186.480],
-    ["M9", 357.520, 190.080],
-    ["M9", 357.520, 193.680],
-    ["M9", 357.520, 197.280],
-    ["M9", 357.520, 232.880],
-    ["M9", 357.520, 236.480],
-    ["M9", 357.520, 240.080],
-    ["M9", 357.520, 243.680],
-    ["M9", 357.520, 247.280],
-    ["M9", 357.520, 282.880],
-    ["M9", 357.520, 286.480],
-    ["M9", 357.520, 290.080],
-    ["M9", 357.520, 293.680],
-    ["M9", 357.520, 297.280],
-    ["M9", 307.520, 32.880],
-    ["M9", 307.520, 36.480],
-    ["M9", 307.520, 40.080],
-    ["M9", 307.520, 43.680],
-    ["M9", 307.520, 47.280],
-    ["M9", 307.520, 82.880],
-    ["M9", 307.520, 86.480],
-    ["M9", 307.520, 90.080],
-    ["M9", 307.520, 93.680],
-    ["M9", 307.520, 97.280],
-    ["M9", 307.520, 132.880],
-    ["M9", 307.520, 136.480],
-    ["M9", 307.520, 140.080],
-    ["M9", 307.520, 143.680],
-    ["M9", 307.520, 147.280],
-    ["M9", 307.520, 182.880],
-    ["M9", 307.520, 186.480],
-    ["M9", 307.520, 190.080],
-    ["M9", 307.520, 193.680],
-    ["M9", 307.520, 197.280],
-    ["M9", 307.520, 232.880],
-    ["M9", 307.520, 236.480],
-    ["M9", 307.520, 240.080],
-    ["M9", 307.520, 243.680],
-    ["M9", 307.520, 247.280],
-    ["M9", 307.520, 282.880],
-    ["M9", 307.520, 286.480],
-    ["M9", 307.520, 290.080],
-    ["M9", 307.520, 293.680],
-    ["M9", 307.520, 297.280],
-    ["M9", 257.520, 32.880],
-    ["M9", 257.520, 36.480],
-    ["M9", 257.520, 40.080],
-    ["M9", 257.520, 43.680],
-    ["M9", 257.520, 47.280],
-    ["M9", 257.520, 82.880],
-    ["M9", 257.520, 86.480],
-    ["M9", 257.520, 90.080],
-    ["M9", 257.520, 93.680],
-    ["M9", 257.520, 97.280],
-    ["M9", 257.520, 132.880],
-    ["M9", 257.520, 136.480],
-    ["M9", 257.520, 140.080],
-    ["M9", 257.520, 143.680],
-    ["M9", 257.520, 147.280],
-    ["M9", 257.520, 182.880],
-    ["M9", 257.520, 186.480],
-    ["M9", 257.520, 190.080],
-    ["M9", 257.520, 193.680],
-    ["M9", 257.520, 197.280],
-    ["M9", 257.520, 232.880],
-    ["M9", 257.520, 236.480],
-    ["M9", 257.520, 240.080],
-    ["M9", 257.520, 243.680],
-    ["M9", 257.520, 247.280],
-    ["M9", 257.520, 282.880],
-    ["M9", 257.520, 286.480],
-    ["M9", 257.520, 290.080],
-    ["M9", 257.520, 293.680],
-    ["M9", 257.520, 297.280],
-    ["M9", 207.520, 32.880],
-    ["M9", 207.520, 36.480],
-    ["M9", 207.520, 40.080],
-    ["M9", 207.520, 43.680],
-    ["M9", 207.520, 47.280],
-    ["M9", 207.520, 82.880],
-    ["M9", 207.520, 86.480],
-    ["M9", 207.520, 90.080],
-    ["M9", 207.520, 93.680],
-    ["M9", 207.520, 97.280],
-    ["M9", 207.520, 132.880],
-    ["M9", 207.520, 136.480],
-    ["M9", 207.520, 140.080],
-    ["M9", 207.520, 143.680],
-    ["M9", 207.520, 147.280],
-    ["M9", 207.520, 182.880],
-    ["M9", 207.520, 186.480],
-    ["M9", 207.520, 190.080],
-    ["M9", 207.520, 193.680],
-    ["M9", 207.520, 197.280],
-    ["M9", 207.520, 232.880],
-    ["M9", 207.520, 236.480],
-    ["M9", 207.520, 240.080],
-    ["M9", 207.520, 243.680],
-    ["M9", 207.520, 247.280],
-    ["M9", 207.520, 282.880],
-    ["M9", 207.520, 286.480],
-    ["M9", 207.520, 290.080],
-    ["M9", 207.520, 293.680],
-    ["M9", 207.520, 297.280],
-    ["M9", 157.520, 32.880],
-    ["M9", 157.520, 36.480],
-    ["M9", 157.520, 40.080],
-    ["M9", 157.520, 43.680],
-    ["M9", 157.520, 47.280],
-    ["M9", 157.520, 82.880],
-    ["M9", 157.520, 86.480],
-    ["M9", 157.520, 90.080],
-    ["M9", 157.520, 93.680],
-    ["M9", 157.520, 97.280],
-    ["M9", 157.520, 132.880],
-    ["M9", 157.520, 136.480],
-    ["M9", 157.520, 140.080],
-    ["M9", 157.520, 143.680],
-    ["M9", 157.520, 147.280],
-    ["M9", 157.520, 182.880],
-    ["M9", 157.520, 186.480],
-    ["M9", 157.520, 190.080],
-    ["M9", 157.520, 193.680],
-    ["M9", 157.520, 197.280],
-    ["M9", 157.520, 232.880],
-    ["M9", 157.520, 236.480],
-    ["M9", 157.520, 240.080],
-    ["M9", 157.520, 243.680],
-    ["M9", 157.520, 247.280],
-    ["M9", 157.520, 282.880],
-    ["M9", 157.520, 286.480],
-    ["M9", 157.520, 290.080],
-    ["M9", 157.520, 293.680],
-    ["M9", 157.520, 297.280],
-    ["M9", 107.520, 32.880],
-    ["M9", 107.520, 36.480],
-    ["M9", 107.520, 40.080],
-    ["M9", 107.520, 43.680],
-    ["M9", 107.520, 47.280],
-    ["M9", 107.520, 82.880],
-    ["M9", 107.520, 86.480],
-    ["M9", 107.520, 90.080],
-    ["M9", 107.520, 93.680],
-    ["M9", 107.520, 97.280],
-    ["M9", 107.520, 132.880],
-    ["M9", 107.520, 136.480],
-    ["M9", 107.520, 140.080],
-    ["M9", 107.520, 143.680],
-    ["M9", 107.520, 147.280],
-    ["M9", 107.520, 182.880],
-    ["M9", 107.520, 186.480],
-    ["M9", 107.520, 190.080],
-    ["M9", 107.520, 193.680],
-    ["M9", 107.520, 197.280],
-    ["M9", 107.520, 232.880],
-    ["M9", 107.520, 236.480],
-    ["M9", 107.520, 240.080],
-    ["M9", 107.520, 243.680],
-    ["M9", 107.520, 247.280],
-    ["M9", 107.520, 282.880],
-    ["M9", 107.520, 286.480],
-    ["M9", 107.520, 290.080],
-    ["M9", 107.520, 293.680],
-    ["M9", 107.520, 297.280],
-    ["M9", 57.520, 32.880],
-    ["M9", 57.520, 36.480],
-    ["M9", 57.520, 40.080],
-    ["M9", 57.520, 43.680],
-    ["M9", 57.520, 47.280],
-    ["M9", 57.520, 82.880],
-    ["M9", 57.520, 86.480],
-    ["M9", 57.520, 90.080],
-    ["M9", 57.520, 93.680],
-    ["M9", 57.520, 97.280],
-    ["M9", 57.520, 132.880],
-    ["M9", 57.520, 136.480],
-    ["M9", 57.520, 140.080],
-    ["M9", 57.520, 143.680],
-    ["M9", 57.520, 147.280],
-    ["M9", 57.520, 182.880],
-    ["M9", 57.520, 186.480],
-    ["M9", 57.520, 190.080],
-    ["M9", 57.520, 193.680],
-    ["M9", 57.520, 197.280],
-    ["M9", 57.520, 232.880],
-    ["M9", 57.520, 236.480],
-    ["M9", 57.520, 240.080],
-    ["M9", 57.520, 243.680],
-    ["M9", 57.520, 247.280],
-    ["M9", 57.520, 282.880],
-    ["M9", 57.520, 286.480],
-    ["M9", 57.520, 290.080],
-    ["M9", 57.520, 293.680],
-    ["M9", 57.520, 297.280]
-]

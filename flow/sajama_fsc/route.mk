@@ -49,13 +49,11 @@ runs/sajama_fsc_routed.png: $(TOP_FLOW)/6_final.def flow/common/picture.tcl
 		PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 PICTURE_PNG=$@ openroad -no_init -exit flow/common/picture.tcl
 
 # Sign-off's power sources
-# The grid stage lists the bump feed points beside its database. They replace the [power]
-# sources of the sign-off configuration, which end it, whenever the floorplan moves.
+# The grid stage lists the bump feed points and stops where they differ from
+# signoff/sajama_fsc.power.toml, which sign-off includes. This target runs the stage so that it
+# writes that file first. Every move of the floorplan or the bumps needs it.
 .PHONY: top-power-sources
-top-power-sources: $(TOP_FLOW)/2_4_pdn.odb
-	@test -s $(TOP_FLOW)/bump_sources.toml
-	sed -n '1,/^\[power\]$$/p' signoff/sajama_fsc.toml > $(TOP_FLOW)/sajama_fsc.toml
-	@grep -q '^\[power\]$$' $(TOP_FLOW)/sajama_fsc.toml
-	cat $(TOP_FLOW)/bump_sources.toml >> $(TOP_FLOW)/sajama_fsc.toml
-	$(SIGNOFF) validate $(TOP_FLOW)/sajama_fsc.toml
-	mv $(TOP_FLOW)/sajama_fsc.toml signoff/sajama_fsc.toml
+top-power-sources: $(TOP_FLOW)/2_3_pins.odb
+	$(TOP_STAGE) POWER_SOURCES_WRITE=1 $(PNR) -log $(TOP_FLOW)/2_4_pdn.log flow/sajama_fsc/pdn.tcl
+	@test -s $(TOP_FLOW)/2_4_pdn.odb
+	$(SIGNOFF) validate signoff/sajama_fsc.toml
