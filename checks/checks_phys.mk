@@ -122,3 +122,32 @@ check-phys-faults: phys-threads
 	@python3 tests/cases/ir_split_fault.py $(PHYS_TILE_RUN)/report.json $(PHYS_FAULTS)/report.json $(PHYS_BUMPS) \
 		$(PHYS_FAULTS)/bump_sources.toml
 	@$(call phys_expect_fail,$(call phys_ir,$(PHYS_FAULTS)/report.json,$(PHYS_FAULTS)/bump_sources.toml),ir)
+
+# Power sources fault case
+# The top's grid stage runs from the pins' database twice, against the committed sources, which
+# must pass, and against a copy with one feed point moved, which must stop it before it writes
+# its database.
+POWER_FAULTS := $(PHYS_FAULTS)/power_sources
+power_sources_stage = $(TOP_STAGE) RESULTS_DIR=$(POWER_FAULTS)/$(1) POWER_SOURCES=$(2) $(PHYS_PNR) flow/sajama_fsc/pdn.tcl \
+	> $(POWER_FAULTS)/$(1).log 2>&1
+
+.PHONY: check-power-sources-fault
+check-power-sources-fault: phys-threads
+	@test -s $(TOP_FLOW)/2_3_pins.odb
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/clean $(POWER_FAULTS)/moved
+	@for case in clean moved; do ln -s $(abspath $(TOP_FLOW))/2_3_pins.odb $(POWER_FAULTS)/$$case/2_3_pins.odb; done
+	@echo "case clean: the committed sources"
+	@status=0; $(call power_sources_stage,clean,signoff/sajama_fsc.power.toml) || status=$$?; \
+		grep 'power sources: ' $(POWER_FAULTS)/clean.log | sed 's/^/    /'; \
+		if [ $$status -eq 0 ] && grep -q 'power sources: .* equals' $(POWER_FAULTS)/clean.log; then \
+			echo "PASS  fault/power_sources_clean: the grid stage passed"; \
+		else echo "FAIL  fault/power_sources_clean: the grid stage gave exit $$status"; exit 1; fi
+	@echo "case moved: the first VDD feed point moved to the south edge"
+	@sed -f tests/cases/power_sources_fault.sed signoff/sajama_fsc.power.toml > $(POWER_FAULTS)/moved.toml
+	@! cmp -s signoff/sajama_fsc.power.toml $(POWER_FAULTS)/moved.toml
+	@status=0; $(call power_sources_stage,moved,$(POWER_FAULTS)/moved.toml) || status=$$?; \
+		grep 'power sources: ' $(POWER_FAULTS)/moved.log | sed 's/^/    /'; \
+		if [ $$status -ne 0 ] && grep -q 'differs from .*make top-power-sources' $(POWER_FAULTS)/moved.log \
+				&& [ ! -e $(POWER_FAULTS)/moved/2_4_pdn.odb ]; then \
+			echo "PASS  fault/power_sources: the grid stage stopped with exit $$status"; \
+		else echo "FAIL  fault/power_sources: the grid stage gave exit $$status"; exit 1; fi
