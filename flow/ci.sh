@@ -5,19 +5,31 @@ set -u -o pipefail
 : "${MAKE:?}" "${PNR:?}" "${SIGNOFF:?}" "${THREADS:?}"
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
+results=$log_dir/results
+: > "$results"
 
-# Count and print a step's result
+# Share the cores
+# The sign-off runs go beside the layout and take the cores that it leaves of 15. Every other
+# step runs at THREADS or fewer.
+cores=15
+signoff_jobs=$((cores - THREADS))
+if [ "$signoff_jobs" -lt 1 ]; then
+    echo "THREADS=$THREADS leaves no core of $cores for the sign-off runs"
+    exit 1
+fi
+echo "layout at $THREADS threads, sign-off runs at -j $signoff_jobs beside it"
+
+# Print a step's result and keep it for the count
+# Steps in the background write to the same file, so that the count takes them in.
 report() {
-    local name=$1 status=$2
+    local name=$1 status=$2 line
     if [ "$status" -eq 0 ]; then
-        passed=$((passed + 1))
-        echo "PASS $name"
+        line="PASS $name"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name"
+        line="FAIL $name"
     fi
+    echo "$line"
+    echo "$line" >> "$results"
 }
 
 # Show the end of a failed step's log
@@ -45,7 +57,7 @@ run_signoff() {
     shift
     local log=$log_dir/$name.log
     echo "step $name: signoff run $*"
-    $SIGNOFF run "$@" -j "$THREADS" > "$log" 2>&1
+    $SIGNOFF run "$@" -j "$signoff_jobs" > "$log" 2>&1
     judge_verdict "$log"
     report "$name" $?
 }
@@ -82,26 +94,38 @@ floorplan_check() {
     return $status
 }
 
-# Bench, coverage and mutants
-run_signoff bench_blend_tile signoff/blend_tile.toml --only lock,design,bench,coverage,mutants \
-    --out "$log_dir/bench_blend_tile"
-run_signoff bench_sajama_fsc signoff/sajama_fsc.toml --only lock,design,bench,coverage,mutants \
-    --out "$log_dir/bench_sajama_fsc"
+# Bench, coverage and mutants, then the early checks
+# The sign-off runs go one at a time in the background while the layout runs. The early checks
+# wait until both levels are placed.
+placed_mark=$log_dir/placed
+rm -f "$placed_mark"
+signoff_steps="bench_blend_tile bench_sajama_fsc early_blend_tile early_sajama_fsc"
+signoff_lane() {
+    run_signoff bench_blend_tile signoff/blend_tile.toml --only lock,design,bench,coverage,mutants \
+        --out "$log_dir/bench_blend_tile"
+    run_signoff bench_sajama_fsc signoff/sajama_fsc.toml --only lock,design,bench,coverage,mutants \
+        --out "$log_dir/bench_sajama_fsc"
+    while [ ! -e "$placed_mark" ]; do
+        sleep 10
+    done
+    for level in blend_tile sajama_fsc; do
+        run_signoff "early_$level" "signoff/$level.toml" --early "build/flow/$level/3_place.def" \
+            --out "$log_dir/early_$level"
+    done
+}
+signoff_lane &
+signoff_pid=$!
 
 # Build both levels from clean through detailed routing
-# The top is built on the routed tile's views and takes in its GDS.
+# The top is built on the routed tile's views and takes in its GDS. The early checks may start
+# once both levels are placed, whether or not placement passed.
 $MAKE --no-print-directory clean-tile clean-top > /dev/null
 run_make tile_place tile-place
 run_make tile_final tile-final
 run_make tile_views tile-views
 run_make top_place top-place
+touch "$placed_mark"
 run_make top_final top-final
-
-# Check constraints and taps on the placed levels
-for level in blend_tile sajama_fsc; do
-    run_signoff "early_$level" "signoff/$level.toml" --early "build/flow/$level/3_place.def" \
-        --out "$log_dir/early_$level"
-done
 
 # Check the floorplan rules
 for level in blend_tile sajama_fsc; do
@@ -141,5 +165,17 @@ run_make equivalence equiv
 run_make scan_shift sim-scan
 run_make four_state sim-four-state
 
+# Wait for the sign-off runs
+# A step of theirs that printed no result failed.
+wait "$signoff_pid"
+for name in $signoff_steps; do
+    if ! grep -Eq "^(PASS|FAIL) $name\$" "$results"; then
+        echo "    no result from $name"
+        report "$name" 1
+    fi
+done
+
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
