@@ -122,10 +122,20 @@ foreach name [dict keys $cells_before] {
         lappend removed $name
     }
 }
-puts "eco repair: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
-    [llength $moved] moved by the repair"
 
-if {[llength $added] + [llength $resized] + [llength $removed] + [llength $moved] == 0} {
+# Find the nets whose pins changed
+# Pin swaps rewire nets without changing any cell.
+set nets_after [net_record $block]
+set touched [dict create]
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+puts "eco repair: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
+    [llength $moved] moved, [dict size $touched] nets rewired"
+
+if {[llength $added] + [llength $resized] + [llength $removed] + [llength $moved] + [dict size $touched] == 0} {
     # Keep the routed database
     # The copy takes the time of writing, since a copy keeps its source's time and make would
     # then run the stage again.
@@ -164,14 +174,7 @@ foreach inst $locked {
 }
 
 # Find the nets to route again
-# A net is routed again where its pins changed or where it reaches a new or resized cell.
-set nets_after [net_record $block]
-set touched [dict create]
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
+# Besides the rewired nets, every net of a new or resized cell is routed again.
 foreach name [dict keys $free] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
