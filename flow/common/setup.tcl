@@ -46,9 +46,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
 # Load the layout tool's hooks
 # A stage calls stage_hook at named points. The tool's make include may name a file that defines
 # hook_POINT procedures with the tool's own commands; without one the points do nothing.
-proc stage_hook {point} {
+proc stage_hook {point args} {
     if {[info commands ::hook_$point] ne ""} {
-        ::hook_$point
+        ::hook_$point {*}$args
     }
 }
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

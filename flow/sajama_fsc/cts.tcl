@@ -168,7 +168,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # Repair setup and hold
 # Both corners are loaded, so hold is repaired at the fast one and setup at the slow one.
 set_opt_config -keep_sizing_vt 0
-set_effort high
+stage_hook repair
 repair_timing -setup -hold -hold_margin $hold_margin
 source flow/common/vt_mix.tcl
 global_connect

@@ -59,7 +59,7 @@ check_overflow $results/5_1_congestion_design.rpt
 
 # Repair setup and hold on the global routes
 estimate_parasitics -global_routing
-set_effort high
+stage_hook repair
 repair_timing -setup -hold -hold_margin $hold_margin
 global_route -start_incremental
 global_connect
@@ -91,11 +91,9 @@ detailed_route -output_drc $results/5_2_route_drc.rpt -bottom_routing_layer M2 -
 
 # Repair setup and hold on extracted wires
 # The estimates put the tree's trunk and its leaves in a slightly different ratio than
-# extraction does, which moves port paths and short paths by 10 to 30 ps. The repair routes its
-# changes and extracts again until a round gains nothing.
-repair_routed_timing -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+# extraction does, which moves port paths and short paths by 10 to 30 ps. A tool that can
+# repair, route and extract in rounds does it here; otherwise the ECO stage repairs them.
+stage_hook routed_repair $routed_hold_margin M2 M7
 report_stage
 write_db $results/5_2_route.odb
 
@@ -105,17 +103,7 @@ global_connect
 check_placement -verbose
 
 # Check the routed wiring
-# The checker writes its report only where violations are left.
 check_antennas -report_file $results/5_3_antennas.rpt
-file delete $results/5_3_route_drc.rpt
-detailed_route -check_only -output_drc $results/5_3_route_drc.rpt
-if {[file exists $results/5_3_route_drc.rpt] && [file size $results/5_3_route_drc.rpt] > 0} {
-    error "detailed routing left violations, listed in $results/5_3_route_drc.rpt"
-}
-set faults [check_wiring]
-puts "wiring: $faults faults"
-if {$faults > 0} {
-    error "the routed wiring has $faults faults"
-}
+stage_hook check_routes $results/5_3_route_drc.rpt
 
 write_db $results/5_3_fill.odb
