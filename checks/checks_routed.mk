@@ -6,9 +6,10 @@ ROUTED_PNR = $(subst -threads $(THREADS),-threads $(ROUTED_THREADS),$(PNR))
 
 # Inputs
 ROUTED_TILE_DB ?= $(TILE_FLOW)/6_final.odb
-ROUTED_TILE_DRC ?= $(dir $(ROUTED_TILE_DB))5_2_route_drc.rpt
+# An ECO stage that routes again writes its own router report, which then holds the last word.
+ROUTED_TILE_DRC ?= $(firstword $(wildcard $(dir $(ROUTED_TILE_DB))5_4_eco_drc.rpt) $(dir $(ROUTED_TILE_DB))5_2_route_drc.rpt)
 ROUTED_TOP_DB ?= $(TOP_FLOW)/6_final.odb
-ROUTED_TOP_DRC ?= $(dir $(ROUTED_TOP_DB))5_2_route_drc.rpt
+ROUTED_TOP_DRC ?= $(firstword $(wildcard $(dir $(ROUTED_TOP_DB))5_4_eco_drc.rpt) $(dir $(ROUTED_TOP_DB))5_2_route_drc.rpt)
 ROUTED_TOP_PLACED ?= $(TOP_FLOW)/3_place.odb
 ROUTED_TOP_SLOW_LIBS = $(SRAM_LIB) $(TILE_LIB)
 ROUTED_TOP_FAST_LIBS = $(SRAM_LIB) $(TILE_FAST_LIB)
@@ -39,7 +40,7 @@ echo "routed $(2): $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo
 exit $$status
 endef
 
-.PHONY: check-routed check-routed-tile check-routed-top check-routed-faults routed-threads
+.PHONY: check-routed check-routed-tile check-routed-top check-routed-faults check-eco-faults routed-threads
 
 check-routed: check-routed-tile check-routed-top
 
@@ -138,3 +139,10 @@ check-routed-faults: routed-threads
 	@$(call routed_expect_line,pending,^PASS  drc: .*open under blend_tile:drc,listed violations pass)
 	@if [ -s $(ROUTED_FAULTS)/missed ]; then echo "missed: $$(sort -u $(ROUTED_FAULTS)/missed | tr '\n' ' ')"; exit 1; fi
 	@echo "every fault case failed as expected"
+
+# ECO check fault cases
+# The ECO stage's own check of its routed result, on the routed tile, clean and damaged.
+check-eco-faults: routed-threads
+	@mkdir -p $(ROUTED_BUILD)/eco_faults
+	CHECK_DATABASE=$(ROUTED_TILE_DB) CHECK_OUT=$(ROUTED_BUILD)/eco_faults $(ROUTED_PNR) tests/cases/eco_check_fault.tcl \
+		2>&1 | tee $(ROUTED_BUILD)/eco_faults/eco_check.log | grep -E '^(PASS|FAIL|fault)'

@@ -10,6 +10,7 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 set block [ord::get_db_block]
+file delete $results/5_4_eco_drc.rpt
 
 # Extract and read the parasitics of each corner
 # The kit has one set of extraction rules, so both corners read the same file.
@@ -45,6 +46,8 @@ proc report_figures {when figures} {
     puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $when \
         [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
 }
+
+source flow/common/eco_check.tcl
 
 # Record every cell and every signal net's pins
 proc cell_record {block} {
@@ -213,39 +216,8 @@ detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_lay
 filler_placement $eco_fillers
 global_connect
 
-# Check the placement
-check_placement -verbose
-puts "eco placement: legal"
-
-# Check that every net is routed
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire getLength] == 0} {
-        lappend unrouted [$net getName]
-    }
-}
-if {[llength $unrouted]} {
-    error "eco: [llength $unrouted] nets left without wires, first [lrange $unrouted 0 4]"
-}
-
-# Count the router's violations
-if {![file isfile $drc_report]} {
-    error "eco: the router wrote no report $drc_report"
-}
-set stream [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-if {$violations > 0} {
-    error "eco: detailed routing left $violations violations, listed in $drc_report"
-}
-puts "eco route: no unrouted nets, 0 router violations"
+# Check the result
+eco_check $block $drc_report
 
 # Time the result on freshly extracted wires
 read_corner_parasitics $results/5_4_eco_after.spef
