@@ -30,9 +30,15 @@ ci:
 # Sign-off
 # Every level is rebuilt from clean to GDS, signed off in turn, and held to the project's own
 # checks. It runs outside continuous integration.
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
-	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" THREADS=$(THREADS) bash flow/signoff.sh
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" THREADS=$(THREADS) bash flow/signoff.sh
+
+# Release
+# The same run under the release bars, where nothing may be open, and with the figures recorded
+# in runs/signoff.csv for the record check of later runs.
+release:
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="--release --record" THREADS=$(THREADS) bash flow/signoff.sh
 
 # Blend tile
 

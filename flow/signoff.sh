@@ -3,6 +3,7 @@
 
 set -u -o pipefail
 : "${MAKE:?}" "${SIGNOFF:?}" "${THREADS:?}"
+flags=${SIGNOFF_FLAGS:-}
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 passed=0
@@ -37,8 +38,8 @@ run_make() {
 run_signoff() {
     local level=$1
     local log=$log_dir/signoff_$level.log
-    echo "step signoff_$level: signoff run signoff/$level.toml"
-    $SIGNOFF run "signoff/$level.toml" -j "$THREADS" > "$log" 2>&1
+    echo "step signoff_$level: signoff run signoff/$level.toml $flags"
+    $SIGNOFF run "signoff/$level.toml" -j "$THREADS" $flags > "$log" 2>&1
     local verdict
     verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
     echo "    ${verdict:-no verdict line}"
@@ -52,15 +53,26 @@ run_signoff() {
 $MAKE --no-print-directory clean-tile clean-top > /dev/null
 run_make tile tile-final tile-views
 run_make top top-final
+run_make views views check-views
 
 # Sign off the tile, then the top, which needs the tile's run
+# The own checks that read no sign-off run go beside the top's run, and their results are
+# printed once it ends.
 run_signoff blend_tile
-run_signoff sajama_fsc
-
-# Run the project's own checks
+run_signoff sajama_fsc > "$log_dir/top.out" 2>&1 &
+top_job=$!
 run_make routed check-routed
 run_make equivalence equiv
 run_make scan_and_reset sim-checks
+wait $top_job
+cat "$log_dir/top.out"
+if grep -q '^PASS signoff_sajama_fsc$' "$log_dir/top.out"; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
+# Run the checks that read both sign-off runs
 run_make physical -k check-phys
 
 echo "$passed passed, $failed failed"
