@@ -63,6 +63,26 @@ else \
 fi
 endef
 
+# Run an assertion's fault case and pass only when the assertion fires after the marker
+# Arguments: log, command, message, marker, last line. The testbench must reach its last line, so a
+# crash or a time-out does not count, and a message before the marker fails the case.
+define sim_assertion_fault
+@mkdir -p $(dir $(1))
+@echo "fault case $(notdir $(basename $(1))), log $(1)"
+@start=$$(date +%s); timeout $(SIM_TIME_LIMIT) $(2) 2>&1 | tee $(1); status=$${PIPESTATUS[0]}; \
+seconds=$$(( $$(date +%s) - start )); \
+marker=$$(grep -n -m 1 -F '$(4)' $(1) | cut -d: -f1); \
+first=$$(grep -n -m 1 -F '$(3)' $(1) | cut -d: -f1); \
+fired=$$(grep -c -F '$(3)' $(1)); \
+echo "marker at line $${marker:-none}, first message at line $${first:-none}, $$fired messages"; \
+if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '^$(5)$$' $(1) && [ -n "$$marker" ] && [ -n "$$first" ] \
+		&& [ $$first -gt $$marker ]; then \
+	echo "PASS $(notdir $(basename $(1))): the assertion fired as expected in $$seconds s"; \
+else \
+	echo "FAIL $(notdir $(basename $(1))): the assertion did not fire as expected (exit $$status, log $(1))"; exit 1; \
+fi
+endef
+
 # Apply a fault case's rules to a netlist
 # Arguments: rules, netlist, result. Rules that change nothing fail.
 define sim_fault_netlist
@@ -75,7 +95,7 @@ endef
 .PHONY: sim-checks sim-scan sim-scan-tile sim-scan-top sim-four-state sim-four-state-tile-rtl \
 	sim-four-state-top-rtl sim-four-state-tile-netlist sim-four-state-top-netlist sim-faults \
 	sim-scan-tile-fault sim-scan-top-fault sim-four-state-tile-rtl-fault sim-four-state-tile-netlist-fault \
-	sim-four-state-top-netlist-fault
+	sim-four-state-top-netlist-fault sim-queue-check-fault
 
 sim-checks: sim-scan sim-four-state sim-faults
 
@@ -84,7 +104,7 @@ sim-scan: sim-scan-tile sim-scan-top
 sim-four-state: sim-four-state-tile-rtl sim-four-state-top-rtl sim-four-state-tile-netlist sim-four-state-top-netlist
 
 sim-faults: sim-scan-tile-fault sim-scan-top-fault sim-four-state-tile-rtl-fault sim-four-state-tile-netlist-fault \
-	sim-four-state-top-netlist-fault
+	sim-four-state-top-netlist-fault sim-queue-check-fault
 
 # Write the top's netlist from its layout
 $(SIM_CHECKS)/sajama_fsc/layout.v: $(TOP_NETLIST_DATABASE) checks/scan_shift/write_netlist.tcl
@@ -167,3 +187,14 @@ sim-four-state-top-netlist-fault: $(SIM_CHECKS)/faults/four_state_top.v $(TOP_RE
 	$(call sim_fault,$(SIM_CHECKS)/faults/four_state_top_netlist.log,FOUR STATE,$(SIM_NETLIST) $(SIM_TOP) \
 		sajama_fsc_reset_tb $(SIM_CELLS) $(SIM_MODELS) $< $(TOP_RESET_TB),'splat_in_ready: PASS' \
 		'pix_out_valid: PASS' 'ring_out_valid: FAIL')
+
+# Queue check after reset
+# The tile's queue check is held off until its reset has been sampled, so a bad queue forced
+# before the first reset must pass unseen and the same queue forced after it must be reported.
+QUEUE_CHECK_TB := tests/cases/queue_check_tile.sv
+QUEUE_CHECK_MESSAGE := queue slot A holds entries without a splat
+QUEUE_CHECK_MARKER := queue check: bad queue after reset
+
+sim-queue-check-fault: $(TILE_SIM_RTL) $(QUEUE_CHECK_TB)
+	$(call sim_assertion_fault,$(SIM_CHECKS)/faults/queue_check_tile.log,$(SIM_RTL) $(SIM_TOP) queue_check_tile_tb \
+		$(SIM_MODELS) $(TILE_SIM_RTL) $(QUEUE_CHECK_TB),$(QUEUE_CHECK_MESSAGE),$(QUEUE_CHECK_MARKER),QUEUE CHECK DONE)

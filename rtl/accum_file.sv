@@ -182,9 +182,22 @@ module accum_file
     );
   end
 
+  // Note a reset
+  // Simulation alone reads this bit. The checks below judge state, which means nothing until
+  // reset has been sampled once, and synthesis drops the bit as only assertions read it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the clear port against lane writes
   always_ff @(posedge clk) begin
-    if (rst_n && clear_valid) begin
+    if (rst_n && reset_seen && clear_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(w_valid[lane] && (w_entry[lane] == clear_entry)))
           else $error("clear port and lane %0d write entry %0d in one cycle", lane, clear_entry);

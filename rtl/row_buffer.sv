@@ -50,6 +50,19 @@ module row_buffer (
     pending_data <= write_data;
   end
 
+  // Note a reset
+  // Simulation alone reads this bit. The checks below judge state, which means nothing until
+  // reset has been sampled once, and synthesis drops the bit as only assertions read it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Banks, word w in bank w mod 4
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic bank_read;
@@ -73,7 +86,7 @@ module row_buffer (
 
     // Write order checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(bank_read && bank_pending))
           else $error("row_buffer: held write blocked twice in bank %0d", k);
         assert (!(bank_pending && bank_new))

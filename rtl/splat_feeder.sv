@@ -546,9 +546,22 @@ module splat_feeder (
     end
   end
 
+  // Note a reset
+  // Simulation alone reads this bit. The checks below judge state, which means nothing until
+  // reset has been sampled once, and synthesis drops the bit as only assertions read it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Send only on held credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(send_mask & ~credit_ready))) else $error("feed word sent without a credit");
     end
   end

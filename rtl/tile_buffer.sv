@@ -25,6 +25,19 @@ module tile_buffer
   logic [2:0] read_tile_q;
   logic [TILES-1:0][63:0] bank_data;
 
+  // Note a reset
+  // Simulation alone reads this bit. The checks below judge state, which means nothing until
+  // reset has been sampled once, and synthesis drops the bit as only assertions read it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < TILES; k++) begin : g_bank
     logic fifo_valid;
     logic fifo_room;
@@ -109,7 +122,7 @@ module tile_buffer
 
     // Link checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!drain_valid[k] || fifo_room)
           else $error("tile_buffer: drain beat without a credit on link %0d", k);
         assert (occupied <= 5'd16)

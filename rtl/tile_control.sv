@@ -430,9 +430,22 @@ module tile_control
     assign issue_rgb[lane] = source.rgb;
   end
 
+  // Note a reset
+  // Simulation alone reads this bit. The checks below judge state, which means nothing until
+  // reset has been sampled once, and synthesis drops the bit as only assertions read it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the queue invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (a_valid || !b_valid)
         else $error("queue slot B holds a word while slot A is empty");
       assert ((a_valid && !a_end) || (a_mask == '0))
