@@ -27,7 +27,6 @@ module fsc_fifo #(
   assign pop_valid = (count != '0);
   assign push = push_valid && push_ready;
   assign pop = pop_valid && pop_ready;
-  assign pop_data = slot_data[read_pointer];
 
   // Count and pointers
   always_ff @(posedge clk) begin
@@ -43,6 +42,23 @@ module fsc_fifo #(
         read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count + {{POINTER{1'b0}}, push} - {{POINTER{1'b0}}, pop};
+    end
+  end
+
+  // Read the head
+  // With a depth that is not a power of two the pointer has codes past the last slot. They never
+  // occur, but an array read would give x for them, which the equivalence check would then take
+  // as free. The mux below reads the last slot for every such code instead.
+  if (DEPTH == 2 ** POINTER) begin : g_read
+    assign pop_data = slot_data[read_pointer];
+  end else begin : g_read_last
+    always_comb begin
+      pop_data = slot_data[DEPTH - 1];
+      for (int slot = 0; slot < DEPTH - 1; slot++) begin
+        if (read_pointer == POINTER'(slot)) begin
+          pop_data = slot_data[slot];
+        end
+      end
     end
   end
 
