@@ -23,9 +23,9 @@ define equiv_run
 		echo "equivalence: $(2) exit $$status"; exit $$status; }
 endef
 
-.PHONY: equiv equiv-tile equiv-top equiv-fault
+.PHONY: equiv equiv-tile equiv-top equiv-fault equiv-top-fault
 
-equiv: equiv-tile equiv-fault equiv-top
+equiv: equiv-tile equiv-fault equiv-top equiv-top-fault
 
 # Blend tile
 # The routed tile's chains are stitched, so its scan outputs, tied low in the RTL, are taken off
@@ -68,9 +68,9 @@ equiv-fault: $(EQUIV_TILE_NETLIST) $(TILE_JSON) $(TILE_FILES) $(EQUIV_FAULT_RULE
 # Top level
 # The tiles and SRAMs are compared at their pins. With two clocks the control rule is off, so
 # glitches and clock-domain crossings are not checked here (sign-off's crossings check covers them).
-# The reference loses whole ports only, so with the top's own chains (scan_out[35:32]) the tiles'
-# chain outputs go unchecked too. The filter's nine-entry FIFO can be read past its end, which the
-# RTL leaves as x, so the top's job lets an x of the RTL take any value.
+# An x of the RTL must match every value, as at the tile. The top's own chains (scan_out[35:32])
+# exist only in the layout, so scan_out is narrowed to the tiles' chain outputs (scan_out[31:0])
+# on both sides rather than removed, and those 32 bits are compared.
 EQUIV_TOP = $(EQUIV_ROOT)/sajama_fsc
 EQUIV_TOP_NETLIST ?= $(TOP_FLOW)/6_final.v
 EQUIV_TOP_BUDGET := 1200
@@ -83,13 +83,38 @@ build/equiv/sajama_fsc/3_place.v: $(TOP_FLOW)/3_place.odb tools/equiv/write_netl
 		tools/equiv/write_netlist.tcl
 	@test -s $@
 
-equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES)
-	@mkdir -p $(EQUIV_TOP)/in
+# Write the top's reference and job
+define equiv_top_prepare
+	@mkdir -p $(1)/in
 	$(GATESYN) ref --top sajama_fsc --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-		--lib $(SRAM_LIB) --blackbox blend_tile --remove-port scan_out --threads $(EQUIV_THREADS) \
-		-o $(EQUIV_TOP)/in/reference.v --findings $(EQUIV_TOP)/in/reference.findings $(TOP_FILES)
-	$(EQUIV_PREPARE) --top sajama_fsc --netlist $(EQUIV_TOP_NETLIST) --stages $(TOP_SYNTH)/stages \
-		--template tools/equiv/sajama_fsc.yaml --folder $(EQUIV_TOP) --remove-output scan_out \
+		--lib $(SRAM_LIB) --blackbox blend_tile --threads $(EQUIV_THREADS) \
+		-o $(1)/in/reference.v --findings $(1)/in/reference.findings $(TOP_FILES)
+	$(EQUIV_PREPARE) --top sajama_fsc --netlist $(2) --stages $(TOP_SYNTH)/stages \
+		--template tools/equiv/sajama_fsc.yaml --folder $(1) --narrow-output scan_out=31:0 \
 		--budget $(EQUIV_TOP_BUDGET) --threads $(EQUIV_THREADS) \
 		$(EQUIV_CELL_LIBS:%=--library %) --library $(SRAM_LIB)
+endef
+
+equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES)
+	$(call equiv_top_prepare,$(EQUIV_TOP),$(EQUIV_TOP_NETLIST))
 	$(call equiv_run,$(EQUIV_TOP),sajama_fsc)
+
+# Top fault case
+# A rule under tests/cases swaps the first tile's two chain outputs in a copy of the top's netlist,
+# and the check has to find a difference (exit 1) on one of them. This keeps the tiles' scan outputs
+# in the comparison.
+EQUIV_TOP_FAULT_RULE := tests/cases/equiv_top_scan_fault.sed
+EQUIV_TOP_FAULT = $(EQUIV_ROOT)/sajama_fsc_fault
+
+equiv-top-fault: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES) $(EQUIV_TOP_FAULT_RULE)
+	@mkdir -p $(EQUIV_TOP_FAULT)
+	sed -E -f $(EQUIV_TOP_FAULT_RULE) $(EQUIV_TOP_NETLIST) > $(EQUIV_TOP_FAULT)/faulty.v
+	@diff $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_FAULT)/faulty.v; test $$? -eq 1 || \
+		{ echo "equivalence: the fault rule changed nothing"; exit 1; }
+	$(call equiv_top_prepare,$(EQUIV_TOP_FAULT),$(EQUIV_TOP_FAULT)/faulty.v)
+	@rm $(EQUIV_TOP_FAULT)/faulty.v
+	-$(call equiv_run,$(EQUIV_TOP_FAULT),sajama_fsc with a fault)
+	@test "$$(cat $(EQUIV_TOP_FAULT)/exit_status)" = 1 && \
+		grep -Eq '"golden": *"scan_out\[[01]\]"' $(EQUIV_TOP_FAULT)/report.json && \
+		echo "equivalence: the fault was found on scan_out, as expected" || \
+		{ echo "equivalence: the fault was not found on scan_out"; exit 1; }

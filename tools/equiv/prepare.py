@@ -33,6 +33,37 @@ def remove_outputs(text, top, names):
     return text
 
 
+# Keep some bits of an output on the top module
+# The port keeps its name with the kept bits, and the whole bus stays as a wire under a new name,
+# so that its drivers still connect. Pin names and escaped names are left alone.
+def narrow_output(text, top, name, msb, lsb):
+    header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
+    if not header:
+        fail(f"no module {top}")
+    end = text.find("endmodule", header.end())
+    if end < 0:
+        fail(f"no end of module {top}")
+    whole = f"{name}_whole"
+    if re.search(rf"\b{re.escape(whole)}\b", text):
+        fail(f"the name {whole} is taken")
+    body = re.sub(rf"\\\S+|(?<![.\w$\\]){re.escape(name)}\b",
+                  lambda match: match.group(0) if match.group(0).startswith("\\") else whole,
+                  text[header.end():end])
+    declaration = re.compile(rf"^(\s*)output\s+\[(\d+):(\d+)\]\s+{re.escape(whole)}\s*;", re.M)
+    found = declaration.search(body)
+    if not found:
+        fail(f"no output bus {name}")
+    high, low = int(found.group(2)), int(found.group(3))
+    if not (low <= lsb <= msb <= high):
+        fail(f"{name}[{msb}:{lsb}] is not inside [{high}:{low}]")
+    body = re.sub(rf"^\s*wire\s+\[\d+:\d+\]\s+{re.escape(whole)}\s*;\n", "", body, flags=re.M)
+    indent = found.group(1).lstrip("\n")
+    body = declaration.sub(
+        f"{found.group(1)}output [{msb - lsb}:0] {name};\n{indent}wire [{high}:{low}] {whole};\n"
+        f"{indent}assign {name} = {whole}[{msb}:{lsb}];", body, count=1)
+    return text[:header.end()] + body + text[end:]
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--netlist", required=True)
@@ -41,6 +72,7 @@ parser.add_argument("--template", required=True)
 parser.add_argument("--folder", required=True)
 parser.add_argument("--library", action="append", default=[])
 parser.add_argument("--remove-output", action="append", default=[])
+parser.add_argument("--narrow-output", action="append", default=[], metavar="NAME=MSB:LSB")
 parser.add_argument("--budget", type=int, required=True)
 parser.add_argument("--threads", type=int, required=True)
 arguments = parser.parse_args()
@@ -58,6 +90,23 @@ netlist = pathlib.Path(arguments.netlist).read_text()
 if arguments.remove_output:
     netlist = remove_outputs(netlist, arguments.top, arguments.remove_output)
     print(f"prepare: outputs taken off: {' '.join(arguments.remove_output)}")
+
+# Narrow outputs on both sides
+# The synthesis stages are narrowed the same way below, or the checker leaves them out as hints.
+narrowed = []
+for entry in arguments.narrow_output:
+    match = re.fullmatch(r"(\w+)=(\d+):(\d+)", entry)
+    if not match:
+        fail(f"cannot read --narrow-output {entry}")
+    narrowed.append((match.group(1), int(match.group(2)), int(match.group(3))))
+if narrowed:
+    reference_file = inputs / "reference.v"
+    reference = reference_file.read_text()
+    for name, msb, lsb in narrowed:
+        netlist = narrow_output(netlist, arguments.top, name, msb, lsb)
+        reference = narrow_output(reference, arguments.top, name, msb, lsb)
+        print(f"prepare: output {name} narrowed to [{msb}:{lsb}] in the netlist and the reference")
+    reference_file.write_text(reference)
 (inputs / "netlist.v").write_text(netlist)
 
 # Copy the synthesis stages
@@ -72,10 +121,15 @@ shutil.copytree(stages, hints)
 box_modules = re.findall(r"^module\s+(\w+)", boxes.read_text(), re.M)
 for stage in sorted(hints.glob("*.v")):
     text = stage.read_text()
+    original = text
     missing = [name for name in box_modules
                if re.search(rf"^\s*\\?{name}\s", text, re.M) and not re.search(rf"^module\s+{name}\b", text, re.M)]
     if missing:
-        stage.write_text(text + "\n" + boxes.read_text())
+        text = text + "\n" + boxes.read_text()
+    for name, msb, lsb in narrowed:
+        text = narrow_output(text, arguments.top, name, msb, lsb)
+    if text != original:
+        stage.write_text(text)
 print(f"prepare: hints from {stages}, boxes {' '.join(box_modules) or 'none'}")
 
 # Write the job
