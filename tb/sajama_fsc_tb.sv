@@ -779,7 +779,9 @@ module sajama_fsc_tb;
       READY_QUARTER: pix_out_ready = (cycle % 4) == 0;
       default: pix_out_ready = 1'b1;
     endcase
-    pix_pending = pix_out_valid === 1'b1 && pix_out_ready;
+    // Take no beat before the power-on reset has acted, since the start state drives the port
+    // until the synchronized reset reaches it.
+    pix_pending = core_checks && pix_out_valid === 1'b1 && pix_out_ready;
     pix_stalled = pix_out_valid === 1'b1 && !pix_out_ready;
     pix_stalled_data = pix_out_data;
   end
