@@ -26,7 +26,7 @@ $(TILE_FLOW)/5_3_fill.odb: $(TILE_FLOW)/4_cts.odb flow/blend_tile/route.tcl flow
 # ECO_HOLD_MARGIN, in ps, replaces the level's own hold margin.
 ECO_HOLD_MARGIN ?=
 
-$(TILE_FLOW)/5_4_eco.odb: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/eco.tcl flow/common/eco.tcl $(TILE_SETTINGS) \
+$(TILE_FLOW)/5_4_eco.odb: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl $(TILE_SETTINGS) \
 		constraints/blend_tile.func.sdc
 	$(TILE_STAGE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(TILE_FLOW)/5_4_eco.log flow/blend_tile/eco.tcl
 	@test -s $@

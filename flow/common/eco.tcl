@@ -13,13 +13,10 @@ set block [ord::get_db_block]
 file delete $results/5_4_eco_drc.rpt
 
 # Extract and read the parasitics of each corner
-# The kit has one set of extraction rules, so both corners read the same file.
+# The same extraction as the final stage's, whose figures are the nearest to sign-off's. A
+# SPEF read for each corner apart read hold at FF 6 ps better on the top.
 proc read_corner_parasitics {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $spef
-    }
+    extract_for_timing $spef
 }
 
 # Gather slack and limit figures

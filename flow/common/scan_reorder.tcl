@@ -46,27 +46,23 @@ proc trace_chain {block index} {
     return $chain
 }
 
-# Find the buffer input that takes a chain's last flop to its scan output port
-proc chain_tail {block index} {
+# Find the input of the buffer that drives a chain's scan output port
+# Timing repair may hang functional loads on a buffer of the old chain's tail, since its output
+# equals the flop's, so only the port's own buffer, which drives the port alone, is moved.
+proc port_buffer_input {block index} {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    while {1} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            error "scan_out\[$index\] is not driven through buffers"
-        }
-        set input [$driver findITerm A]
-        set net [$input getNet]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
-                return $input
-            }
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } elseif {[$term isInputSignal]} {
+            error "scan_out\[$index\] also feeds [[$term getInst] getName]"
         }
     }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan_out\[$index\] has no buffer of its own"
+    }
+    return [$driver findITerm A]
 }
 
 # Place a flop on the chain's path through its band
@@ -133,7 +129,7 @@ foreach {clock indexes} $scan_chains {
             error "chain $index has no flops"
         }
         set head [[[lindex $chain 0] findITerm SI] getNet]
-        set tail_input [chain_tail $block $index]
+        set tail_input [port_buffer_input $block $index]
 
         # Group the flops by leaf net
         set xs [lsort -real [lmap flop $chain {lindex [$flop getLocation] 0}]]
@@ -178,8 +174,6 @@ foreach {clock indexes} $scan_chains {
         }
         $tail_input disconnect
         $tail_input connect $previous
-        lassign [[lindex $order end] getLocation] x y
-        [$tail_input getInst] setLocation $x $y
         puts "scan reorder: chain $index on $clock, [llength $order] flops on [dict size $leaves] leaf nets"
     }
 }

@@ -14,7 +14,7 @@ top-final: $(TOP_FLOW)/6_final.gds
 # Stages after placement load the slow and fast corners, each with its own view.
 TILE_FAST_LIB ?= $(TILE_VIEWS)/blend_tile_fast.lib
 TOP_CORNER_STAGE = $(TOP_STAGE) TILE_FAST_LIB=$(TILE_FAST_LIB)
-TOP_ROUTE_SCRIPTS := $(TOP_SCRIPTS) flow/sajama_fsc/clock_report.tcl flow/common/vt_mix.tcl $(TOP_SDC)
+TOP_ROUTE_SCRIPTS := $(TOP_SCRIPTS) flow/sajama_fsc/clock_report.tcl flow/common/vt_mix.tcl flow/common/scan_reorder.tcl $(TOP_SDC)
 
 # Clock trees and timing repair
 $(TOP_FLOW)/4_cts.odb: $(TOP_FLOW)/3_place.def flow/sajama_fsc/cts.tcl $(TOP_ROUTE_SCRIPTS) $(TILE_LIB) $(TILE_FAST_LIB)
@@ -27,7 +27,7 @@ $(TOP_FLOW)/5_3_fill.odb: $(TOP_FLOW)/4_cts.odb flow/sajama_fsc/route.tcl $(TOP_
 	@test -s $@
 
 # ECO on extracted wires
-$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_fill.odb flow/sajama_fsc/eco.tcl flow/common/eco.tcl $(TOP_ROUTE_SCRIPTS)
+$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_fill.odb flow/sajama_fsc/eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl $(TOP_ROUTE_SCRIPTS)
 	$(TOP_CORNER_STAGE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(TOP_FLOW)/5_4_eco.log flow/sajama_fsc/eco.tcl
 	@test -s $@
 
