@@ -34,7 +34,7 @@
       "+test=forward",
       "+test=reset_pass",
       "+test=reset",
-      "+test=packing"
+      "+test=cycles"
     ]
   },
   "spec": "doc/specification.rst",

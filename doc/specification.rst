@@ -380,13 +380,90 @@ every result reaches every read port from the cycle after it is computed until
 its write lands. The loop ``T - rne(T alpha, 12)`` with its forwarding select
 is a one-cycle path and closes at 740.7 ps with no timing exception.
 
-The packer takes the covered, unretired entries of each splat in ascending
-order, ``LANES`` a cycle. A splat that leaves lanes free in its last cycle
-lets the next splat's first entries fill them, but a cycle's packing ends at
-the first entry that is already issued in that cycle; that entry and the rest
-issue from the next cycle. So a full-bin splat takes 8 cycles at four lanes,
-and two one-entry splats on the same entry issue in consecutive cycles. A
-splat with no entry to issue takes one cycle of the packer.
+Packing
+~~~~~~~
+
+The packer holds two words, the current splat and the next word. In each
+cycle the current splat issues its next ``LANES`` covered, unretired entries
+in ascending order, one to a lane. Its last cycle is the first in which at
+most ``LANES`` remain, and the next word becomes current in the cycle after
+it if it has reached the packer by then (Latency). A splat with ``r`` entries
+left to issue when it becomes current is therefore current for
+``max(1, ceil(r / LANES))`` cycles. A full-bin splat takes 8 cycles at four
+lanes, and a splat with no entry to issue takes one.
+
+Lanes that the current splat leaves free in its last cycle take the next
+splat's first entries, in ascending order, when all of these hold:
+
+* the next word is a splat, not a pass end;
+* the next splat entered the packer before that last cycle. A place in the
+  packer is freed only when a splat becomes current, so a splat that is
+  current for one cycle never has its free lanes filled.
+
+The fill stops at the first of the next splat's entries that the current
+splat issues in the same cycle, and that entry and the rest wait. Filled
+entries are no longer counted in the next splat's ``r``. A splat whose
+entries all went into the fill is still current for one cycle, in which it
+issues nothing. Two one-entry splats on the same entry thus issue in
+consecutive cycles, and the forwarding paths (Pipeline) keep their order.
+
+Retirement is taken into account when a splat enters the packer. An entry
+that retires later is still issued to that splat, and the operation changes
+nothing.
+
+With the feed FIFO never empty, the rule gives these counts at four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Splats in a pass
+     - Cycles
+   * - full-bin
+     - 8 each
+   * - one-entry, on any entries
+     - 1 each
+   * - five-entry, back to back
+     - 3 for each pair. The first issues 4 entries and then 1, and fills 3
+       lanes from the second, whose last 2 entries take one cycle with no fill.
+   * - a five-entry splat on entries 0 to 4, then a two-entry splat on 28 and 29
+     - 3, because the second splat issues entirely in the fill and is then
+       current for a cycle with nothing to issue
+
+Only the full-bin rate is a target (Targets). Short splats leave lanes idle,
+because a splat that is current for one cycle takes no help from the next.
+
+Latency
+~~~~~~~
+
+Cycles here are counted at the tile's ports. A word that is on the feed link
+in cycle 0 enters the feed FIFO in cycle 1. From cycle 2 it can move to the
+packer's word register, in a cycle in which that register is empty or its
+word leaves, and it returns its credit (``feed_credit``) in the cycle after
+it moves. It leaves the word register one cycle after it arrives there at the
+earliest:
+
+* a pass-start word leaves once the packer is empty and the previous pass's
+  sweep has ended, and the pass is open from the next cycle;
+* a splat or pass-end word enters the packer once the pass is open and a
+  place is free, which is from the cycle in which the splat ahead of it
+  became current. It becomes current one cycle later at the earliest, and
+  not before the splat ahead has had its last cycle.
+
+The entries that the packer takes in cycle ``t`` are issued to the lanes in
+cycle ``t + 1`` and are in stage E1 in cycle ``t + 2``. So a splat that
+reaches an idle tile in cycle 0, right after its pass-start word, becomes
+current in cycle 4 and issues its first entries in cycle 5.
+
+The sweep starts in the first cycle in which the pass-end word is current and
+every lane is empty, which is 11 cycles after the last cycle in which the
+packer took entries of the pass. It reads entry 0 in the next cycle, and the
+bin's first drain beat is on the drain link 4 cycles after the sweep starts,
+if the tile holds a drain credit. A pass with one splat, sent right after its
+pass-start word to an idle tile, thus gives its first drain beat 19 cycles
+after the splat arrived.
+
+The reference model computes results and counts no cycles, so this section
+and Packing alone define the tile's timing.
 
 Passes
 ~~~~~~

@@ -67,6 +67,8 @@ module blend_tile_tb;
   word_t release_words[$];
   int in_flight[$];
   longint pop_cycle[int];
+  longint sent_cycle[int];
+  longint bin_start_cycle[int];
   int next_serial = 0;
   int feed_credits = FEED_CREDITS;
   int tile_drain_credits = DRAIN_CREDITS;
@@ -510,6 +512,9 @@ module blend_tile_tb;
           if (problem != "") begin
             fail(problem);
           end
+          if (beat_count == 0) begin
+            bin_start_cycle[expected[0].pass] = cycle;
+          end
           tile_drain_credits--;
           credit_due.push_back(cycle + link_pick(credit_delay_low, credit_delay_high));
           last_progress = cycle;
@@ -545,6 +550,7 @@ module blend_tile_tb;
         feed_valid <= 1'b1;
         feed_data <= send_queue[0].word;
         note_sent(send_queue[0].word, send_queue[0].label);
+        sent_cycle[send_queue[0].serial] = cycle;
         in_flight.push_back(send_queue[0].serial);
         void'(send_queue.pop_front());
         feed_credits--;
@@ -1339,39 +1345,34 @@ module blend_tile_tb;
 
   // Pack lanes by the packing rule
   // A splat whose entries all went into the free lanes of the cycle before, or
-  // that has none, still takes one cycle of its own. A splat whose first cycle
-  // as the current splat is also its last is marked unsure when the next splat
-  // could fill its free lanes, because the rule does not say whether a splat
-  // that has only just reached the packer fills them.
-  function automatic void pack_splats(input logic [BIN_ENTRIES-1:0] masks[$], output int start[$], output bit unsure[$]);
+  // that has none, still takes one cycle of its own. A splat that is current for
+  // one cycle leaves its free lanes empty.
+  function automatic void pack_splats(input logic [BIN_ENTRIES-1:0] masks[$], output int start[$]);
     logic [BIN_ENTRIES-1:0] left;
     logic [BIN_ENTRIES-1:0] next;
     int packer_cycle;
     int free;
     bit first;
     start.delete();
-    unsure.delete();
     packer_cycle = 0;
     next = (masks.size() > 0) ? masks[0] : '0;
     foreach (masks[index]) begin
       left = next;
       next = (index + 1 < masks.size()) ? masks[index + 1] : '0;
       start.push_back(packer_cycle);
-      unsure.push_back(1'b0);
       first = 1'b1;
       while ($countones(left) > LANES) begin
         repeat (LANES) left &= left - 1;
         packer_cycle++;
         first = 1'b0;
       end
-      free = (left == '0) ? 0 : LANES - $countones(left);
+      free = (left == '0 || first) ? 0 : LANES - $countones(left);
       if (index + 1 < masks.size()) begin
         for (int entry = 0; entry < BIN_ENTRIES && free > 0; entry++) begin
           if (left[entry] && next[entry]) begin
             break;
           end
           if (next[entry]) begin
-            unsure[index] = unsure[index] | first;
             next[entry] = 1'b0;
             free--;
           end
@@ -1412,7 +1413,6 @@ module blend_tile_tb;
     entry_t state[BIN_ENTRIES];
     int serials[$];
     int start[$];
-    bit unsure[$];
     int window_end;
     int depths[$];
     longint offset;
@@ -1432,13 +1432,8 @@ module blend_tile_tb;
       end
       masks.push_back(mask);
     end
-    pack_splats(masks, start, unsure);
+    pack_splats(masks, start);
     window_end = masks.size() - 8;
-    for (int index = window_start - 4; index < window_end; index++) begin
-      if (unsure[index]) begin
-        fail($sformatf("packing case %s: splat %0d packs in a way that the rule leaves open", name, index));
-      end
-    end
 
     // Send the pass
     label = $sformatf("packing case %s", name);
@@ -1634,6 +1629,307 @@ module blend_tile_tb;
     $display("[%0d] packing: sparse fills, %0d bins checked", cycle, bins_checked);
   endtask
 
+  // Predict a pass's timing at the ports by the packing rule
+  // The words are a pass start, its splats and a pass end, with the entries that
+  // each splat issues and the cycle in which each word was on the feed link. The
+  // tile must be idle, its last sweep ended and every drain credit back. Cycles
+  // are the link's: a credit seen by this bench at cycle n pulsed in cycle n - 1.
+  function automatic void predict_pass(input int kinds[$], input logic [BIN_ENTRIES-1:0] masks[$], input longint arrival[$],
+                                       output longint credit[$], output longint first_beat, output longint span,
+                                       output int fills[$]);
+    longint load;
+    longint leave;
+    longint room;
+    longint first;
+    longint last;
+    longint previous_last;
+    longint last_take;
+    longint current;
+    longint start;
+    logic [BIN_ENTRIES-1:0] left;
+    logic [BIN_ENTRIES-1:0] last_set;
+    logic [BIN_ENTRIES-1:0] stop;
+    int free;
+    int cycles;
+    bit previous_splat;
+
+    credit.delete();
+    fills.delete();
+    first_beat = -1;
+    span = 0;
+    start = -1;
+    leave = -1000;
+    room = -1000;
+    previous_last = -1000;
+    last_take = -1000;
+    last_set = '0;
+    previous_splat = 1'b0;
+    foreach (kinds[index]) begin
+      // Move to the packer's word register, which returns the credit
+      load = (arrival[index] + 2 > leave) ? arrival[index] + 2 : leave;
+      credit.push_back(load + 1);
+      fills.push_back(0);
+      leave = (load + 1 > room) ? load + 1 : room;
+      case (kinds[index])
+        3: begin
+          room = leave + 1;
+          previous_splat = 1'b0;
+        end
+        0: begin
+          first = (leave + 1 > previous_last + 1) ? leave + 1 : previous_last + 1;
+          start = (start < 0) ? first : start;
+          left = masks[index];
+
+          // Fill the lanes that the splat ahead leaves in its last cycle
+          if (previous_splat && leave + 1 <= previous_last) begin
+            free = LANES - $countones(last_set);
+            stop = '0;
+            for (int entry = 0; entry < BIN_ENTRIES; entry++) begin
+              stop[entry] = (last_set[entry] && left[entry]) || (entry > 0 && stop[entry - 1]);
+            end
+            for (int entry = 0; entry < BIN_ENTRIES && free > 0; entry++) begin
+              if (left[entry] && !stop[entry]) begin
+                left[entry] = 1'b0;
+                free--;
+                fills[index]++;
+              end
+            end
+            if (fills[index] > 0) begin
+              last_take = previous_last;
+            end
+          end
+
+          // Issue the rest, LANES a cycle, one cycle at least
+          cycles = ($countones(left) + LANES - 1) / LANES;
+          cycles = (cycles == 0) ? 1 : cycles;
+          last = first + cycles - 1;
+          span = last - start + 1;
+          if (left != '0) begin
+            last_take = last;
+          end
+          last_set = left;
+          repeat (LANES * (cycles - 1)) last_set &= last_set - 1;
+          previous_last = last;
+          room = first;
+          previous_splat = 1'b1;
+        end
+        default: begin
+          // Sweep once the pass end is current and the lanes are empty
+          current = (leave + 1 > previous_last + 1) ? leave + 1 : previous_last + 1;
+          first_beat = (current > last_take + 11) ? current : last_take + 11;
+          first_beat += 4;
+          previous_splat = 1'b0;
+        end
+      endcase
+    end
+  endfunction
+
+  // Words of the timed passes and their gaps
+  word_t timed_splats[$];
+  int timed_gaps[$];
+  int timed_passes = 0;
+
+  // Send one pass and check every credit and the first drain beat against the rule
+  // A gap holds a splat back for that many cycles after the word before it has gone.
+  task automatic time_pass(input int x0, input int y0, input string name, output longint span, output longint beat_after);
+    entry_t state[BIN_ENTRIES];
+    int kinds[$];
+    logic [BIN_ENTRIES-1:0] masks[$];
+    logic [BIN_ENTRIES-1:0] mask;
+    longint arrival[$];
+    longint credit[$];
+    int serials[$];
+    int fills[$];
+    longint first_beat;
+    int pass;
+    int gap;
+    bit wrong;
+
+    // Find each splat's entries, and keep retirement out
+    foreach (state[entry]) begin
+      clear_entry(state[entry]);
+    end
+    kinds.push_back(3);
+    masks.push_back('0);
+    foreach (timed_splats[index]) begin
+      mask = '0;
+      for (int entry = 0; entry < BIN_ENTRIES; entry++) begin
+        if (covers(16'(x0), 16'(y0), 1, timed_splats[index], entry)) begin
+          mask[entry] = 1'b1;
+          blend_entry(state[entry], alpha_of(16'(x0), 16'(y0), 1, timed_splats[index], entry), timed_splats[index]);
+          if (state[entry].transmittance == 0) begin
+            fail($sformatf("cycles case %s: entry %0d retires, which the case must avoid", name, entry));
+          end
+        end
+      end
+      kinds.push_back(0);
+      masks.push_back(mask);
+    end
+    kinds.push_back(1);
+    masks.push_back('0);
+
+    // Send the pass into an idle tile
+    wait_idle();
+    wait_cycles(40);
+    label = $sformatf("cycles case %s", name);
+    pass = passes_sent;
+    serials.push_back(send(pass_start_word(x0, y0, 1, random_colour())));
+    foreach (timed_splats[index]) begin
+      gap = (index < timed_gaps.size()) ? timed_gaps[index] : 0;
+      if (gap > 0) begin
+        while (send_queue.size() > 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(gap);
+      end
+      serials.push_back(send_splat(timed_splats[index]));
+    end
+    serials.push_back(send(pass_end_word()));
+    wait_idle();
+    foreach (serials[index]) begin
+      arrival.push_back(sent_cycle[serials[index]]);
+    end
+
+    // Compare the credits and the first beat
+    predict_pass(kinds, masks, arrival, credit, first_beat, span, fills);
+    wrong = (bin_start_cycle[pass] != first_beat + 1);
+    foreach (serials[index]) begin
+      wrong |= (pop_cycle[serials[index]] != credit[index] + 1);
+    end
+    if (wrong) begin
+      foreach (serials[index]) begin
+        $display("  word %0d kind %0d mask %h: on the link at %0d, credit expected at %0d, seen at %0d, %0d entries filled",
+                 index, kinds[index], masks[index], arrival[index], credit[index] + 1, pop_cycle[serials[index]], fills[index]);
+      end
+      $display("  first drain beat expected at %0d, seen at %0d", first_beat + 1, bin_start_cycle[pass]);
+      fail($sformatf("cycles case %s: the tile's timing differs from the packing rule", name));
+    end
+    beat_after = first_beat - arrival[1];
+    $display("[%0d] cycles: %s, %0d splats in %0d packer cycles, first drain beat %0d cycles after the first splat",
+             cycle, name, timed_splats.size(), span, beat_after);
+    timed_passes++;
+    timed_splats.delete();
+    timed_gaps.delete();
+  endtask
+
+  // Queue a rectangle of entries
+  task automatic queue_rectangle(input int x0, input int y0, input int column_low, input int column_high,
+                                 input int row_low, input int row_high);
+    word_t splat;
+    if (!find_rectangle(x0, y0, 1, column_low, column_high, row_low, row_high, splat)) begin
+      fail($sformatf("cycles case: no splat covers columns %0d to %0d of rows %0d to %0d alone", column_low, column_high, row_low, row_high));
+    end
+    timed_splats.push_back(paint(splat, 1, 128));
+  endtask
+
+  function automatic void queue_missing(input int x0, input int y0);
+    timed_splats.push_back(splat_word(x0 - 16 * 64, y0, 0, 0, 0, 10, random_colour(), 0));
+  endfunction
+
+  // Check a stated figure
+  task automatic expect_figure(input string name, input string what, input longint seen, input longint stated);
+    if (seen != stated) begin
+      fail($sformatf("cycles case %s: %s is %0d, the specification gives %0d", name, what, seen, stated));
+    end
+  endtask
+
+  // Time sequences against the packing rule and the stated latencies
+  task automatic run_cycles();
+    int x0;
+    int y0;
+    int entry;
+    int radius;
+    int gap;
+    word_t splat;
+    longint span;
+    longint beat_after;
+
+    // One splat into an idle tile
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    timed_splats.push_back(point_splat(x0, y0, 9, 64));
+    time_pass(x0, y0, "one splat", span, beat_after);
+    expect_figure("one splat", "the first drain beat after the splat's arrival", beat_after, 19);
+
+    // Full-bin splats
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    repeat (6) timed_splats.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+    time_pass(x0, y0, "six full-bin splats", span, beat_after);
+    expect_figure("six full-bin splats", "the packer cycles", span, 48);
+
+    // Back-to-back five-entry splats, on the same entries and on other rows
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    repeat (8) queue_rectangle(x0, y0, 0, 4, 0, 0);
+    time_pass(x0, y0, "eight five-entry splats on entries 0 to 4", span, beat_after);
+    expect_figure("eight five-entry splats", "the packer cycles", span, 12);
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    for (int index = 0; index < 8; index++) begin
+      queue_rectangle(x0, y0, 3 * (index % 2), 3 * (index % 2) + 4, 3 * (index % 2), 3 * (index % 2));
+    end
+    time_pass(x0, y0, "eight five-entry splats on rows 0 and 3", span, beat_after);
+    expect_figure("eight five-entry splats on rows 0 and 3", "the packer cycles", span, 12);
+
+    // One-entry splats on other entries and on one entry
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    for (int index = 0; index < 8; index++) begin
+      timed_splats.push_back(point_splat(x0, y0, index, 64));
+    end
+    repeat (4) timed_splats.push_back(point_splat(x0, y0, 17, 64));
+    time_pass(x0, y0, "twelve one-entry splats", span, beat_after);
+    expect_figure("twelve one-entry splats", "the packer cycles", span, 12);
+
+    // Mixed sizes, ending on a fill that empties the last splat
+    x0 = random_origin_x(1);
+    y0 = random_origin_y(1);
+    timed_splats.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+    queue_rectangle(x0, y0, 0, 4, 0, 0);
+    queue_rectangle(x0, y0, 5, 7, 0, 0);
+    queue_rectangle(x0, y0, 0, 2, 0, 2);
+    queue_missing(x0, y0);
+    queue_rectangle(x0, y0, 1, 7, 3, 3);
+    queue_rectangle(x0, y0, 2, 4, 1, 2);
+    timed_splats.push_back(point_splat(x0, y0, 31, 64));
+    queue_rectangle(x0, y0, 0, 3, 0, 2);
+    queue_rectangle(x0, y0, 0, 4, 0, 0);
+    queue_rectangle(x0, y0, 4, 5, 3, 3);
+    time_pass(x0, y0, "mixed sizes", span, beat_after);
+    expect_figure("mixed sizes", "the packer cycles", span, 26);
+
+    // Random footprints, some behind gaps
+    for (int pass = 0; pass < 16; pass++) begin
+      x0 = random_origin_x(1);
+      y0 = random_origin_y(1);
+      for (int index = 0; index < 12; index++) begin
+        case (pick(0, 9))
+          0: timed_splats.push_back(full_bin_splat(x0, y0, 1, 1, 128));
+          1: queue_missing(x0, y0);
+          2, 3: timed_splats.push_back(point_splat(x0, y0, pick(0, BIN_ENTRIES - 1), 64));
+          default: begin
+            entry = pick(0, BIN_ENTRIES - 1);
+            radius = pick(1, 3);
+            splat = place(x0, y0, 1, entry, 16, 0, 0, 0, radius);
+            timed_splats.push_back(paint(splat, 1, 128));
+          end
+        endcase
+        gap = 0;
+        if (pass >= 10 && pick(0, 2) == 0) begin
+          gap = pick(1, 8);
+        end
+        timed_gaps.push_back(gap);
+      end
+      if (pass >= 10) begin
+        time_pass(x0, y0, $sformatf("random pass %0d with gaps", pass), span, beat_after);
+      end else begin
+        time_pass(x0, y0, $sformatf("random pass %0d", pass), span, beat_after);
+      end
+    end
+    $display("[%0d] cycles: %0d passes timed, %0d bins checked", cycle, timed_passes, bins_checked);
+  endtask
+
   // Select the test
   initial begin
     int seed;
@@ -1656,6 +1952,10 @@ module blend_tile_tb;
       "reset_pass": run_reset_pass();
       "reset": run_reset();
       "packing": run_packing();
+      "cycles": begin
+        run_cycles();
+        run_packing();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
