@@ -80,7 +80,8 @@
       "+test=edges",
       "+test=resets",
       "+test=errors",
-      "+test=tiles"
+      "+test=tiles",
+      "+test=fills"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1904,6 +1904,82 @@ module sajama_fsc_tb;
     check_status();
   endtask
 
+  // Fills from sparse entry sets
+  // Each tile keeps a few entries of its bin, then takes whole-bin splats, each
+  // followed by a small square. A whole-bin splat that issues for two cycles or
+  // more and leaves lanes free in its last cycle lets the square fill them from
+  // the kept entries, so the lanes' prefix counts see sparse sets that straddle
+  // their blocks. Tile 5 starts with entries 0 to 3, 14, 20, 21, 30 and 31: the
+  // whole-bin splat leaves 31 alone in its last cycle, the square over columns
+  // 4 to 6 and rows 1 to 3 puts 14, 20 and 21 in lanes 1 to 3, and 30 waits.
+  function automatic word_t square_splat(input bin_t bin, input int entry, input int radius);
+    int opacity;
+    rgb10_t colour;
+    opacity = random_range(120, 230);
+    colour = random_colour();
+    return make_splat(int'(bin.x0) + 16 * bin.step * (entry % 8), int'(bin.y0) + 16 * bin.step * (entry / 8), 0, 0, 0,
+                      opacity, colour, radius);
+  endfunction
+
+  task automatic test_fills();
+    frame_config_t full;
+    bin_t schedule[$];
+    word_t words[$];
+    logic [31:0] kept[8];
+    int size;
+    watchdog_limit = 30000;
+    full = make_config(5, 1, 0, 0, 4095, 4095, 4095, random_colour(), 4095);
+    bring_up(full);
+    ready_mode = READY_ALWAYS;
+    valid_gap_percent = 0;
+    frame_bins(full, schedule);
+    words = {};
+    words.push_back(control_word(KIND_FRAME_START, newest_number));
+    for (int pass = 0; pass < 4; pass++) begin
+      // Retire all but the kept entries, tile by tile
+      for (int tile = 0; tile < 8; tile++) begin
+        if (pass == 0 && tile == 5) begin
+          kept[tile] = 32'hC030_400F;
+        end else begin
+          size = random_range(5, 11);
+          kept[tile] = '0;
+          while ($countones(kept[tile]) < size) begin
+            kept[tile][random_range(0, 31)] = 1'b1;
+          end
+        end
+        retire_except(schedule[8 * pass + tile], kept[tile], words);
+      end
+
+      // Pair whole-bin splats with squares
+      // Tile 5's first pair leads, so that no splat of a neighbour's fills its lanes first.
+      if (pass == 0) begin
+        words.push_back(whole_bin_splat(schedule[5]));
+        words.push_back(square_splat(schedule[5], 21, 1));
+      end
+      for (int tile = 0; tile < 8; tile++) begin
+        bin_t bin;
+        bin = schedule[8 * pass + tile];
+        for (int pair = 0; pair < 6; pair++) begin
+          int entry;
+          int radius;
+          words.push_back(whole_bin_splat(bin));
+          entry = random_range(0, 31);
+          radius = random_range(1, 2);
+          words.push_back(square_splat(bin, entry, radius));
+        end
+      end
+      words.push_back(control_word(KIND_PASS_END, 8'(random_word())));
+    end
+    for (int pass = 4; pass < 10; pass++) begin
+      words.push_back(control_word(KIND_PASS_END, 8'(random_word())));
+    end
+    words.push_back(control_word(KIND_FRAME_END, 8'(random_word())));
+    queue_words(words);
+    wait_output_done();
+    $display("[cycle %0d] fills: sparse entry sets in every tile for four passes", cycle);
+    check_status();
+  endtask
+
   // Watchdog and main sequence
   initial begin
     forever begin
@@ -1948,6 +2024,7 @@ module sajama_fsc_tb;
       "resets": test_resets();
       "errors": test_errors();
       "tiles": test_tiles();
+      "fills": test_fills();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
