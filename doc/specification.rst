@@ -442,8 +442,10 @@ word leaves, and it returns its credit (``feed_credit``) in the cycle after
 it moves. It leaves the word register one cycle after it arrives there at the
 earliest:
 
-* a pass-start word leaves once the packer is empty and the previous pass's
-  sweep has ended, and the pass is open from the next cycle;
+* a pass-start word leaves once the previous pass's sweep has ended, and the
+  pass is open from the next cycle. Every pass-start word after the first
+  since a reset must follow the previous pass's pass-end word, as the feeder
+  sends them, so the packer is then empty;
 * a splat or pass-end word enters the packer once the pass is open and a
   place is free, which is from the cycle in which the splat ahead of it
   became current. It becomes current one cycle later at the earliest, and
@@ -455,8 +457,8 @@ reaches an idle tile in cycle 0, right after its pass-start word, becomes
 current in cycle 4 and issues its first entries in cycle 5.
 
 The sweep starts in the first cycle in which the pass-end word is current and
-every lane is empty, which is 11 cycles after the last cycle in which the
-packer took entries of the pass. It reads entry 0 in the next cycle, and the
+every lane is empty. The lanes are empty from 11 cycles after the last cycle
+in which the packer took entries of the pass. The sweep reads entry 0 in the next cycle, and the
 bin's first drain beat is on the drain link 4 cycles after the sweep starts,
 if the tile holds a drain credit. A pass with one splat, sent right after its
 pass-start word to an idle tile, thus gives its first drain beat 19 cycles
