@@ -139,3 +139,6 @@ pictures: $(TILE_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 
 # Equivalence
 include tools/equiv.mk
+
+# Mutant proofs
+include tools/mutant_proofs.mk
