@@ -147,3 +147,6 @@ pictures: $(TILE_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 include tools/equiv.mk
 
 include flow/views.mk
+
+# Mutant proofs
+include tools/mutant_proofs.mk
