@@ -179,3 +179,63 @@ of the plan found the cases S1 to S4.
      - After a core reset the feeder drops every word up to the next frame
        start, with no pixels and no error.
      - ``sajama_fsc_tb +test=resets``
+
+Findings at closure
+-------------------
+
+Closing the layout raised six more cases, found by sign-off reports, the
+project's checks and the mutant runs. Each is fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Back-to-back five-entry splats: the packing rule as written gave
+       1.25 cycles a splat, the RTL 1.5, and the latency from the feed
+       FIFO to the first issue was unstated.
+     - minor
+     - The specification states the rule that the RTL implements and the
+       latencies (Packing, Latency). Only the full-bin rate is a target.
+     - ``blend_tile_tb +test=cycles``
+   * - C2
+     - The filter's nine-entry FIFO indexed past its last slot in the
+       proof's view, so the RTL gave x and the top's equivalence had to
+       treat x as free.
+     - minor
+     - A FIFO whose depth is not a power of two reads through a mux with no
+       slot past its end. The top is proved with x held strict.
+     - ``make equiv``
+   * - C3
+     - From a random start the tiles' queue assertions judged the start
+       state before their reset had been seen, and every top gate
+       simulation stopped at time 0.
+     - minor
+     - Every assertion on state waits until its reset has been sampled
+       once, by a simulation-only bit. The bench's pixel monitor takes no
+       beat before the power-on reset has acted.
+     - sign-off ``gatesim``, ``make sim-queue-check-fault``
+   * - C4
+     - Stitching the scan chains again by clock leaf moved a buffer of an
+       old chain tail on which timing repair had hung pix_out_valid.
+     - serious
+     - Only the input of the scan port's own buffer is moved, and the
+       stitch stops if the port has other loads.
+     - sign-off ``gatesim``, ``make equiv``
+   * - C5
+     - Flat timing counted the port budgets from a mean clock arrival that
+       took in the tiles' registers, 12 ps later than the top's own.
+     - minor
+     - The flat check takes the reference pin of the top's own sign-off.
+     - ``make check-flat``, ``flat_reference_fault.sdc``
+   * - C6
+     - The ECO stage timed hold with scan_en free, which read a full
+       adder's arc 16 ps slower and hid a 3.4 ps hold path at FF.
+     - minor
+     - The ECO stage times the functional mode as sign-off does.
+     - ``runs/08_top_hold_buffers.rst``

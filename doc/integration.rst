@@ -326,10 +326,9 @@ because the block's tree is inside them. These were sampled by
 
 A hold arc of some 430 ps at SS is met only if the sort unit's registers are
 clocked about one insertion delay after the block's clock pin, as the port
-budgets assume. Flat timing of both levels together reads -7.3 ps of hold at
-SS on ``splat_in_data[61]``, because its mean clock arrival takes in the
-tiles' registers, while the top alone reads at least +7.9 ps (project
-overview, Open items). Leave 8 ps of hold margin on the sort unit's side.
+budgets assume. Flat timing of both levels together counts the port budgets
+from the same reference as the block's own sign-off and meets hold at both
+corners (see the run record of the closing run).
 
 Resets
 ------
