@@ -37,6 +37,25 @@ global_placement -incremental -timing_driven -density $place_density
 # Buffer the ports
 buffer_ports
 
+# Put each reset synchronizer's first stage at its reset pin
+# The reset inputs have one period from the registers' mean clock arrival, which leaves about
+# 120 ps at SS for the wire. Placement pulled the first stage toward the reset tree's loads, up
+# to 280 um from rst_n, and sign-off read -6.1 ps there. The second stage drives the tree.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach {port flop} {rst_n {u_core_reset.stage1$_DFF_P_} ring_rst_n {u_ring_reset.stage1$_DFF_P_}} {
+    set pin [lindex [[$block findBTerm $port] getBPins] 0]
+    set box [$pin getBBox]
+    set inst [$block findInst $flop]
+    if {$inst eq "NULL"} {
+        error "no instance $flop"
+    }
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    puts [format "reset: %s at %.1f, %.1f um beside %s" $flop [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $port]
+}
+
 # Repair slew, load and fanout
 # The scan enable gets its buffer tree here. The margins leave room for legalization and routes.
 estimate_parasitics -placement
