@@ -60,6 +60,14 @@ wires at SS and FF.
      - +8.1 ps, +5.3 ps
      - +5.4 ps, +5.2 ps
 
+The layout of commit 1c4d48e, which adds the filter FIFO's change, the ECO
+stage and the reset synchronizers at their pins, was placed afresh and carries
+4,409 hold buffers in 40,388 cells (census of ``make top-hold-census`` on its
+final database): 840 on shift paths, 2,179 in core logic, 626 on SRAM inputs,
+408 in the spine, 296 on tile outputs, 55 in the ring and 5 at top ports. Its
+ECO stage found hold met with the 5 ps margin at both corners and changed
+nothing.
+
 Scan shift
 ----------
 
