@@ -24,7 +24,7 @@ sajama_fsc,exceptions,16
 sajama_fsc,hold_slack_ns,0.007511
 sajama_fsc,max_delays_ns,0.7407
 sajama_fsc,period_ns,0.7407
-sajama_fsc,power_mw,89.1499
+sajama_fsc,power_mw,289.868
 sajama_fsc,setup_slack_ns,0.034911
 sajama_fsc,synth_cells,27965
 sajama_fsc,timed_endpoints,46112
