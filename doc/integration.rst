@@ -8,9 +8,8 @@ the outline and pins, the clocks and port budgets, the reset sequence, the
 power connection and the test ports. Port functions and protocols are in the
 interface specification.
 
-Unless a row says otherwise, the figures come from the routed top and tile of
-commit ``42882b4``, read by ``make views`` and ``make check-views`` on commit
-``fe0c3a6``.
+Unless a row says otherwise, the figures come from the views and checks that
+the release run of commit ``1918dfa`` built (``runs/10_release.rst``).
 
 Views
 -----
@@ -18,10 +17,9 @@ Views
 You build every view of both levels from a clean checkout with
 ``make views``. It writes them to ``build/views/``, together with
 ``manifest.txt``, which lists each file with its level, corner, mode and the
-commit it was built from. On a clean clone of commit ``8ed3c5b`` it took
-8 minutes with four threads, and its LEF, Liberty, SPEF and netlist of the
-top equalled, byte for byte, those written from the build of commit
-``42882b4``.
+commit it was built from. On a clean clone it takes about 8 minutes with
+four threads; one such run of an earlier commit wrote the top's LEF, Liberty,
+SPEF and netlist byte for byte equal to those of an eight-thread build.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +98,7 @@ paths are in the model, and you hold it in each of your modes.
    * - ``check-views-liberty``
      - 30 boundary arcs timed from the Liberty and from the routed netlist
        with its SPEF, at SS and FF, within 1% or 2 ps (whichever is larger)
-     - pass, worst difference 0.8 ps at both corners
+     - pass, worst difference 0.9 ps at SS and FF
 
 ``make check-views-faults`` shows each check failing on a damaged copy (a pin
 moved to another layer, and swapped setup and hold checks of
@@ -215,18 +213,18 @@ from its clock pin, at an ideal slew on the pin. The Liberty carries it as
      - Insertion at FF
    * - ``clk``
      - 740.7 ps
-     - 522.8 ps
-     - 317.0 ps
+     - 509.0 ps
+     - 307.1 ps
    * - ``ring_clk``
      - 10 ns
-     - 222.8 ps
-     - 131.0 ps
+     - 203.0 ps
+     - 122.2 ps
 
 With the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, the routed top's final
-stage read 546.0 ps for ``clk`` and 231.4 ps for ``ring_clk`` at SS (run record
-Top routed on the routed tile), and 326.4 ps and 135.0 ps at FF (the same
-stage's log, ``build/flow/sajama_fsc/6_final.log``). The difference, 23 ps at
-SS, is mostly the driver's own delay. The two clocks are asynchronous, and
+stage read a mean of 522.1 ps for ``clk`` and 215.3 ps for ``ring_clk`` at
+SS, and 312.8 ps and 127.6 ps at FF (``build/flow/sajama_fsc/6_final.log`` of
+the release run). The difference, 13 ps at SS, is mostly the driver's own
+delay. The two clocks are asynchronous, and
 every crossing inside the block is synchronized.
 
 Port budgets
@@ -300,31 +298,31 @@ because the block's tree is inside them. These were sampled by
      - SS
      - FF
    * - setup of ``splat_in_*`` (4 ports)
-     - -327.4 to -223.1 ps
-     - -194.8 to -131.3 ps
+     - -274.4 to -205.8 ps
+     - -168.5 to -119.2 ps
    * - hold of ``splat_in_*`` (4 ports)
-     - 428.3 to 476.7 ps
-     - 253.7 to 283.8 ps
+     - 387.6 to 420.0 ps
+     - 229.9 to 255.6 ps
    * - setup, hold of ``pix_out_ready``
-     - -188.5, 429.2 ps
-     - -120.2, 265.2 ps
+     - -203.6, 419.4 ps
+     - -133.6, 256.3 ps
    * - clock to output of ``pix_out_*`` (3 ports), min to max
-     - 601.8 to 790.7 ps
-     - 356.5 to 459.6 ps
+     - 596.2 to 740.8 ps
+     - 356.1 to 434.5 ps
    * - clock to output of ``splat_in_ready``, min to max
-     - 720.1 to 816.1 ps
-     - 427.8 to 484.6 ps
+     - 706.2 to 800.9 ps
+     - 416.8 to 474.8 ps
    * - setup of ``ring_in_*`` (3 ports)
-     - -109.2 to -79.3 ps
-     - -68.0 to -51.9 ps
+     - -85.2 to -51.5 ps
+     - -58.5 to -39.5 ps
    * - hold of ``ring_in_*`` (3 ports)
-     - 159.9 to 173.0 ps
-     - 98.6 to 104.5 ps
+     - 133.1 to 154.1 ps
+     - 86.9 to 96.5 ps
    * - clock to output of ``ring_out_*`` (3 ports), min to max
-     - 378.1 to 471.1 ps
-     - 212.1 to 259.3 ps
+     - 358.4 to 442.2 ps
+     - 203.3 to 247.0 ps
 
-A hold arc of some 430 ps at SS is met only if the sort unit's registers are
+A hold arc of some 400 ps at SS is met only if the sort unit's registers are
 clocked about one insertion delay after the block's clock pin, as the port
 budgets assume. Flat timing of both levels together counts the port budgets
 from the same reference as the block's own sign-off and meets hold at both

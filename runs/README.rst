@@ -81,3 +81,30 @@ command's record check compares against.
      - none
      - 0
      - die 186,656 um2
+   * - ``07_make_signoff``
+     - both
+     - ``make signoff`` from clean, whole sign-off
+     - tile +14.5, top +4.3
+     - 0
+     - tile +12.1, top +8.1
+     - none
+     - 0
+     - top 48,451 cells
+   * - ``08_top_hold_buffers``
+     - top
+     - GDS, chains stitched by leaf
+     - +10.3 (extracted)
+     - 0
+     - +5.2
+     - none
+     - 0
+     - 39,875 cells, 3,983 hold buffers
+   * - ``09_mutant_survivors``
+     - both
+     - sign-off ``mutants``
+     -
+     -
+     -
+     -
+     -
+     - tile 30/30, top 29/30
