@@ -165,6 +165,23 @@ report_worst_slack -min -digits 1
 # The scan enable's buffer tree is repaired with the rest.
 repair_design -slew_margin 20 -cap_margin 20
 
+# Keep the reset inputs' port buffers
+# Their first synchronizer stages sit at the pins, and setup repair, which sees the one-period
+# bound of the reset inputs first, would remove the buffer between; sign-off wants a buffer at
+# every port that switches.
+foreach port {rst_n ring_rst_n} {
+    foreach term [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            set inst [$term getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                error "$port meets [$inst getName] with no buffer between"
+            }
+            $inst setDoNotTouch 1
+            puts "reset: [$inst getName] kept at $port"
+        }
+    }
+}
+
 # Repair setup and hold
 # Both corners are loaded, so hold is repaired at the fast one and setup at the slow one.
 set_opt_config -keep_sizing_vt 0
