@@ -108,3 +108,12 @@ command's record check compares against.
      -
      -
      - tile 30/30, top 29/30
+   * - ``10_release``
+     - both
+     - ``make release`` from clean, whole sign-off under the release bars
+     - tile +14.5, top +34.9
+     - 0
+     - tile +12.1, top +7.5
+     - none
+     - 0
+     - top 40,368 cells; top failed ``electrical`` on ``rst_n``
