@@ -139,9 +139,9 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
-`make ci` passed all 17 steps in 23.4 minutes on a clean clone of commit
-`e6c34f6`, run beside another layout (`nice`d); the layout and the sign-off
-runs go side by side at 8 and 7 threads.
+`make ci`, called by `.ci/run`, passed all 17 steps in 19.1 minutes on a
+clean clone of commit `34bee06`; the layout and the sign-off runs go side by
+side at 8 and 7 threads.
 
 ## The project's own checks
 
