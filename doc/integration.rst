@@ -83,6 +83,16 @@ functional one without ``set_driving_cell``, because the model would otherwise
 add the driver's delay to every arc. ``scan_en`` is left free, so the shift
 paths are in the model, and you hold it in each of your modes.
 
+The view writer gives most setup arcs up to 2 ps early, and it leaves out
+paths through a full adder's carry-to-sum arc. One such path sets the setup of
+``pix_out_ready`` (falling), which came out 3.2 ps early at SS and 2.1 ps at
+FF. Each corner's written view is therefore timed at every port against the
+routed netlist at 20 ps clock and data slews, and every setup arc that the
+netlist finds later is raised by the difference across its whole table. The
+Liberty says so in a comment at its head, and
+``build/flow/sajama_fsc/view_arcs/pad_slow.txt`` lists the largest raises.
+Hold and clock-to-output arcs are left as written.
+
 ``make check-views`` checks the top's two views against the layout:
 
 .. list-table::
@@ -96,15 +106,21 @@ paths are in the model, and you hold it in each of your modes.
        LEF read into an empty design, against the routed database
      - pass, 309 pins with 440 shapes
    * - ``check-views-liberty``
-     - 30 boundary arcs timed from the Liberty and from the routed netlist
-       with its SPEF, at SS and FF, within 1% or 2 ps (whichever is larger)
-     - pass, worst difference 0.9 ps at SS and FF
+     - every setup, hold and clock-to-output arc of every signal port, for each
+       transition, timed from the Liberty and from the routed netlist with its
+       SPEF, at SS and FF, at 20 ps clock and data slews and again at 40 ps and
+       80 ps, within 1% or 2 ps (whichever is larger); an arc that only one
+       side has fails, except those that the functional constraints leave out
+       (setup from ``scan_in``, hold from the resets)
+     - see the release record
 
+The second pair of slews is not used by the padding, so it shows how well the
+raised tables hold away from the point where they were set.
 ``make check-views-faults`` shows each check failing on a damaged copy (a pin
 moved to another layer, and swapped setup and hold checks of
-``splat_in_valid``). The arc check samples 15 of the 307 signal ports, so an
-error in an arc of another port would go unseen. The tile's views are not
-checked against its layout here.
+``splat_in_valid``). The views of the tile are not checked against its layout
+here, and they are not padded. The top's flat timing with the tile's netlist
+covers the paths across the tile's boundary.
 
 Outline and pins
 ----------------

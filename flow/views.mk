@@ -6,6 +6,9 @@ VIEWS_PNR = $(subst -threads $(THREADS),-threads $(VIEWS_THREADS),$(PNR))
 VIEW_MODES := func scan_shift
 TOP_VIEW_CORNERS := slow fast
 TOP_VIEW_SDC := $(TOP_FLOW)/sajama_fsc.views.sdc
+VIEW_ARCS := $(TOP_FLOW)/view_arcs
+VIEW_PAD_POINT := 20/20
+lib_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # Record the commit of each written file
 # The manifest takes the last line for each file, so a file that make leaves alone keeps the
@@ -99,12 +102,42 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(TOP_VIEW_CORNERS:%=$(VIEWS)/sajama_fsc_%.lib): $(VIEWS)/sajama_fsc_%.lib: $(TOP_FLOW)/6_final.odb $(VIEWS)/sajama_fsc_%.spef \
-		$(TOP_VIEW_SDC) $(TILE_VIEWS)/blend_tile_%.lib flow/sajama_fsc/timing_view.tcl $(TOP_SCRIPTS)
-	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) \
+$(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/sajama_fsc_%.raw.lib): $(VIEW_ARCS)/sajama_fsc_%.raw.lib: $(TOP_FLOW)/6_final.odb \
+		$(VIEWS)/sajama_fsc_%.spef $(TOP_VIEW_SDC) $(TILE_VIEWS)/blend_tile_%.lib flow/sajama_fsc/timing_view.tcl $(TOP_SCRIPTS)
+	@mkdir -p $(VIEW_ARCS)
+	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_LIB=$@ \
 		VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/sajama_fsc_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) \
-		VIEW_TILE_LIB=$(TILE_VIEWS)/blend_tile_$*.lib $(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_$*.log \
+		VIEW_TILE_LIB=$(TILE_VIEWS)/blend_tile_$*.lib $(VIEWS_PNR) -log $(VIEW_ARCS)/sajama_fsc_$*.log \
 		flow/sajama_fsc/timing_view.tcl
+	@test -s $@
+
+# Time the boundary arcs of the netlist and of the written view
+# Both are timed at the padding's pair of slews, that of the clock and that of the data ports.
+$(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/netlist_%.arcs): $(VIEW_ARCS)/netlist_%.arcs: $(VIEWS)/sajama_fsc.v \
+		$(VIEWS)/sajama_fsc_%.spef $(TILE_VIEWS)/blend_tile_%.lib $(TILE_LEF) flow/sajama_fsc/port_arcs.tcl
+	@mkdir -p $(VIEW_ARCS)
+	ARC_POINTS=$(VIEW_PAD_POINT) ARC_CORNER=$(call lib_corner,$*) ARC_SOURCE=netlist ARC_NETLIST=$(VIEWS)/sajama_fsc.v \
+		ARC_SPEF=$(VIEWS)/sajama_fsc_$*.spef ARC_TILE_LIB=$(TILE_VIEWS)/blend_tile_$*.lib ARC_TILE_LEF=$(TILE_LEF) \
+		ARC_RESULTS=$@ $(VIEWS_PNR) -log $(VIEW_ARCS)/netlist_$*.log flow/sajama_fsc/port_arcs.tcl
+	@test -s $@
+
+$(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/model_%.arcs): $(VIEW_ARCS)/model_%.arcs: $(VIEW_ARCS)/sajama_fsc_%.raw.lib \
+		flow/view_wrapper.py flow/sajama_fsc/port_arcs.tcl
+	python3 flow/view_wrapper.py $< $(VIEW_ARCS)/wrapper_$*.v
+	ARC_POINTS=$(VIEW_PAD_POINT) ARC_CORNER=$(call lib_corner,$*) ARC_SOURCE=model ARC_LIB=$< \
+		ARC_WRAPPER=$(VIEW_ARCS)/wrapper_$*.v ARC_RESULTS=$@ $(VIEWS_PNR) -log $(VIEW_ARCS)/model_$*.log \
+		flow/sajama_fsc/port_arcs.tcl
+	@test -s $@
+
+# Pad the view's setup arcs
+# The view writer gives setup up to 2 ps early on most input ports, and 3.2 ps early at SS on
+# one path through a full adder's carry-to-sum arc, which it leaves out. Each setup arc of the
+# view is raised to the netlist's figure where that is later. Hold and output arcs are left as
+# written.
+$(TOP_VIEW_CORNERS:%=$(VIEWS)/sajama_fsc_%.lib): $(VIEWS)/sajama_fsc_%.lib: $(VIEW_ARCS)/sajama_fsc_%.raw.lib \
+		$(VIEW_ARCS)/netlist_%.arcs $(VIEW_ARCS)/model_%.arcs flow/view_pad.py | $(VIEWS)/.folder
+	python3 flow/view_pad.py $< $(VIEW_ARCS)/netlist_$*.arcs $(VIEW_ARCS)/model_$*.arcs $@ $(VIEW_PAD_POINT) \
+		| tee $(VIEW_ARCS)/pad_$*.txt
 	@test -s $@
 	@$(call view_stamp,$@)
 

@@ -2,42 +2,27 @@
 """Top Liberty check"""
 
 import os
-import re
 import shlex
 import subprocess
 import sys
 
+sys.path.insert(0, "flow")
+from view_wrapper import write_wrapper  # noqa: E402
+
 TOLERANCE_SHARE = 0.01
 TOLERANCE_PS = 2.0
+POINTS = ["20/20", "40/80"]
+KINDS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
 
 
-def write_wrapper(lib_path, wrapper_path):
-    """Write a module that instantiates the view's cell with every port brought out."""
-    text = open(lib_path).read()
-    cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
-    if not cell or cell.group(1) != "sajama_fsc":
-        raise SystemExit(f"FAIL: {lib_path} has no cell sajama_fsc")
-    ports = {}
-    for name, body in re.findall(r'\bpin\s*\(\s*"([^"]+)"\s*\)\s*\{([^{}]*)', text):
-        direction = re.search(r'direction\s*:\s*(\w+)', body)
-        if not direction:
-            raise SystemExit(f"FAIL: pin {name} has no direction")
-        base, _, bit = name.partition("[")
-        entry = ports.setdefault(base, [direction.group(1), set()])
-        if bit:
-            entry[1].add(int(bit.rstrip("]")))
-    if not ports:
-        raise SystemExit(f"FAIL: {lib_path} has no pins")
-    declarations = []
-    for base, (direction, bits) in sorted(ports.items()):
-        width = f"[{max(bits)}:{min(bits)}] " if bits else ""
-        declarations.append(f"  {direction} {width}{base};")
-    connections = ",\n".join(f"    .{base}({base})" for base in sorted(ports))
-    with open(wrapper_path, "w") as wrapper:
-        wrapper.write("module sajama_fsc_wrapper (\n  " + ",\n  ".join(sorted(ports)) + "\n);\n")
-        wrapper.write("\n".join(declarations) + "\n")
-        wrapper.write(f"  sajama_fsc u_top (\n{connections}\n  );\nendmodule\n")
-    print(f"wrapper: {len(ports)} ports of {lib_path}", flush=True)
+def left_out(kind, port):
+    """Tell whether the functional constraints, from which the view is written, leave an arc out.
+
+    Setup from the scan inputs and hold from the reset inputs are false paths there.
+    """
+    if kind == "setup" and port.startswith("scan_in["):
+        return True
+    return kind == "hold" and port in ("rst_n", "ring_rst_n")
 
 
 def run_session(command, log, environment):
@@ -54,21 +39,23 @@ def run_session(command, log, environment):
     arcs = {}
     for line in open(environment["ARC_RESULTS"]):
         fields = line.split()
-        if len(fields) != 3:
+        if len(fields) != 6 or fields[0] not in POINTS or fields[1] not in KINDS:
             raise SystemExit(f"FAIL: unparsed line in {environment['ARC_RESULTS']}: {line.strip()}")
-        arcs[(fields[0], fields[1])] = float(fields[2])
-    if not arcs:
-        raise SystemExit(f"FAIL: the {environment['ARC_SOURCE']} session measured no arcs")
+        arcs[tuple(fields[:4])] = (fields[4], float(fields[5]))
+    for point in POINTS:
+        for kind in KINDS:
+            if not any(key[0] == point and key[1] == kind for key in arcs):
+                raise SystemExit(f"FAIL: the {environment['ARC_SOURCE']} session measured no {kind} arc at {point}")
     return arcs
 
 
 def main():
     corner, lib_path, netlist, spef, tile_lib, tile_lef, work = sys.argv[1:8]
-    command = shlex.split(os.environ["PNR"]) + ["checks/views/arcs.tcl"]
+    command = shlex.split(os.environ["PNR"]) + ["flow/sajama_fsc/port_arcs.tcl"]
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, "wrapper.v")
     write_wrapper(lib_path, wrapper)
-    common = dict(os.environ, ARC_CORNER=corner)
+    common = dict(os.environ, ARC_CORNER=corner, ARC_POINTS=" ".join(POINTS))
     netlist_arcs = run_session(command, os.path.join(work, "netlist.log"), dict(
         common, ARC_SOURCE="netlist", ARC_NETLIST=netlist, ARC_SPEF=spef, ARC_TILE_LIB=tile_lib, ARC_TILE_LEF=tile_lef,
         ARC_RESULTS=os.path.join(work, "netlist.arcs")))
@@ -76,23 +63,48 @@ def main():
         common, ARC_SOURCE="model", ARC_LIB=lib_path, ARC_WRAPPER=wrapper,
         ARC_RESULTS=os.path.join(work, "model.arcs")))
 
+    # Match the arcs
+    failures = []
+    for key in sorted(set(netlist_arcs) | set(model_arcs)):
+        point, kind, transition, port = key
+        expected = not left_out(kind, port)
+        if key in model_arcs and not expected:
+            failures.append(f"{kind} {transition} {port} at {point}: in the view, though its constraints leave it out")
+        elif key not in model_arcs and expected:
+            failures.append(f"{kind} {transition} {port} at {point}: timed in the netlist, missing from the view")
+        elif key not in netlist_arcs and key in model_arcs:
+            failures.append(f"{kind} {transition} {port} at {point}: in the view, no such path in the netlist")
+
     # Compare each arc
-    if set(netlist_arcs) != set(model_arcs):
-        raise SystemExit(f"FAIL: the sessions measured different arcs: {sorted(set(netlist_arcs) ^ set(model_arcs))}")
-    failures = 0
-    print(f"{'arc':22} {'port':22} {'netlist':>9} {'model':>9} {'diff':>7} {'allowed':>7}")
-    for key in sorted(netlist_arcs):
-        netlist_value = netlist_arcs[key]
-        model_value = model_arcs[key]
-        difference = model_value - netlist_value
-        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * max(abs(netlist_value), abs(model_value)))
-        verdict = "ok" if abs(difference) <= allowed else "FAIL"
-        failures += verdict == "FAIL"
-        print(f"{key[0]:22} {key[1]:22} {netlist_value:9.1f} {model_value:9.1f} {difference:+7.1f} {allowed:7.1f} {verdict}")
+    # A difference counts against the larger of the tolerances, and both signs fail.
+    print(f"{'point':6} {'arc':20} {'arcs':>5} {'largest difference':>30}")
+    compared = 0
+    for point in POINTS:
+        for kind in KINDS:
+            keys = [key for key in netlist_arcs if key[:2] == (point, kind) and key in model_arcs
+                    and not left_out(kind, key[3])]
+            worst = (0.0, None)
+            for key in keys:
+                (netlist_clock, netlist_value), (model_clock, model_value) = netlist_arcs[key], model_arcs[key]
+                difference = model_value - netlist_value
+                allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * max(abs(netlist_value), abs(model_value)))
+                if netlist_clock != model_clock:
+                    failures.append(f"{kind} {key[2]} {key[3]} at {point}: on {netlist_clock} in the netlist, "
+                                    f"{model_clock} in the view")
+                if abs(difference) > allowed:
+                    failures.append(f"{kind} {key[2]} {key[3]} at {point}: netlist {netlist_value:.1f}, "
+                                    f"view {model_value:.1f}, difference {difference:+.1f} ps, allowed {allowed:.1f}")
+                if abs(difference) >= abs(worst[0]):
+                    worst = (difference, key)
+            compared += len(keys)
+            where = f"{worst[1][2]} {worst[1][3]}" if worst[1] else "none"
+            print(f"{point:6} {kind:20} {len(keys):5} {worst[0]:+7.1f} ps ({where})")
+    for failure in failures:
+        print(f"  fail {failure}")
     if failures:
-        print(f"FAIL: {failures} of {len(netlist_arcs)} arcs of {lib_path} differ from the netlist at {corner}")
+        print(f"FAIL: {len(failures)} of {compared} arcs of {lib_path} differ from the netlist at {corner}")
         return 1
-    print(f"PASS: {len(netlist_arcs)} arcs of {lib_path} match the netlist at {corner}")
+    print(f"PASS: {compared} arcs of {lib_path} match the netlist at {corner}")
     return 0
 
 

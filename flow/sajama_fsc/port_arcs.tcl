@@ -1,0 +1,127 @@
+# Boundary arcs of the top
+
+set lib_corner $::env(ARC_CORNER)
+set source $::env(ARC_SOURCE)
+set platform $::env(PLATFORM_DIR)
+
+# Read the design
+# The netlist is timed with the macros' views of the corner and its extracted wires. The model is
+# the top's own view, instantiated alone in a wrapper.
+if {$source eq "netlist"} {
+    source flow/common/setup.tcl
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $::env(ARC_TILE_LEF)
+    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty $::env(ARC_TILE_LIB)
+    read_verilog $::env(ARC_NETLIST)
+    link_design sajama_fsc
+    read_spef $::env(ARC_SPEF)
+} elseif {$source eq "model"} {
+    read_liberty $::env(ARC_LIB)
+    read_verilog $::env(ARC_WRAPPER)
+    link_design sajama_fsc_wrapper
+} else {
+    error "ARC_SOURCE must be netlist or model, not $source"
+}
+
+# Constrain the boundary
+# Both sources get the same clocks, loads and derates, and every port delay is 0, so that each
+# figure is the arc itself. The derates are those under which the view is written. Ports of the
+# register ring, its scan chain and its reset belong to ring_clk.
+set periods {clk 740.7 ring_clk 10000}
+create_clock -name clk -period [dict get $periods clk] [get_ports clk]
+create_clock -name ring_clk -period [dict get $periods ring_clk] [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+set_load 10 [get_ports {pix_out_valid pix_out_data[*]}]
+set_load 5 [get_ports {splat_in_ready ring_out_valid ring_out_data[*] scan_out[*]}]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+proc port_clock {port} {
+    if {[string match ring_* $port] || $port in {scan_in[35] scan_out[35]}} {
+        return ring_clk
+    }
+    return clk
+}
+
+set inputs {}
+set outputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk ring_clk}} {
+        lappend inputs $name
+        set_input_delay 0 -clock [port_clock $name] $port
+    }
+}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    lappend outputs $name
+    set_output_delay 0 -clock [port_clock $name] $port
+}
+puts "$source at $lib_corner: [llength $inputs] inputs, [llength $outputs] outputs"
+
+# Read the worst path from or to a port
+# It returns the slack and the clock of the register at the far end, or nothing where no path
+# exists.
+proc port_path {args} {
+    with_output_to_variable text {report_checks {*}$args -digits 3}
+    if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        return {}
+    }
+    if {[string match *-from* $args]} {
+        set side Endpoint
+    } else {
+        set side Startpoint
+    }
+    if {![regexp "$side: \[^(\]*\\((\[^)\]*)\\)" $text -> description]
+        || ![regexp {clocked by (\S+)$} $description -> clock]} {
+        error "no clock in the path: $args"
+    }
+    return [list $slack $clock]
+}
+
+# Measure each arc at each pair of slews
+# A point is the clock's slew and the data ports' slew. Setup is the capture period less the
+# slack, hold the slack's negative, and an output's delay its arrival. The transition is that of
+# the port.
+set results [open $::env(ARC_RESULTS) w]
+foreach point $::env(ARC_POINTS) {
+    lassign [split $point /] clock_slew data_slew
+    set_input_transition $data_slew [all_inputs]
+    set_input_transition $clock_slew [get_ports {clk ring_clk}]
+    foreach port $inputs {
+        foreach transition {rise fall} {
+            set path [port_path -${transition}_from [get_ports $port] -path_delay max]
+            if {$path ne {}} {
+                lassign $path slack clock
+                puts $results [format "%s setup %s %s %s %.3f" $point $transition $port $clock \
+                    [expr {[dict get $periods $clock] - $slack}]]
+            }
+            set path [port_path -${transition}_from [get_ports $port] -path_delay min]
+            if {$path ne {}} {
+                lassign $path slack clock
+                puts $results [format "%s hold %s %s %s %.3f" $point $transition $port $clock [expr {-$slack}]]
+            }
+        }
+    }
+    foreach port $outputs {
+        foreach transition {rise fall} {
+            set path [port_path -${transition}_to [get_ports $port] -path_delay max]
+            if {$path ne {}} {
+                lassign $path slack clock
+                puts $results [format "%s clock_to_output_max %s %s %s %.3f" $point $transition $port $clock \
+                    [expr {[dict get $periods $clock] - $slack}]]
+            }
+            set path [port_path -${transition}_to [get_ports $port] -path_delay min]
+            if {$path ne {}} {
+                lassign $path slack clock
+                puts $results [format "%s clock_to_output_min %s %s %s %.3f" $point $transition $port $clock $slack]
+            }
+        }
+    }
+    puts "measured the arcs at $point ps"
+}
+close $results
+puts "arcs of the $source at $lib_corner written to $::env(ARC_RESULTS)"
