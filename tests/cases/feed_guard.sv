@@ -2,6 +2,8 @@
 // It passes only the feed that the specification allows: a word against a
 // credit, never a frame-end word, and a pass-start word only after a reset or
 // after the previous pass's pass-end word. Any other word is held off the tile.
+// A reset shorter than the 4 cycles of the specification (Blend tile, Reset) is
+// stretched to 4.
 module blend_tile_guard
   import fsc_pkg::*;
 (
@@ -22,6 +24,22 @@ module blend_tile_guard
   logic [3:0] credits;
   logic allowed;
   logic send;
+  logic [1:0] reset_left;
+  logic tile_rst_n;
+
+  // Stretch a short reset to 4 cycles
+  // The tile re-registers its reset and can return a credit in the cycle after the
+  // guard has cleared its count. After a reset of one cycle that credit is counted, so
+  // a word goes without a credit and the full FIFO loses it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_left <= 2'd3;
+    end else if (reset_left != 2'd0) begin
+      reset_left <= reset_left - 2'd1;
+    end
+  end
+
+  assign tile_rst_n = rst_n && (reset_left == 2'd0);
 
   assign allowed = (credits != 4'd0) && (feed_data[127:126] != 2'd2)
                    && !((feed_data[127:126] == 2'd3) && pass_open);
@@ -29,7 +47,7 @@ module blend_tile_guard
 
   // Follow the sender's credits and passes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tile_rst_n) begin
       pass_open <= 1'b0;
       credits <= 4'(FEED_CREDITS);
     end else begin
@@ -44,7 +62,7 @@ module blend_tile_guard
 
   blend_tile u_tile (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(tile_rst_n),
     .feed_valid(send),
     .feed_data(feed_data),
     .feed_credit(feed_credit),
