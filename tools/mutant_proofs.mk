@@ -4,10 +4,12 @@
 # the tile is and proved equal to the reference of the unmutated RTL, with the settings of
 # equiv-tile. Only exit 0 proves a mutant equal.
 #
-# Both sides sit behind the feed guard of tests/cases, which holds off a pass-start word that
-# arrives while a pass is open on the link. The specification allows none, and without the guard
-# the checker finds mutant 97 different on one: a pass start that follows a splat emptied by a
-# fill, with no pass end, opens its pass a cycle later.
+# Both sides sit behind the feed guard of tests/cases, which holds off two kinds of feed that the
+# specification forbids and that tell mutant 97 apart: a pass-start word while a pass is open on
+# the link, and a reset shorter than 4 cycles, which it stretches to 4. A pass start that follows
+# a splat with no pass end opens its pass a cycle late in the mutant after a splat emptied by a
+# fill, and a cycle early after a splat with no entries. A reset of one cycle let the guard count
+# a credit twice, so that a pass end was lost in the full FIFO and such a pass start followed.
 MUTANT_ROOT = $(EQUIV_ROOT)/mutants
 MUTANT_GUARD := tests/cases/feed_guard.sv
 MUTANT_TOP := blend_tile_guard
