@@ -47,13 +47,53 @@ Tile 97
     survivor 97 (control): rtl/tile_control.sv:322: 'b_mask != '0' inverted, in the logic of u_control.b_done
 
 ``b_done`` frees slot B in the cycle in which a fill takes all of its
-entries. Without it the emptied splat becomes current for one cycle with
-nothing to issue, which takes the same cycle as the empty packer does in the
-design, so no word moves at another time under the feed that the
-specification allows. This was not proved. The checker found the mutant
-different in every form of the job that was tried. The last row is what
-``make mutant-proofs`` runs (patch ``tests/cases/mutant_tile_97.patch``),
-and the others were run by hand on that job with the changes named.
+entries. The mutant keeps such a splat for one more cycle as the current
+splat, with nothing to issue. It also frees slot B on every fill in which
+slot B holds a splat with no entries (one that covers none of the tile's
+entries, or whose entries had all retired when it entered the packer), where
+the design makes that splat current for a cycle. In both cases the next word
+enters the packer in the same cycle as in the design, because a place is
+free from the cycle in which the splat ahead became current, so no credit or
+drain beat moves under the feed that the specification allows. The two
+designs then keep their words in opposite slots, which only the packer sees.
+A pass-start word sees the difference, because it waits for an empty packer.
+In the mutant it opens its pass a cycle late after an emptied splat and a
+cycle early after a splat with no entries, but the specification allows it
+only after a pass end (Blend tile, Passes and Latency).
+
+The checker's counterexample behind the guard (frame 614) was traced. Its
+waveform is not a run of either design (the mutant's ``feed_credit`` is low
+from the second frame on), so its inputs were taken, two frames to a clock
+cycle, and replayed in the simulator on the RTL and on the mutant behind the
+same guard, by a bench written for the purpose and not kept. The run shows a
+path through the guard:
+
+* The reset is low for 4 cycles, and later for single cycles (the first at
+  cycle 79).
+* The guard clears its credit count in such a cycle, but the tile, which
+  re-registers its reset, returns a credit in the next cycle, and the guard
+  counts that too. Its count reaches 9.
+* At cycle 203 a pass-end word is sent without a credit. The tile's credit
+  assertion fires and the full FIFO loses the word.
+* At cycle 300 a 12-entry splat has its last cycle with a fill, slot B holds
+  a splat with no entries, and the next pass's pass-start word waits behind
+  it. The design opens the pass in cycle 302 and the mutant in cycle 301, so
+  the credit of the word after it comes a cycle early (302 against 303).
+
+The specification holds ``rst_n`` low for at least 4 cycles (Blend tile,
+Reset). The guard now stretches a shorter reset to 4 cycles and clears its
+own count with the stretched reset. The same inputs then give identical
+outputs on both designs, with no assertion. Behind that guard the checker
+finds no difference, but it does not prove the mutant equal either. It finds
+no pairing of the two designs' registers, which the opposite slots above
+would explain, and ends with no answer (exit 2).
+
+The rows give every form of the job that was tried. ``make mutant-proofs``
+runs the one behind ``tests/cases/feed_guard.sv`` (patch
+``tests/cases/mutant_tile_97.patch``), before and after commit ``f3b3041``
+stretched the reset, and the others were run by hand on that job with the
+changes named. The row of frame 614 was run again on commit ``06f4025`` for
+its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -69,25 +109,38 @@ and the others were run by hand on that job with the changes named.
    * - the same guard, from a 4-cycle reset
      - exit 1, frame 232
    * - behind ``tests/cases/feed_guard.sv``, power-up states
-     - exit 1, frame 614
+     - exit 1, ``feed_credit`` differs in frame 614, after 377 s
    * - the unmutated RTL through the same flow, as a control
      - exit 0
+   * - behind the guard of ``f3b3041``, power-up states
+     - exit 2 after 633 s, no difference and no pairing of the registers
+       found
+   * - the same, from a 4-cycle reset
+     - exit 2 after 862 s, out of time in the search for a pairing
+   * - the same, with a budget of 1,800 s and the registers that the reset
+       leaves unset chosen after it
+     - exit 2 after 1,226 s, out of time in the search for a pairing
 
-One difference was found by simulation. A pass-start word that follows,
-with no pass end, a splat that a fill emptied opens its pass a cycle later
-in the mutant (the next word's credit at cycle 22 against 21). The
-specification allows no such word (Blend tile, Passes and Latency), so the
-feed guard holds it off, together with frame-end words and words sent
-without a credit. The difference that the checker still found behind the
-guard was not traced, because its waveform of the mutant's side could not be
-read. Ten of the tile bench's twelve runs (all but ``random`` with seeds 3
-and 4) were also run on the mutant and on the design in the simulator, with
-every ``feed_credit`` pulse and drain beat logged, and the logs are
-identical. Mutant 97 therefore stays a survivor.
+::
+
+    equivalence: blend_tile mutant 97 exit 2
+    mutant 97: not proved equal (exit 2)
 
 ``make mutant-proofs-fault`` runs the same proof on mutant 11 (``a_last``
-inverted, caught by the bench) and passes only on exit 1. It passed, with
-the checker's difference found in 80 s.
+inverted, caught by the bench) and passes only on exit 1. It passed behind
+the stretching guard, with the difference found in frame 31 after 77 s:
+
+::
+
+    equivalence: blend_tile mutant 11 exit 1
+    mutant 11: found different, as expected
+
+Ten of the tile bench's twelve runs (all but ``random`` with seeds 3 and 4)
+had been run on the mutant and on the design in the simulator, with every
+``feed_credit`` pulse and drain beat logged, and the logs are identical. No
+bench case was added, since no allowed feed was found on which the outputs
+differ, and the bench and sign-off were not run again. Mutant 97 stays a
+survivor, not proved equal.
 
 Top 3
 -----

@@ -102,7 +102,10 @@ Open items:
   buffer (`9987975`); see above.
 
 - Tile mutant 97 (`tile_control`'s packer) survives and is not proved
-  equivalent: `make mutant-proofs` fails on it, a listed miss. Ten of the
+  equivalent: `make mutant-proofs` ends on it with no answer (exit 2), a
+  listed miss. The checker's last counterexample needed a reset shorter than
+  the specification's 4 cycles, which the feed guard now stretches, and no
+  allowed feed is known on which the mutant's outputs differ. Ten of the
   twelve tile runs give identical credit and drain logs on both designs.
 - Top mutants 18 and 91 change only what the specification leaves free
   (`pix_out_data` while invalid, and a status lag bounded only from above);
