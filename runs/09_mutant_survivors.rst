@@ -56,6 +56,12 @@ enters the packer in the same cycle as in the design, because a place is
 free from the cycle in which the splat ahead became current, so no credit or
 drain beat moves under the feed that the specification allows. The two
 designs then keep their words in opposite slots, which only the packer sees.
+
+The bench's ``cycles`` run, simulated on the RTL with a monitor that was not
+kept, has 142 fills with a splat of no entries in slot B, among them one for
+each pair of its packing case of five-entry splats each followed by one that
+covers no entry. The run still passes on the mutant in sign-off's mutant run.
+
 A pass-start word sees the difference, because it waits for an empty packer.
 In the mutant it opens its pass a cycle late after an emptied splat and a
 cycle early after a splat with no entries, but the specification allows it
@@ -86,7 +92,8 @@ own count with the stretched reset. The same inputs then give identical
 outputs on both designs, with no assertion. Behind that guard the checker
 finds no difference, but it does not prove the mutant equal either. It finds
 no pairing of the two designs' registers, which the opposite slots above
-would explain, and ends with no answer (exit 2).
+would explain, and ends with no answer (exit 2) in each of the four forms
+tried.
 
 The rows give every form of the job that was tried. ``make mutant-proofs``
 runs the one behind ``tests/cases/feed_guard.sv`` (patch
@@ -120,6 +127,8 @@ its counterexample.
    * - the same, with a budget of 1,800 s and the registers that the reset
        leaves unset chosen after it
      - exit 2 after 1,226 s, out of time in the search for a pairing
+   * - the same, from a 4-cycle reset, and compared only after it
+     - exit 2 after 863 s, out of time in the search for a pairing
 
 ::
 
