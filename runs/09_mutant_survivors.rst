@@ -97,7 +97,7 @@ tried.
 
 The rows give every form of the job that was tried. ``make mutant-proofs``
 runs the one behind ``tests/cases/feed_guard.sv`` (patch
-``tests/cases/mutant_tile_97.patch``), before and after commit ``f3b3041``
+``tests/cases/mutant_tile_97.patch``), before and after commit ``429a886``
 stretched the reset, and the others were run by hand on that job with the
 changes named. The row of frame 614 was run again on commit ``06f4025`` for
 its counterexample.
@@ -119,7 +119,7 @@ its counterexample.
      - exit 1, ``feed_credit`` differs in frame 614, after 377 s
    * - the unmutated RTL through the same flow, as a control
      - exit 0
-   * - behind the guard of ``f3b3041``, power-up states
+   * - behind the guard of ``429a886``, power-up states
      - exit 2 after 633 s, no difference and no pairing of the registers
        found
    * - the same, from a 4-cycle reset
