@@ -183,7 +183,7 @@ of the plan found the cases S1 to S4.
 Findings at closure
 -------------------
 
-Closing the layout raised six more cases, found by sign-off reports, the
+Closing the layout raised eight more cases, found by sign-off reports, the
 project's checks and the mutant runs. Each is fixed as the table says.
 
 .. list-table::
@@ -239,3 +239,20 @@ project's checks and the mutant runs. Each is fixed as the table says.
      - minor
      - The ECO stage times the functional mode as sign-off does.
      - ``runs/08_top_hold_buffers.rst``
+   * - C7
+     - Placing each reset synchronizer's first stage at its pin let setup
+       repair at the clock-tree stage take out the port buffer of
+       ``rst_n``, so the port met logic directly.
+     - minor
+     - The port buffers of ``rst_n`` and ``ring_rst_n`` are kept through
+       timing repair.
+     - sign-off ``electrical``
+   * - C8
+     - The top's Liberty gave the setup of ``pix_out_ready`` 3.2 ps early at
+       SS, because the view writer leaves out a path through a full adder's
+       carry-to-sum arc; most other setup arcs were up to 1.8 ps early.
+     - minor
+     - Every setup arc of the written view is raised to the routed
+       netlist's figure at 20 ps slews where that is later, and the check
+       covers every port arc at two pairs of slews.
+     - ``make check-views``

@@ -9,7 +9,7 @@ power connection and the test ports. Port functions and protocols are in the
 interface specification.
 
 Unless a row says otherwise, the figures come from the views and checks that
-the release run of commit ``1918dfa`` built (``runs/10_release.rst``).
+the release run of commit ``d6a44ad`` built (``runs/11_release.rst``).
 
 Views
 -----
@@ -112,7 +112,8 @@ Hold and clock-to-output arcs are left as written.
        80 ps, within 1% or 2 ps (whichever is larger); an arc that only one
        side has fails, except those that the functional constraints leave out
        (setup from ``scan_in``, hold from the resets)
-     - see the release record
+     - pass at SS and FF, 2,280 arcs each; largest difference 0.7 ps at
+       20/20 ps, and 2.9 ps at 40/80 ps on the 2.5 ns setup of ``scan_en``
 
 The second pair of slews is not used by the padding, so it shows how well the
 raised tables hold away from the point where they were set.
@@ -229,16 +230,16 @@ from its clock pin, at an ideal slew on the pin. The Liberty carries it as
      - Insertion at FF
    * - ``clk``
      - 740.7 ps
-     - 509.0 ps
-     - 307.1 ps
+     - 508.1 ps
+     - 306.1 ps
    * - ``ring_clk``
      - 10 ns
-     - 203.0 ps
-     - 122.2 ps
+     - 202.5 ps
+     - 122.0 ps
 
 With the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, the routed top's final
-stage read a mean of 522.1 ps for ``clk`` and 215.3 ps for ``ring_clk`` at
-SS, and 312.8 ps and 127.6 ps at FF (``build/flow/sajama_fsc/6_final.log`` of
+stage read a mean of 521.4 ps for ``clk`` and 214.8 ps for ``ring_clk`` at
+SS, and 311.9 ps and 127.3 ps at FF (``build/flow/sajama_fsc/6_final.log`` of
 the release run). The difference, 13 ps at SS, is mostly the driver's own
 delay. The two clocks are asynchronous, and
 every crossing inside the block is synchronized.
@@ -304,8 +305,9 @@ late (10% on the SRAMs). The budgets come from
 ``constraints/sajama_fsc.scan_shift.sdc``.
 
 Seen from the clock pin, as the Liberty gives them, the arcs are large,
-because the block's tree is inside them. These were sampled by
-``make check-views`` at a 20 ps input slew with the loads above:
+because the block's tree is inside them. ``make check-views`` timed every
+port of the views at 20 ps clock and data slews with the loads above, and
+each row gives the range over its ports and both transitions:
 
 .. list-table::
    :header-rows: 1
@@ -313,30 +315,30 @@ because the block's tree is inside them. These were sampled by
    * - Arc
      - SS
      - FF
-   * - setup of ``splat_in_*`` (4 ports)
-     - -274.4 to -205.8 ps
-     - -168.5 to -119.2 ps
-   * - hold of ``splat_in_*`` (4 ports)
-     - 387.6 to 420.0 ps
-     - 229.9 to 255.6 ps
+   * - setup of ``splat_in_*`` (129 ports)
+     - -336.0 to -206.4 ps
+     - -199.6 to -116.7 ps
+   * - hold of ``splat_in_*``
+     - 369.0 to 465.6 ps
+     - 221.2 to 273.0 ps
    * - setup, hold of ``pix_out_ready``
-     - -203.6, 419.4 ps
-     - -133.6, 256.3 ps
-   * - clock to output of ``pix_out_*`` (3 ports), min to max
-     - 596.2 to 740.8 ps
-     - 356.1 to 434.5 ps
+     - -212.3 to -206.2, 420.2 to 420.7 ps
+     - -133.9 to -130.4, 259.1 ps
+   * - clock to output of ``pix_out_*`` (64 ports), min to max
+     - 589.3 to 770.5 ps
+     - 352.4 to 447.4 ps
    * - clock to output of ``splat_in_ready``, min to max
-     - 706.2 to 800.9 ps
-     - 416.8 to 474.8 ps
-   * - setup of ``ring_in_*`` (3 ports)
-     - -85.2 to -51.5 ps
-     - -58.5 to -39.5 ps
-   * - hold of ``ring_in_*`` (3 ports)
-     - 133.1 to 154.1 ps
-     - 86.9 to 96.5 ps
-   * - clock to output of ``ring_out_*`` (3 ports), min to max
-     - 358.4 to 442.2 ps
-     - 203.3 to 247.0 ps
+     - 682.4 to 777.2 ps
+     - 407.3 to 466.3 ps
+   * - setup of ``ring_in_*`` (17 ports)
+     - -103.9 to -56.4 ps
+     - -66.9 to -41.0 ps
+   * - hold of ``ring_in_*``
+     - 118.3 to 162.4 ps
+     - 77.0 to 102.3 ps
+   * - clock to output of ``ring_out_*`` (17 ports), min to max
+     - 359.5 to 449.2 ps
+     - 204.8 to 250.8 ps
 
 A hold arc of some 400 ps at SS is met only if the sort unit's registers are
 clocked about one insertion delay after the block's clock pin, as the port

@@ -117,3 +117,12 @@ command's record check compares against.
      - none
      - 0
      - top 40,368 cells; top failed ``electrical`` on ``rst_n``
+   * - ``11_release``
+     - both
+     - ``make release`` from clean, whole sign-off under the release bars; release 1.0
+     - tile +14.5, top +40.3
+     - 0
+     - tile +12.1, top +8.0
+     - none
+     - 0
+     - top 41,191 cells, 4,509 hold buffers; SIGNOFF PASS at both levels

@@ -13,56 +13,53 @@ twelve 256 x 64 SRAMs.
 
 ## Status and release 1.0
 
-The design is **not signed off**, and release 1.0 has not been cut. `make
+Both levels are **signed off**, and release 1.0 is commit `d6a44ad`. `make
 release` (the whole of `make signoff` under the release bars, where nothing
-may be open) was run on a clean checkout of commit `1918dfa`
-(`runs/10_release.rst`, 82 minutes):
+may be open) was run on a clean checkout of that commit and passed all nine
+steps in 93 minutes (`runs/11_release.rst`):
 
 | Level | Verdict under `--release` |
 |---|---|
-| `blend_tile` | **SIGNOFF PASS** (27 checks passed; `lock` not applicable outside the project's home) |
-| `sajama_fsc` | SIGNOFF FAIL: 28 checks passed, `electrical` failed on one item: `rst_n` meets logic with no buffer between |
+| `blend_tile` | **SIGNOFF PASS** (28 checks passed) |
+| `sajama_fsc` | **SIGNOFF PASS** (30 checks passed) |
 
-Every own check of that run passed, as did the build and checks of the
-hand-off views. The failing item came with the commit before, which put the
-reset synchronizers' first stages at their pins; setup repair then removed
-the port buffer of `rst_n`. Commit `9987975` keeps that buffer, and on its
-layout a run of `electrical`, `slack`, `clocks`, `parasitics`, `placement`
-and `routing` alone passed. No whole run of `9987975` was made, so release
-1.0 waits for `make release` to pass on it.
+Every own check of that run passed, as did the build and the checks of the
+hand-off views. The commits after `d6a44ad` change only documents, run
+records and the feed guard of the mutant proofs, which no step of `make
+release` reads.
 
 The RTL was frozen at commit `658514d`. Since then it changed twice, each
 for a finding of `doc/design_review.rst`: the state assertions wait for their
 reset (simulation only, the netlists are byte for byte the same, C3), and the
 FIFO reads no slot past its end (C2).
 
-A release of this tree contains the RTL, the testbenches and the reference
-model, the constraints of both modes, the layout flow of both levels with its
-ECO stage, and the hand-off views that `make views` builds into
-`build/views/`: GDS, LEF, netlists with and without supply pins, SPEF, SDC,
-and Liberty of the tile at SS, TT and FF and of the top at SS and FF, with a
-manifest. The integration notes (`doc/integration.rst`) tell a chip
-integrator how to use them. Its known limits are the open items below.
+Release 1.0 contains the RTL, the testbenches and the reference model, the
+constraints of both modes, the layout flow of both levels with its ECO stage,
+and the hand-off views that `make views` builds into `build/views/`: GDS,
+LEF, netlists with and without supply pins, SPEF, SDC, and Liberty of the
+tile at SS, TT and FF and of the top at SS and FF, with a manifest. The
+integration notes (`doc/integration.rst`) tell a chip integrator how to use
+them. Its known limits are the open items below.
 
 ## Targets and results
 
-The figures come from the release run of commit `1918dfa` unless a row names
+The figures come from the release run of commit `d6a44ad` unless a row names
 another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +14.5 ps, top +34.9 ps | sign-off `slack` |
-| Hold at every corner | 8 ps uncertainty | tile +12.1 ps (FF), top +7.5 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | met at SS and FF | setup +14.6 ps (SS), +187.4 ps (FF); hold +26.1 ps (SS), +7.5 ps (FF); at least 27.4 ps across every tile boundary | `make check-flat` |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +14.5 ps, top +40.3 ps | sign-off `slack` |
+| Hold at every corner | 8 ps uncertainty | tile +12.1 ps (FF), top +8.0 ps (FF) | sign-off `slack` |
+| Flat timing across both levels | met at SS and FF | setup +14.6 ps (SS), +184.2 ps (FF); hold +23.3 ps (SS), +8.0 ps (FF); at least 26.3 ps across every tile boundary | `make check-flat` |
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
 | Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 67,456 placed with the clock tree and repair | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,965 synthesized; 40,368 placed with the clock trees, repair and 4,409 hold buffers | sign-off `size` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,965 synthesized; 41,191 placed with the clock trees, repair and 4,509 hold buffers | sign-off `size` |
 | Tile outline | at most 15,630 um2 | 114.156 x 136.890 um, 15,627 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
 | Tile utilization | 62% routed | 62.1% | `make check-utilization` |
 | Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
-| SLVT share | at most 32% of each level's cells | tile 28.7%, top 5.6% | `make check-slvt` |
+| SLVT share | at most 32% of each level's cells | tile 28.7%, top 6.4% | `make check-slvt` |
 | Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, top 2.33% (VDD), 1.32% (VSS); with the tile's, 2.73% and 1.75% (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
@@ -94,12 +91,14 @@ Closed in this release:
 - The hand-off views of both levels, with checks of the top's LEF and
   Liberty against its routed database.
 - The reset synchronizers' first stages stand at their pins, which mended a
-  -6.1 ps setup miss on `rst_n` seen by sign-off.
+  -6.1 ps setup miss on `rst_n` seen by sign-off, and the port buffers of
+  both reset inputs are kept through timing repair (finding C7).
+- The top's Liberty is timed at every port against the routed netlist, and
+  its setup arcs are raised where the view writer gave them early (300 arcs,
+  at most 3.22 ps at SS, finding C8). The Liberty check covers all 2,280
+  arcs of each corner at two pairs of slews.
 
 Open items:
-
-- The top has not passed a whole sign-off run since the fix of `rst_n`'s port
-  buffer (`9987975`); see above.
 
 - Tile mutant 97 (`tile_control`'s packer) survives and is not proved
   equivalent: `make mutant-proofs` ends on it with no answer (exit 2), a
@@ -118,6 +117,13 @@ Open items:
   so the top's IR drop and the paths through the SRAMs are estimates too.
   The sign-off DRC runs on sampled windows. The kit has one RC set, so the
   slow and fast SPEF are one extraction.
+- The tile's Liberty views are neither padded nor checked against the tile's
+  netlist. The top's flat timing with the tile's netlist covers every path
+  across the tile's boundary (at least 26.3 ps of hold and 143.5 ps of
+  setup at SS in the release run).
+- The top's Liberty is padded only at 20 ps slews. At 40 ps clock and 80 ps
+  data slews its setup of `scan_en` is still 2.9 ps early, within the
+  check's 1% on an arc of 2.5 ns.
 - The plan gives no numbers for clock skew or insertion delay. The project's
   clock check bounds only the balance of the tiles' registers against the
   top's (within 30 ps).
@@ -154,8 +160,8 @@ side at 8 and 7 threads.
 | Equivalence (`tools/equiv.mk`) | the last netlist of each level equals its RTL, `scan_en` at 0, x strict at both levels | pass at both levels, and both fault cases found |
 | Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end | pass: tile chains of 1,864 and 1,865 flops, top 36 chains, 70,057 flops |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
-| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/10_release.rst`) |
-| Views (`checks/views/`) | the top's LEF against its routed database, and its Liberty against the routed netlist and SPEF on 30 arcs | pass: 309 pins; 30 arcs within 0.9 ps at SS and FF |
+| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/11_release.rst`) |
+| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of its Liberty against the routed netlist and SPEF, at two pairs of slews | pass: 309 pins; 2,280 arcs at SS and at FF, largest difference 0.7 ps at 20 ps slews and 2.9 ps at 40/80 ps |
 
 ## Layout of the repository
 
