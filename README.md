@@ -11,6 +11,30 @@ twelve 256 x 64 SRAMs.
 
 ![Routed top](runs/sajama_fsc_small.png)
 
+## Targets and results
+
+The figures come from the release run of commit `d6a44ad`, release 1.0
+(`runs/11_release.rst`), unless a row names another run.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +14.5 ps, top +40.3 ps | sign-off `slack` |
+| Hold at every corner | 8 ps uncertainty | tile +12.1 ps (FF), top +8.0 ps (FF) | sign-off `slack` |
+| Flat timing across both levels | met at SS and FF | setup +14.6 ps (SS), +184.2 ps (FF); hold +23.3 ps (SS), +8.0 ps (FF); at least 26.3 ps across every tile boundary | `make check-flat` |
+| Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
+| Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
+| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 67,456 placed with the clock tree and repair | sign-off `size`, `placement` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,965 synthesized; 41,191 placed with the clock trees, repair and 4,509 hold buffers | sign-off `size` |
+| Tile outline | at most 15,630 um2 | 114.156 x 136.890 um, 15,627 um2 | sign-off `goals` |
+| Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
+| Tile utilization | 62% routed | 62.1% | `make check-utilization` |
+| Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
+| SLVT share | at most 32% of each level's cells | tile 28.7%, top 6.4% | `make check-slvt` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, top 2.33% (VDD), 1.32% (VSS); with the tile's, 2.73% and 1.75% (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
+| Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
+| Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
+
 ## Status and release 1.0
 
 Both levels are **signed off**, and release 1.0 is commit `d6a44ad`. `make
@@ -40,30 +64,6 @@ LEF, netlists with and without supply pins, SPEF, SDC, and Liberty of the
 tile at SS, TT and FF and of the top at SS and FF, with a manifest. The
 integration notes (`doc/integration.rst`) tell a chip integrator how to use
 them. Its known limits are the open items below.
-
-## Targets and results
-
-The figures come from the release run of commit `d6a44ad` unless a row names
-another run.
-
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +14.5 ps, top +40.3 ps | sign-off `slack` |
-| Hold at every corner | 8 ps uncertainty | tile +12.1 ps (FF), top +8.0 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | met at SS and FF | setup +14.6 ps (SS), +184.2 ps (FF); hold +23.3 ps (SS), +8.0 ps (FF); at least 26.3 ps across every tile boundary | `make check-flat` |
-| Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
-| Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
-| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 67,456 placed with the clock tree and repair | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,965 synthesized; 41,191 placed with the clock trees, repair and 4,509 hold buffers | sign-off `size` |
-| Tile outline | at most 15,630 um2 | 114.156 x 136.890 um, 15,627 um2 | sign-off `goals` |
-| Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
-| Tile utilization | 62% routed | 62.1% | `make check-utilization` |
-| Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
-| SLVT share | at most 32% of each level's cells | tile 28.7%, top 6.4% | `make check-slvt` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, top 2.33% (VDD), 1.32% (VSS); with the tile's, 2.73% and 1.75% (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
-| Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
-| Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
 
 ## Closed and open
 
