@@ -132,3 +132,15 @@ Own checks
 What was not run here: ``make mutant-proofs`` (tile mutant 97, a listed
 miss, see ``runs/09_mutant_survivors.rst``) and the fault cases of the own
 checks other than equivalence, which ``make ci`` and their own targets run.
+
+Record
+------
+
+The release run's ``record`` check compared against figures recorded on the
+layout of commit ``1c4d48e``. After the run, the top's ``placement``,
+``slack``, ``routing`` and ``power`` were run again with ``--record`` on the
+release build, with the tile's whole run in place, and wrote the release
+layout's figures to ``runs/signoff.csv``: cell area 6,891.76 um2 (was
+6,805.42), setup +40.3 ps (+34.9), hold +8.0 ps (+7.5), wire length
+562,999 um (568,254) and power 289.891 mW (289.868). The tile's figures did
+not move.

@@ -16,16 +16,16 @@ blend_tile,timed_endpoints,30088
 blend_tile,wire_length_um,400664
 sajama_fsc,bench_full_bin_splat_cycles,8
 sajama_fsc,bench_pixels_per_cycle,2
-sajama_fsc,cell_area_um2,6805.42
+sajama_fsc,cell_area_um2,6891.76
 sajama_fsc,core_area_um2,120795
 sajama_fsc,die_area_um2,223994
 sajama_fsc,excepted_endpoints,1156
 sajama_fsc,exceptions,16
-sajama_fsc,hold_slack_ns,0.007511
+sajama_fsc,hold_slack_ns,0.007983
 sajama_fsc,max_delays_ns,0.7407
 sajama_fsc,period_ns,0.7407
-sajama_fsc,power_mw,289.868
-sajama_fsc,setup_slack_ns,0.034911
+sajama_fsc,power_mw,289.891
+sajama_fsc,setup_slack_ns,0.040283
 sajama_fsc,synth_cells,27965
 sajama_fsc,timed_endpoints,46112
-sajama_fsc,wire_length_um,568254
+sajama_fsc,wire_length_um,562999
