@@ -148,9 +148,10 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
-`make ci`, called by `.ci/run`, passed all 17 steps in 19.1 minutes on a
-clean clone of commit `34bee06`; the layout and the sign-off runs go side by
-side at 8 and 7 threads.
+`make ci`, called by `.ci/run` with an empty `HOME`, passed all 17 steps in
+22.6 minutes on a clean clone of commit `267557d`, and in 21.0 minutes on
+one of the release commit `d6a44ad`; the layout and the sign-off runs go side
+by side at 8 and 7 threads.
 
 ## The project's own checks
 
