@@ -74,7 +74,12 @@ of the plan found the cases S1 to S4.
      - serious
      - A committed-valid bit on the ring side; ``splat_in_ready`` stays low
        until the core holds a configuration.
-     - ``sajama_fsc_tb +test=resets``; the four-state check after reset is not written yet
+     - ``sajama_fsc_tb +test=resets``. In part by the four-state check
+       (``make sim-four-state``), which passed on the RTL and the netlists
+       of both levels in the release run's ``scan_and_reset`` step
+       (``runs/11_release.rst``). It holds ``splat_in_ready`` and the other
+       control outputs known after reset, not low. It releases ``rst_n``
+       about 70 ns before ``ring_rst_n``, not both together.
    * - R9
      - A core reset in mid-pass leaves retired and partly blended entries,
        and a synchronous reset cannot reach flops behind a closed clock gate.
@@ -87,21 +92,31 @@ of the plan found the cases S1 to S4.
      - serious
      - 62% is the routed figure; the outline comes from a trial layout of
        the full-size tile.
-     - floorplan rule check at placement (55.3%); the routed figure is not measured yet
+     - ``make check-utilization``, 62.08% routed in the release run
+       (``runs/11_release.rst``), against 55.3% placed in the trial
+       (``runs/02_tile_trial_placement.rst``)
    * - R11
      - Twelve 3 mW SRAMs in about 160 x 84 um load the top's grid at about
        2.7 W/mm2; the top's first share of the drop was too small.
      - serious
      - The split is 0.5% in the tile and 2.5% at the top, with M5 straps over
        the SRAMs' supply pins.
-     - an estimate at placement (2.36%, ``runs/03_top_trial_placement.rst``); the sign-off drop is not run yet
+     - sign-off ``ir`` of the top, 2.33% on VDD and 1.32% on VSS, and
+       ``make check-ir``, 2.73% and 1.75% with the tile's drop, in the
+       release run (``runs/11_release.rst``). Both rest on the assumed
+       3 mW for each SRAM, so they are estimates.
    * - M1
      - With ``ring_clk`` at 5 ns in scan shift, a 5 ns outside budget leaves
        nothing.
      - minor
      - Ring budgets apply in ``func`` only; every port has 1.5 ns in
        ``scan_shift``.
-     - top timing in ``scan_shift`` at the slow corner, not run yet
+     - sign-off ``slack`` of the top, which times ``scan_shift`` as well
+       as ``func`` at each corner and passed all 36 items in the release
+       run (``runs/11_release.rst``), and the routed gate
+       (``make check-routed``), which times setup and hold in
+       ``scan_shift`` at SS and FF and passed there. The record gives no
+       slack figure for ``scan_shift`` on its own.
    * - M2
      - Six lanes would take 6 cycles per full-bin splat, not 5.33.
      - minor
