@@ -173,7 +173,9 @@ Feed link
 The sender starts with 8 credits and spends one for each word it sends with
 ``feed_valid`` high. The tile queues up to 8 words and pulses ``feed_credit``
 for one cycle when a word leaves its FIFO. The feed word formats are in the
-specification (Blend tile, Feed words). A word sent without a credit is a
+specification (Blend tile, Feed words). A splat that covers none of the
+tile's entries is accepted and returns its credit like any other word
+(specification, Blend tile, Footprint). A word sent without a credit is a
 protocol error of the sender and its outcome is undefined.
 
 Drain link

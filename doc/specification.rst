@@ -269,6 +269,10 @@ satisfy ``|dx| <= 16 r`` and ``|dy| <= 16 r``. So ``|dx|`` and ``|dy|`` are at
 most 4080 (13-bit signed) for every covered entry. The feeder sends a splat
 to exactly those tiles of the pass where at least one entry is covered.
 
+A tile still accepts a splat that covers none of its entries at its feed
+port. It changes no entry, its credit returns as for any other word
+(Latency), and it takes one packer cycle (Packing).
+
 Arithmetic
 ~~~~~~~~~~
 
@@ -407,6 +411,12 @@ entries all went into the fill is still current for one cycle, in which it
 issues nothing. Two one-entry splats on the same entry thus issue in
 consecutive cycles, and the forwarding paths (Pipeline) keep their order.
 
+A splat that covers none of the bin's entries is current for one cycle and
+issues to no lane. It takes none of the lanes that the splat ahead leaves
+free, and because it is current for one cycle, the next splat does not fill
+its lanes. No entry issues in that cycle, and the splat after it issues
+nothing before its own first cycle.
+
 Retirement is taken into account when a splat enters the packer. An entry
 that retires later is still issued to that splat, and the operation changes
 nothing.
@@ -428,6 +438,10 @@ With the feed FIFO never empty, the rule gives these counts at four lanes:
    * - a five-entry splat on entries 0 to 4, then a two-entry splat on 28 and 29
      - 3, because the second splat issues entirely in the fill and is then
        current for a cycle with nothing to issue
+   * - five-entry splats, each followed by a splat that covers no entry
+     - 3 for each pair. The first issues 4 entries and then 1, with 3 lanes
+       left free, and the second is current for one cycle with every lane
+       free.
 
 Only the full-bin rate is a target (Targets). Short splats leave lanes idle,
 because a splat that is current for one cycle takes no help from the next.
