@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup padding of the top's timing view"""
+"""Setup padding of a timing view"""
 
 import math
 import re

@@ -5,7 +5,7 @@ import re
 import sys
 
 
-def write_wrapper(lib_path, wrapper_path, cell_name="sajama_fsc"):
+def write_wrapper(lib_path, wrapper_path, cell_name):
     """Write a module that instantiates the view's cell with every port brought out."""
     text = open(lib_path).read()
     cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
@@ -30,9 +30,9 @@ def write_wrapper(lib_path, wrapper_path, cell_name="sajama_fsc"):
     with open(wrapper_path, "w") as wrapper:
         wrapper.write(f"module {cell_name}_wrapper (\n  " + ",\n  ".join(sorted(ports)) + "\n);\n")
         wrapper.write("\n".join(declarations) + "\n")
-        wrapper.write(f"  {cell_name} u_top (\n{connections}\n  );\nendmodule\n")
+        wrapper.write(f"  {cell_name} u_view (\n{connections}\n  );\nendmodule\n")
     print(f"wrapper: {len(ports)} ports of {lib_path}", flush=True)
 
 
 if __name__ == "__main__":
-    write_wrapper(sys.argv[1], sys.argv[2])
+    write_wrapper(sys.argv[1], sys.argv[2], sys.argv[3])

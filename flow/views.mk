@@ -113,20 +113,23 @@ $(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/sajama_fsc_%.raw.lib): $(VIEW_ARCS)/sajama_fsc
 
 # Time the boundary arcs of the netlist and of the written view
 # Both are timed at the padding's pair of slews, that of the clock and that of the data ports.
+TOP_ARC_SCRIPTS := flow/common/port_arcs.tcl flow/sajama_fsc/arc_settings.tcl
+TOP_ARCS = ARC_SETTINGS=flow/sajama_fsc/arc_settings.tcl ARC_POINTS=$(VIEW_PAD_POINT) ARC_CORNER=$(call lib_corner,$(1))
+
 $(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/netlist_%.arcs): $(VIEW_ARCS)/netlist_%.arcs: $(VIEWS)/sajama_fsc.v \
-		$(VIEWS)/sajama_fsc_%.spef $(TILE_VIEWS)/blend_tile_%.lib $(TILE_LEF) flow/sajama_fsc/port_arcs.tcl
+		$(VIEWS)/sajama_fsc_%.spef $(TILE_VIEWS)/blend_tile_%.lib $(TILE_LEF) $(TOP_ARC_SCRIPTS)
 	@mkdir -p $(VIEW_ARCS)
-	ARC_POINTS=$(VIEW_PAD_POINT) ARC_CORNER=$(call lib_corner,$*) ARC_SOURCE=netlist ARC_NETLIST=$(VIEWS)/sajama_fsc.v \
-		ARC_SPEF=$(VIEWS)/sajama_fsc_$*.spef ARC_TILE_LIB=$(TILE_VIEWS)/blend_tile_$*.lib ARC_TILE_LEF=$(TILE_LEF) \
-		ARC_RESULTS=$@ $(VIEWS_PNR) -log $(VIEW_ARCS)/netlist_$*.log flow/sajama_fsc/port_arcs.tcl
+	$(call TOP_ARCS,$*) ARC_SOURCE=netlist ARC_NETLIST=$(VIEWS)/sajama_fsc.v ARC_SPEF=$(VIEWS)/sajama_fsc_$*.spef \
+		ARC_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)" \
+		ARC_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/blend_tile_$*.lib" \
+		ARC_RESULTS=$@ $(VIEWS_PNR) -log $(VIEW_ARCS)/netlist_$*.log flow/common/port_arcs.tcl
 	@test -s $@
 
 $(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/model_%.arcs): $(VIEW_ARCS)/model_%.arcs: $(VIEW_ARCS)/sajama_fsc_%.raw.lib \
-		flow/view_wrapper.py flow/sajama_fsc/port_arcs.tcl
-	python3 flow/view_wrapper.py $< $(VIEW_ARCS)/wrapper_$*.v
-	ARC_POINTS=$(VIEW_PAD_POINT) ARC_CORNER=$(call lib_corner,$*) ARC_SOURCE=model ARC_LIB=$< \
-		ARC_WRAPPER=$(VIEW_ARCS)/wrapper_$*.v ARC_RESULTS=$@ $(VIEWS_PNR) -log $(VIEW_ARCS)/model_$*.log \
-		flow/sajama_fsc/port_arcs.tcl
+		flow/view_wrapper.py $(TOP_ARC_SCRIPTS)
+	python3 flow/view_wrapper.py $< $(VIEW_ARCS)/wrapper_$*.v sajama_fsc
+	$(call TOP_ARCS,$*) ARC_SOURCE=model ARC_LIB=$< ARC_WRAPPER=$(VIEW_ARCS)/wrapper_$*.v ARC_RESULTS=$@ \
+		$(VIEWS_PNR) -log $(VIEW_ARCS)/model_$*.log flow/common/port_arcs.tcl
 	@test -s $@
 
 # Pad the view's setup arcs

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Top Liberty check"""
+"""Liberty check of a level"""
 
+import argparse
 import os
 import shlex
 import subprocess
@@ -15,14 +16,18 @@ POINTS = ["20/20", "40/80"]
 KINDS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
 
 
-def left_out(kind, port):
-    """Tell whether the functional constraints, from which the view is written, leave an arc out.
+# Arcs left out of each view
+# A view is written from its level's functional constraints. The top's make setup from the scan
+# inputs and hold from the reset inputs false paths.
+LEFT_OUT = {
+    "sajama_fsc": [("setup", "scan_in"), ("hold", "rst_n"), ("hold", "ring_rst_n")],
+}
 
-    Setup from the scan inputs and hold from the reset inputs are false paths there.
-    """
-    if kind == "setup" and port.startswith("scan_in["):
-        return True
-    return kind == "hold" and port in ("rst_n", "ring_rst_n")
+
+def left_out(level, kind, port):
+    """Tell whether the level's view leaves out an arc of a port or of any bit of a bus."""
+    return any(kind == left_kind and (port == name or port.startswith(name + "["))
+               for left_kind, name in LEFT_OUT[level])
 
 
 def run_session(command, log, environment):
@@ -50,14 +55,26 @@ def run_session(command, log, environment):
 
 
 def main():
-    corner, lib_path, netlist, spef, tile_lib, tile_lef, work = sys.argv[1:8]
-    command = shlex.split(os.environ["PNR"]) + ["flow/sajama_fsc/port_arcs.tcl"]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=sorted(LEFT_OUT))
+    parser.add_argument("corner", choices=["SS", "TT", "FF"])
+    parser.add_argument("lib_path")
+    parser.add_argument("netlist")
+    parser.add_argument("spef")
+    parser.add_argument("work")
+    parser.add_argument("--macro-lef", action="append", default=[])
+    parser.add_argument("--macro-lib", action="append", default=[])
+    arguments = parser.parse_args()
+    level, corner, lib_path, work = arguments.level, arguments.corner, arguments.lib_path, arguments.work
+    command = shlex.split(os.environ["PNR"]) + ["flow/common/port_arcs.tcl"]
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, "wrapper.v")
-    write_wrapper(lib_path, wrapper)
-    common = dict(os.environ, ARC_CORNER=corner, ARC_POINTS=" ".join(POINTS))
+    write_wrapper(lib_path, wrapper, level)
+    common = dict(os.environ, ARC_SETTINGS=f"flow/{level}/arc_settings.tcl", ARC_CORNER=corner,
+                  ARC_POINTS=" ".join(POINTS))
     netlist_arcs = run_session(command, os.path.join(work, "netlist.log"), dict(
-        common, ARC_SOURCE="netlist", ARC_NETLIST=netlist, ARC_SPEF=spef, ARC_TILE_LIB=tile_lib, ARC_TILE_LEF=tile_lef,
+        common, ARC_SOURCE="netlist", ARC_NETLIST=arguments.netlist, ARC_SPEF=arguments.spef,
+        ARC_MACRO_LEFS=" ".join(arguments.macro_lef), ARC_MACRO_LIBS=" ".join(arguments.macro_lib),
         ARC_RESULTS=os.path.join(work, "netlist.arcs")))
     model_arcs = run_session(command, os.path.join(work, "model.log"), dict(
         common, ARC_SOURCE="model", ARC_LIB=lib_path, ARC_WRAPPER=wrapper,
@@ -67,7 +84,7 @@ def main():
     failures = []
     for key in sorted(set(netlist_arcs) | set(model_arcs)):
         point, kind, transition, port = key
-        expected = not left_out(kind, port)
+        expected = not left_out(level, kind, port)
         if key in model_arcs and not expected:
             failures.append(f"{kind} {transition} {port} at {point}: in the view, though its constraints leave it out")
         elif key not in model_arcs and expected:
@@ -82,7 +99,7 @@ def main():
     for point in POINTS:
         for kind in KINDS:
             keys = [key for key in netlist_arcs if key[:2] == (point, kind) and key in model_arcs
-                    and not left_out(kind, key[3])]
+                    and not left_out(level, kind, key[3])]
             worst = (0.0, None)
             for key in keys:
                 (netlist_clock, netlist_value), (model_clock, model_value) = netlist_arcs[key], model_arcs[key]

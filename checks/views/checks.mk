@@ -5,11 +5,13 @@ VIEWS_CHECK_FAULTS := $(VIEWS_CHECK)/faults
 view_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # Check commands
-# The LEF check takes the LEF, the routed database and a work folder; the Liberty check a corner,
-# the view, the routed netlist and SPEF, the tile's views and a work folder.
+# The LEF check takes the LEF, the routed database and a work folder; the Liberty check the level,
+# a corner, the view, the routed netlist and SPEF, a work folder and the macros' views.
 views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_FLOW)/6_final.odb $(2)
-views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py $(call view_corner,$(1)) $(2) \
-	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(TILE_VIEWS)/blend_tile_$(1).lib $(TILE_LEF) $(3)
+views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py sajama_fsc $(call view_corner,$(1)) $(2) \
+	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(3) \
+	--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(TILE_LEF) \
+	--macro-lib $(SRAM_LIB) --macro-lib $(TILE_VIEWS)/blend_tile_$(1).lib
 
 .PHONY: check-views check-views-lef check-views-liberty check-views-liberty-slow check-views-liberty-fast \
 	check-views-faults

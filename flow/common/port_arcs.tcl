@@ -1,56 +1,54 @@
-# Boundary arcs of the top
+# Boundary arcs of a level
 
+source $::env(ARC_SETTINGS)
 set lib_corner $::env(ARC_CORNER)
 set source $::env(ARC_SOURCE)
 set platform $::env(PLATFORM_DIR)
 
 # Read the design
 # The netlist is timed with the macros' views of the corner and its extracted wires. The model is
-# the top's own view, instantiated alone in a wrapper.
+# the level's own view, instantiated alone in a wrapper.
 if {$source eq "netlist"} {
     source flow/common/setup.tcl
-    read_lef $platform/lef/fakeram_256x64.lef
-    read_lef $::env(ARC_TILE_LEF)
-    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-    read_liberty $::env(ARC_TILE_LIB)
+    foreach lef $::env(ARC_MACRO_LEFS) {
+        read_lef $lef
+    }
+    foreach lib $::env(ARC_MACRO_LIBS) {
+        read_liberty $lib
+    }
     read_verilog $::env(ARC_NETLIST)
-    link_design sajama_fsc
+    link_design $arc_design
     read_spef $::env(ARC_SPEF)
 } elseif {$source eq "model"} {
     read_liberty $::env(ARC_LIB)
     read_verilog $::env(ARC_WRAPPER)
-    link_design sajama_fsc_wrapper
+    link_design ${arc_design}_wrapper
 } else {
     error "ARC_SOURCE must be netlist or model, not $source"
 }
 
 # Constrain the boundary
 # Both sources get the same clocks, loads and derates, and every port delay is 0, so that each
-# figure is the arc itself. The derates are those under which the view is written. Ports of the
-# register ring, its scan chain and its reset belong to ring_clk.
-set periods {clk 740.7 ring_clk 10000}
-create_clock -name clk -period [dict get $periods clk] [get_ports clk]
-create_clock -name ring_clk -period [dict get $periods ring_clk] [get_ports ring_clk]
+# figure is the arc itself. The derates are those under which the view is written. Each clock is
+# named after its port.
+set clock_ports [dict keys $arc_periods]
+foreach clock $clock_ports {
+    create_clock -name $clock -period [dict get $arc_periods $clock] [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
-set_load 10 [get_ports {pix_out_valid pix_out_data[*]}]
-set_load 5 [get_ports {splat_in_ready ring_out_valid ring_out_data[*] scan_out[*]}]
+foreach {load ports} $arc_loads {
+    set_load $load [get_ports $ports]
+}
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-proc port_clock {port} {
-    if {[string match ring_* $port] || $port in {scan_in[35] scan_out[35]}} {
-        return ring_clk
-    }
-    return clk
-}
-
 set inputs {}
 set outputs {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$name ni {clk ring_clk}} {
+    if {$name ni $clock_ports} {
         lappend inputs $name
         set_input_delay 0 -clock [port_clock $name] $port
     }
@@ -60,7 +58,7 @@ foreach port [all_outputs] {
     lappend outputs $name
     set_output_delay 0 -clock [port_clock $name] $port
 }
-puts "$source at $lib_corner: [llength $inputs] inputs, [llength $outputs] outputs"
+puts "$arc_design $source at $lib_corner: [llength $inputs] inputs, [llength $outputs] outputs"
 
 # Read the worst path from or to a port
 # It returns the slack and the clock of the register at the far end, or nothing where no path
@@ -90,14 +88,14 @@ set results [open $::env(ARC_RESULTS) w]
 foreach point $::env(ARC_POINTS) {
     lassign [split $point /] clock_slew data_slew
     set_input_transition $data_slew [all_inputs]
-    set_input_transition $clock_slew [get_ports {clk ring_clk}]
+    set_input_transition $clock_slew [get_ports $clock_ports]
     foreach port $inputs {
         foreach transition {rise fall} {
             set path [port_path -${transition}_from [get_ports $port] -path_delay max]
             if {$path ne {}} {
                 lassign $path slack clock
                 puts $results [format "%s setup %s %s %s %.3f" $point $transition $port $clock \
-                    [expr {[dict get $periods $clock] - $slack}]]
+                    [expr {[dict get $arc_periods $clock] - $slack}]]
             }
             set path [port_path -${transition}_from [get_ports $port] -path_delay min]
             if {$path ne {}} {
@@ -112,7 +110,7 @@ foreach point $::env(ARC_POINTS) {
             if {$path ne {}} {
                 lassign $path slack clock
                 puts $results [format "%s clock_to_output_max %s %s %s %.3f" $point $transition $port $clock \
-                    [expr {[dict get $periods $clock] - $slack}]]
+                    [expr {[dict get $arc_periods $clock] - $slack}]]
             }
             set path [port_path -${transition}_to [get_ports $port] -path_delay min]
             if {$path ne {}} {
@@ -124,4 +122,4 @@ foreach point $::env(ARC_POINTS) {
     puts "measured the arcs at $point ps"
 }
 close $results
-puts "arcs of the $source at $lib_corner written to $::env(ARC_RESULTS)"
+puts "arcs of the $arc_design $source at $lib_corner written to $::env(ARC_RESULTS)"
