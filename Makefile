@@ -95,11 +95,13 @@ $(TILE_FLOW)/3_place.odb: $(TILE_FLOW)/3_place.def
 # They come from the routed tile (TILE_VIEW_STAGE = 3_place gives early ones). Each corner's
 # Liberty is written in a session of its own with only that corner's libraries, since with several
 # loaded every view takes the slow delays. The SDC loses its driving cells, which the timing model
-# would otherwise add to every arc.
+# would otherwise add to every arc. The written views go to view_arcs, and flow/views.mk pads
+# their setup arcs into the views that the top reads.
 TILE_VIEW_STAGE ?= 6_final
 TILE_VIEW_SOURCE = $(TILE_FLOW)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_PARASITICS = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),extracted,estimated)
 TILE_VIEW_SDC := $(TILE_FLOW)/blend_tile.views.sdc
+TILE_VIEW_ARCS := $(TILE_FLOW)/view_arcs
 TILE_CORNERS := slow typical fast
 TILE_VIEW_FILES := $(TILE_FLOW)/blend_tile.lef $(TILE_CORNERS:%=$(TILE_FLOW)/blend_tile_%.lib)
 
@@ -114,9 +116,11 @@ $(TILE_FLOW)/blend_tile.lef: $(TILE_VIEW_SOURCE) flow/blend_tile/abstract.tcl $(
 	$(TILE_STAGE) VIEW_DATABASE=$< $(PNR) -log $(TILE_FLOW)/blend_tile_lef.log flow/blend_tile/abstract.tcl
 	@test -s $@
 
-$(TILE_FLOW)/blend_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_VIEW_SDC) flow/blend_tile/timing_view.tcl $(TILE_SETTINGS)
-	$(TILE_STAGE) VIEW_DATABASE=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=$* VIEW_PARASITICS=$(TILE_VIEW_PARASITICS) $(PNR) -log $(TILE_FLOW)/blend_tile_$*.log \
-		flow/blend_tile/timing_view.tcl
+$(TILE_CORNERS:%=$(TILE_VIEW_ARCS)/blend_tile_%.raw.lib): $(TILE_VIEW_ARCS)/blend_tile_%.raw.lib: $(TILE_VIEW_SOURCE) \
+		$(TILE_VIEW_SDC) flow/blend_tile/timing_view.tcl $(TILE_SETTINGS)
+	@mkdir -p $(TILE_VIEW_ARCS)
+	$(TILE_STAGE) VIEW_DATABASE=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_CORNER=$* VIEW_PARASITICS=$(TILE_VIEW_PARASITICS) \
+		VIEW_LIB=$@ $(PNR) -log $(TILE_VIEW_ARCS)/blend_tile_$*.log flow/blend_tile/timing_view.tcl
 	@test -s $@
 
 # Clock tree, routing and final database

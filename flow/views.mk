@@ -8,7 +8,7 @@ TOP_VIEW_CORNERS := slow fast
 TOP_VIEW_SDC := $(TOP_FLOW)/sajama_fsc.views.sdc
 VIEW_ARCS := $(TOP_FLOW)/view_arcs
 VIEW_PAD_POINT := 20/20
-lib_corner = $(if $(filter slow,$(1)),SS,FF)
+lib_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # Record the commit of each written file
 # The manifest takes the last line for each file, so a file that make leaves alone keeps the
@@ -92,6 +92,42 @@ $(VIEWS)/sajama_fsc.lef: $(TOP_FLOW)/6_final.odb flow/sajama_fsc/abstract.tcl $(
 		$(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_lef.log flow/sajama_fsc/abstract.tcl
 	@test -s $@
 	@$(call view_stamp,$@)
+
+# Time the tile's boundary arcs
+# The netlist and the written view are timed as at the top. The kit has one set of extraction
+# rules, so every corner takes the slow corner's SPEF.
+TILE_ARC_SCRIPTS := flow/common/port_arcs.tcl flow/blend_tile/arc_settings.tcl
+TILE_ARCS = ARC_SETTINGS=flow/blend_tile/arc_settings.tcl ARC_POINTS=$(VIEW_PAD_POINT) ARC_CORNER=$(call lib_corner,$(1))
+
+$(TILE_CORNERS:%=$(TILE_VIEW_ARCS)/netlist_%.arcs): $(TILE_VIEW_ARCS)/netlist_%.arcs: $(VIEWS)/blend_tile.v \
+		$(VIEWS)/blend_tile_slow.spef $(TILE_ARC_SCRIPTS)
+	@mkdir -p $(TILE_VIEW_ARCS)
+	$(call TILE_ARCS,$*) ARC_SOURCE=netlist ARC_NETLIST=$(VIEWS)/blend_tile.v ARC_SPEF=$(VIEWS)/blend_tile_slow.spef \
+		ARC_MACRO_LEFS= ARC_MACRO_LIBS= ARC_RESULTS=$@ $(VIEWS_PNR) -log $(TILE_VIEW_ARCS)/netlist_$*.log \
+		flow/common/port_arcs.tcl
+	@test -s $@
+
+$(TILE_CORNERS:%=$(TILE_VIEW_ARCS)/model_%.arcs): $(TILE_VIEW_ARCS)/model_%.arcs: $(TILE_VIEW_ARCS)/blend_tile_%.raw.lib \
+		flow/view_wrapper.py $(TILE_ARC_SCRIPTS)
+	python3 flow/view_wrapper.py $< $(TILE_VIEW_ARCS)/wrapper_$*.v blend_tile
+	$(call TILE_ARCS,$*) ARC_SOURCE=model ARC_LIB=$< ARC_WRAPPER=$(TILE_VIEW_ARCS)/wrapper_$*.v ARC_RESULTS=$@ \
+		$(VIEWS_PNR) -log $(TILE_VIEW_ARCS)/model_$*.log flow/common/port_arcs.tcl
+	@test -s $@
+
+# Pad the tile's setup arcs
+# The view writer can give the tile's setup arcs early too, so each setup arc of the written view
+# is raised to the netlist's figure where that is later. Hold and output arcs are left as written.
+# Early views from the placed tile have no routed netlist to be held to, and are taken as written.
+ifeq ($(TILE_VIEW_STAGE),6_final)
+$(TILE_CORNERS:%=$(TILE_FLOW)/blend_tile_%.lib): $(TILE_FLOW)/blend_tile_%.lib: $(TILE_VIEW_ARCS)/blend_tile_%.raw.lib \
+		$(TILE_VIEW_ARCS)/netlist_%.arcs $(TILE_VIEW_ARCS)/model_%.arcs flow/view_pad.py
+	python3 flow/view_pad.py $< $(TILE_VIEW_ARCS)/netlist_$*.arcs $(TILE_VIEW_ARCS)/model_$*.arcs $@ $(VIEW_PAD_POINT) \
+		| tee $(TILE_VIEW_ARCS)/pad_$*.txt
+	@test -s $@
+else
+$(TILE_CORNERS:%=$(TILE_FLOW)/blend_tile_%.lib): $(TILE_FLOW)/blend_tile_%.lib: $(TILE_VIEW_ARCS)/blend_tile_%.raw.lib
+	cp $< $@
+endif
 
 # Write the top's timing views
 # Each corner is written in a session of its own with only its libraries and the tile's view of

@@ -33,5 +33,5 @@ if {$routed} {
 
 # Write the view
 set view_name $::env(DESIGN_NAME)_$view_corner
-write_timing_model -library_name $view_name $::env(RESULTS_DIR)/$view_name.lib
+write_timing_model -library_name $view_name $::env(VIEW_LIB)
 puts "wrote $view_name.lib at the $lib_corner corner"
