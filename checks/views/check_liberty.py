@@ -18,9 +18,11 @@ KINDS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
 
 # Arcs left out of each view
 # A view is written from its level's functional constraints. The top's make setup from the scan
-# inputs and hold from the reset inputs false paths.
+# inputs and hold from the reset inputs false paths. The tile's have no false path, and its view
+# keeps the shift arcs of scan_in and scan_en since the enable is freed.
 LEFT_OUT = {
     "sajama_fsc": [("setup", "scan_in"), ("hold", "rst_n"), ("hold", "ring_rst_n")],
+    "blend_tile": [],
 }
 
 

@@ -2,21 +2,23 @@
 
 VIEWS_CHECK := build/viewchecks
 VIEWS_CHECK_FAULTS := $(VIEWS_CHECK)/faults
-view_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # Check commands
 # The LEF check takes the LEF, the routed database and a work folder; the Liberty check the level,
-# a corner, the view, the routed netlist and SPEF, a work folder and the macros' views.
+# a corner, the view, the routed netlist and SPEF, a work folder and the macros' views. Every
+# corner of the tile takes its one SPEF.
 views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_FLOW)/6_final.odb $(2)
-views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py sajama_fsc $(call view_corner,$(1)) $(2) \
+views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py sajama_fsc $(call lib_corner,$(1)) $(2) \
 	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(3) \
 	--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(TILE_LEF) \
 	--macro-lib $(SRAM_LIB) --macro-lib $(TILE_VIEWS)/blend_tile_$(1).lib
+views_tile_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py blend_tile $(call lib_corner,$(1)) $(2) \
+	$(VIEWS)/blend_tile.v $(VIEWS)/blend_tile_slow.spef $(3)
 
 .PHONY: check-views check-views-lef check-views-liberty check-views-liberty-slow check-views-liberty-fast \
-	check-views-faults
+	check-views-tile-liberty $(TILE_CORNERS:%=check-views-tile-liberty-%) check-views-faults
 
-check-views: check-views-lef check-views-liberty
+check-views: check-views-lef check-views-liberty check-views-tile-liberty
 
 # Compare the top's LEF with its routed database
 check-views-lef: $(VIEWS)/sajama_fsc.lef
@@ -29,7 +31,14 @@ check-views-liberty-slow check-views-liberty-fast: check-views-liberty-%: $(VIEW
 		$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_%.spef
 	$(call views_liberty,$*,$<,$(VIEWS_CHECK)/liberty_$*)
 
-# Show both checks failing on damaged views
+# Compare the tile's Liberty with its routed netlist
+check-views-tile-liberty: $(TILE_CORNERS:%=check-views-tile-liberty-%)
+
+$(TILE_CORNERS:%=check-views-tile-liberty-%): check-views-tile-liberty-%: $(VIEWS)/blend_tile_%.lib \
+		$(VIEWS)/blend_tile.v $(VIEWS)/blend_tile_slow.spef
+	$(call views_tile_liberty,$*,$<,$(VIEWS_CHECK)/tile_liberty_$*)
+
+# Show the checks failing on damaged views
 # Each damage is a sed rule in tests/cases/. A fault passes only if the check exits 1 with its
 # own FAIL line, not by a crash.
 define views_fault
@@ -41,6 +50,11 @@ define views_fault
 	else echo "FAIL  fault/$(1): exit $$status without '$(4)'"; exit 1; fi
 endef
 
-check-views-faults: $(VIEWS)/sajama_fsc.lef $(VIEWS)/sajama_fsc_slow.lib $(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_slow.spef
+.PHONY: check-views-tile-fault
+check-views-faults: check-views-tile-fault $(VIEWS)/sajama_fsc.lef $(VIEWS)/sajama_fsc_slow.lib $(VIEWS)/sajama_fsc.v \
+		$(VIEWS)/sajama_fsc_slow.spef
 	$(call views_fault,views_lef_fault,$(VIEWS)/sajama_fsc.lef,$(call views_lef,$(VIEWS_CHECK_FAULTS)/sajama_fsc.lef,$(VIEWS_CHECK_FAULTS)/lef),^fault: pin shape)
 	$(call views_fault,views_liberty_fault,$(VIEWS)/sajama_fsc_slow.lib,$(call views_liberty,slow,$(VIEWS_CHECK_FAULTS)/sajama_fsc_slow.lib,$(VIEWS_CHECK_FAULTS)/liberty),^FAIL: [0-9]* of [0-9]* arcs)
+
+check-views-tile-fault: $(VIEWS)/blend_tile_slow.lib $(VIEWS)/blend_tile.v $(VIEWS)/blend_tile_slow.spef
+	$(call views_fault,views_tile_liberty_fault,$(VIEWS)/blend_tile_slow.lib,$(call views_tile_liberty,slow,$(VIEWS_CHECK_FAULTS)/blend_tile_slow.lib,$(VIEWS_CHECK_FAULTS)/tile_liberty),^FAIL: [0-9]* of [0-9]* arcs)
