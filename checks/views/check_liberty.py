@@ -12,6 +12,7 @@ from view_wrapper import write_wrapper  # noqa: E402
 
 TOLERANCE_SHARE = 0.01
 TOLERANCE_PS = 2.0
+PAD_ROUNDING_PS = 0.005
 POINTS = ["20/20", "40/80"]
 KINDS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
 
@@ -66,6 +67,7 @@ def main():
     parser.add_argument("work")
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--macro-lib", action="append", default=[])
+    parser.add_argument("--pad-point", choices=POINTS)
     arguments = parser.parse_args()
     level, corner, lib_path, work = arguments.level, arguments.corner, arguments.lib_path, arguments.work
     command = shlex.split(os.environ["PNR"]) + ["flow/common/port_arcs.tcl"]
@@ -95,7 +97,8 @@ def main():
             failures.append(f"{kind} {transition} {port} at {point}: in the view, no such path in the netlist")
 
     # Compare each arc
-    # A difference counts against the larger of the tolerances, and both signs fail.
+    # A difference counts against the larger of the tolerances, and both signs fail. At the point
+    # where the view's setup was padded, a setup arc earlier than the netlist's fails as well.
     print(f"{'point':6} {'arc':20} {'arcs':>5} {'largest difference':>30}")
     compared = 0
     for point in POINTS:
@@ -113,11 +116,14 @@ def main():
                 if abs(difference) > allowed:
                     failures.append(f"{kind} {key[2]} {key[3]} at {point}: netlist {netlist_value:.1f}, "
                                     f"view {model_value:.1f}, difference {difference:+.1f} ps, allowed {allowed:.1f}")
+                elif kind == "setup" and point == arguments.pad_point and difference < -PAD_ROUNDING_PS:
+                    failures.append(f"setup {key[2]} {key[3]} at {point}: netlist {netlist_value:.3f}, "
+                                    f"view {model_value:.3f}, early by {-difference:.3f} ps where it is padded")
                 if abs(difference) >= abs(worst[0]):
                     worst = (difference, key)
             compared += len(keys)
             where = f"{worst[1][2]} {worst[1][3]}" if worst[1] else "none"
-            print(f"{point:6} {kind:20} {len(keys):5} {worst[0]:+7.1f} ps ({where})")
+            print(f"{point:6} {kind:20} {len(keys):5} {worst[0]:+8.2f} ps ({where})")
     for failure in failures:
         print(f"  fail {failure}")
     if failures:

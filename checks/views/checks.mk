@@ -5,15 +5,15 @@ VIEWS_CHECK_FAULTS := $(VIEWS_CHECK)/faults
 
 # Check commands
 # The LEF check takes the LEF, the routed database and a work folder; the Liberty check the level,
-# a corner, the view, the routed netlist and SPEF, a work folder and the macros' views. Every
-# corner of the tile takes its one SPEF.
+# a corner, the view, the routed netlist and SPEF, a work folder, the point at which the view was
+# padded and the macros' views. Every corner of the tile takes its one SPEF.
 views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_FLOW)/6_final.odb $(2)
 views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py sajama_fsc $(call lib_corner,$(1)) $(2) \
-	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(3) \
+	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(3) --pad-point $(VIEW_PAD_POINT) \
 	--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(TILE_LEF) \
 	--macro-lib $(SRAM_LIB) --macro-lib $(TILE_VIEWS)/blend_tile_$(1).lib
 views_tile_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py blend_tile $(call lib_corner,$(1)) $(2) \
-	$(VIEWS)/blend_tile.v $(VIEWS)/blend_tile_slow.spef $(3)
+	$(VIEWS)/blend_tile.v $(VIEWS)/blend_tile_slow.spef $(3) --pad-point $(VIEW_PAD_POINT)
 
 .PHONY: check-views check-views-lef check-views-liberty check-views-liberty-slow check-views-liberty-fast \
 	check-views-tile-liberty $(TILE_CORNERS:%=check-views-tile-liberty-%) check-views-faults
