@@ -93,7 +93,8 @@ Liberty says so in a comment at its head, and
 ``build/flow/sajama_fsc/view_arcs/pad_slow.txt`` lists the largest raises.
 Hold and clock-to-output arcs are left as written.
 
-``make check-views`` checks the top's two views against the layout:
+``make check-views`` checks the top's LEF and the Liberty views of both levels
+against the layout:
 
 .. list-table::
    :header-rows: 1
@@ -111,16 +112,29 @@ Hold and clock-to-output arcs are left as written.
        SPEF, at SS and FF, at 20 ps clock and data slews and again at 40 ps and
        80 ps, within 1% or 2 ps (whichever is larger); an arc that only one
        side has fails, except those that the functional constraints leave out
-       (setup from ``scan_in``, hold from the resets)
+       (setup from ``scan_in``, hold from the resets); at 20/20 ps, where the
+       view is padded, a setup arc more than 0.005 ps earlier than the
+       netlist's fails too
      - pass at SS and FF, 2,280 arcs each; largest difference 0.7 ps at
-       20/20 ps, and 2.9 ps at 40/80 ps on the 2.5 ns setup of ``scan_en``
+       20/20 ps, and 2.9 ps at 40/80 ps on the 2.5 ns setup of ``scan_en``;
+       the rule for padded arcs passed both views in a run of commit
+       ``e5a70b7`` on the release layout
+   * - ``check-views-tile-liberty``
+     - the same for the tile's Liberty at SS, TT and FF, timed with the
+       tile's netlist and its one SPEF and 5 fF on every output; no arc is
+       left out, because the tile's functional constraints have no false
+       path, and the shift arcs of ``scan_in`` and ``scan_en`` are compared
+     - pass at SS, TT and FF in a run of commit ``e5a70b7`` on the release
+       layout, 1,392 arcs each; largest difference 0.5 ps at either pair
 
 The second pair of slews is not used by the padding, so it shows how well the
 raised tables hold away from the point where they were set.
 ``make check-views-faults`` shows each check failing on a damaged copy (a pin
-moved to another layer, and swapped setup and hold checks of
-``splat_in_valid``). The views of the tile are not checked against its layout
-here, and they are not padded. The top's flat timing with the tile's netlist
+moved to another layer, swapped setup and hold checks of ``splat_in_valid``,
+and ``drain_valid`` of the tile's slow view launched on the falling edge).
+The tile's views are padded in the same way as the top's, each corner at
+20 ps clock and data slews, and ``build/flow/blend_tile/view_arcs/pad_slow.txt``
+lists the largest raises. The top's flat timing with the tile's netlist also
 covers the paths across the tile's boundary.
 
 Outline and pins
