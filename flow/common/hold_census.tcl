@@ -2,6 +2,7 @@
 
 read_db $::env(CENSUS_DATABASE)
 set block [ord::get_db_block]
+set tile_level [expr {[$block getName] eq "blend_tile"}]
 
 # Tell a hold buffer
 proc is_hold {inst} {
@@ -66,11 +67,25 @@ proc side {term} {
 }
 
 # Put each buffer under one interface
+# In the tile a buffer next to a port serves the tile's inputs or outputs, and every other one
+# a path between the tile's own registers.
 proc interface {from to} {
     set from [lindex $from 0]
     set to [lindex $to 0]
     if {$to eq "scan"} {
         return "scan shift"
+    }
+    if {$::tile_level} {
+        if {$from eq "port" && $to eq "port"} {
+            return "ports"
+        }
+        if {$from eq "port"} {
+            return "tile inputs"
+        }
+        if {$to eq "port"} {
+            return "tile outputs"
+        }
+        return "register to register"
     }
     if {$to eq "sram"} {
         return "SRAM inputs"
@@ -97,7 +112,16 @@ proc interface {from to} {
 }
 
 # Count
+# Every interface of the level is listed, those without buffers too.
+if {$tile_level} {
+    set interfaces {"scan shift" "register to register" "tile inputs" "tile outputs" "ports"}
+} else {
+    set interfaces {"scan shift" "core logic" "spine" "ring" "SRAM inputs" "SRAM outputs" "tile inputs" "tile outputs" "top ports"}
+}
 set counts [dict create]
+foreach name $interfaces {
+    dict set counts $name 0
+}
 set total 0
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} {
