@@ -1,6 +1,6 @@
 # Clock census of the final layouts
 
-.PHONY: tile-clock-census top-clock-census tile-hold-census
+.PHONY: tile-clock-census top-clock-census tile-hold-census clock-census-fault
 
 # Inputs
 # The census reads each level's final database and the parasitics and figures of its sign-off.
@@ -69,3 +69,20 @@ top-clock-census: $(call census_spefs,$(TOP_CENSUS_PARASITICS)) $(TOP_CENSUS_REP
 tile-hold-census: flow/common/hold_census.tcl
 	@test -s $(TILE_CENSUS_DATABASE)
 	$(call hold_census,$(TILE_CENSUS_DATABASE),$(TILE_FLOW)/hold_census.log) | tee $(TILE_FLOW)/hold_census.txt
+
+# Fault case
+# The tile's census runs on a copy of its sign-off report without the clock power. It must stop
+# on the missing figure and leave no census behind.
+CENSUS_FAULTS := build/census_faults
+
+clock-census-fault: $(TILE_CENSUS_REPORT) tests/cases/census_report_fault.py
+	@rm -rf $(CENSUS_FAULTS) && mkdir -p $(CENSUS_FAULTS)
+	@echo "fault census_report: the tile's sign-off report without clock_power_mw"
+	@python3 tests/cases/census_report_fault.py $(TILE_CENSUS_REPORT) $(CENSUS_FAULTS)/report.json clock_power_mw
+	@status=0; $(MAKE) --no-print-directory tile-clock-census TILE_CENSUS_REPORT=$(CENSUS_FAULTS)/report.json \
+		TILE_CENSUS=$(CENSUS_FAULTS)/clock_census.txt > $(CENSUS_FAULTS)/census.log 2>&1 || status=$$?; \
+		grep '^census: ' $(CENSUS_FAULTS)/census.log | sed 's/^/    /'; \
+		if [ $$status -ne 0 ] && grep -q 'has no figure clock_power_mw' $(CENSUS_FAULTS)/census.log \
+			&& [ ! -e $(CENSUS_FAULTS)/clock_census.txt ]; then \
+			echo "PASS  fault/census_report: the census failed"; \
+		else echo "FAIL  fault/census_report: the census gave exit $$status"; exit 1; fi
