@@ -126,3 +126,12 @@ command's record check compares against.
      - none
      - 0
      - top 41,191 cells, 4,509 hold buffers; SIGNOFF PASS at both levels
+   * - ``12_clock_recovery``
+     - both
+     - clock census of the release layouts (draft, 1.1 open)
+     - tile +14.5, top +40.3 (release run's sign-off)
+     -
+     - tile +12.1, top +8.0 (release run's sign-off)
+     -
+     -
+     - tile 6,163 and top 4,509 hold buffers

@@ -144,8 +144,9 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make top-final` | the top to GDS on the tile's views |
 | `make views` | every hand-off view of both levels into `build/views/`, with `manifest.txt` |
 | `make check-routed`, `make equiv`, `make sim-checks`, `make check-phys`, `make check-views` | the project's own checks (below) |
-| `make check-routed-faults`, `make check-eco-faults`, `make sim-faults`, `make check-phys-faults`, `make check-views-faults`, `make check-power-sources-fault`, `make mutant-proofs-fault` | each own check failing on its fault case in `tests/cases/` |
+| `make check-routed-faults`, `make check-eco-faults`, `make sim-faults`, `make check-phys-faults`, `make check-views-faults`, `make check-power-sources-fault`, `make mutant-proofs-fault`, `make clock-census-fault` | each own check failing on its fault case in `tests/cases/` |
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
+| `make tile-clock-census`, `make top-clock-census`, `make tile-hold-census` | each level's clock insertion, tree, hold buffers and sign-off power from its final layout and sign-off (`runs/12_clock_recovery.rst`); the tile's hold buffers alone |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
 `make ci`, called by `.ci/run` with an empty `HOME`, passed all 17 steps in
