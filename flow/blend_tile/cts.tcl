@@ -6,7 +6,7 @@ set lib_corners {SS FF}
 source flow/common/setup.tcl
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-M6 -clock $clock_layers
 unset_case_analysis [get_ports scan_en]
 
 # Estimate clock wires on M5
@@ -14,13 +14,27 @@ unset_case_analysis [get_ports scan_en]
 # M6, and M5's 19 ohm/um gives the builder a truer insertion delay to balance.
 set_wire_rc -clock -layer M5
 
+# Size up the clock gates
+# Synthesis leaves every gate at the smallest drive, which needs a buffer of its own behind it for
+# the 30 to 240 registers that it clocks. The x8 gate has the same function and drives the leaf
+# level directly, so each gated branch loses a stage.
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_small} {
+        replace_cell [get_cells [$inst getName]] $clock_gate_large
+        incr gate_count
+    }
+}
+puts "clock: $gate_count gates sized up to $clock_gate_large"
+detailed_placement
+
 # Build the tree
 # Clock buffers are LVT, like the flops. The skew bound keeps the builder from spending skew on
-# data paths, and is the 30 ps that sign-off allows between port registers. The builder aims at
-# 33 ps of slew at the leaves by itself; 50 ps at the slow corner stays under sign-off's 60 ps at
-# the typical one.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_inverters
+# data paths, and is the 30 ps that sign-off allows between port registers. 50 ps of slew at the
+# slow corner stays under sign-off's 60 ps at the typical one. Leaf clusters of up to 64 registers
+# across 60 um let one buffer take most of a gate's registers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_inverters \
+    -sink_clustering_size 64 -sink_clustering_max_diameter 60
 set_propagated_clock [all_clocks]
 global_connect
 

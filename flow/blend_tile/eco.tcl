@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # Shift paths were repaired in the earlier stages and the routed-layout gate times them.
 
 # Route as the routing stage does
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-M6 -clock $clock_layers
 set top_routing_layer M6
 
 # Repair hold to zero

@@ -13,7 +13,7 @@ stage_hook repair
 
 # Keep clocks on the upper layers
 # The tree was balanced with M5's resistance, and M2 and M3 are left to the cells' pins.
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-M6 -clock $clock_layers
 
 # Report timing and the Vt mix
 proc report_stage {} {

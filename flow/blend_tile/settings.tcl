@@ -42,6 +42,15 @@ set pin_gap 2.0
 # Placement
 set place_density 0.65
 
+# Clock tree
+# Buffers and gates are LVT, and no buffer is weaker than BUFx6f, which keeps weak cells off the
+# trunk. Trunks route on M5 and M6, leaf nets on the signal layers.
+set clock_layers M5-M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_small ICGx1_ASAP7_75t_L
+set clock_gate_large ICGx8DC_ASAP7_75t_L
+
 # Scan
 set scan_chains {clk {0 1 2 3}}
 set synchronizer_first_stages {}
