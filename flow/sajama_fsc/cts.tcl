@@ -15,10 +15,23 @@ source flow/sajama_fsc/clock_report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports scan_en]
 
-# Estimate clock wires on M5
-# The platform's clock figure of 51 ohm/um is that of the lower layers. The trunk and branches
-# route on M4 to M7, and M5's 19 ohm/um gives the builder a truer insertion delay to balance.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the trunk layer
+# The platform's clock figure of 51 ohm/um is that of the lower layers.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# Size up the clock gates
+# Synthesis leaves every gate at the smallest drive, which needs a buffer of its own behind it.
+# The x5 gate has the same function and drives the leaf level directly. The x8 gate, whose clock
+# pin has two separate shapes, left rings in the routed clock nets at this level.
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_small} {
+        replace_cell [get_cells [$inst getName]] $clock_gate_large
+        incr gate_count
+    }
+}
+puts "clock: $gate_count gates sized up to $clock_gate_large"
+detailed_placement
 
 # Take the SRAM clock pins off the tree
 # The builder would put the SRAMs on a macro tree with the tiles, clocked apart from the
@@ -34,14 +47,21 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $srams] SRAM clock pins taken off clk"
 
-# Build the trees
-# The tiles' clock pins are sinks with the insertion delay of their view, so the register tree
-# is balanced to the tiles' own registers, and the branches to the eight pins match. The upper
-# half of the tree gets the wide-spaced rule. Where blocks cover so much of the core, the
-# builder would also give it to the nets into the tiles, whose pins on the tile's edge leave
-# one M5 track free in their gcell, and global routing overflowed there.
+# Take the tile clock pins off the tree
+# The tiles get a branch of their own once the register tree is built.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+puts "clock: [llength $tiles] tile clock pins taken off clk"
+
+# Build the register tree
+# The upper half of the tree gets the wide-spaced rule.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit -no_inverters \
-    -apply_ndr half
+    -apply_ndr half -max_slew $clock_slew_aim -distance_between_buffers $clock_buffer_distance
 set_propagated_clock [all_clocks]
 
 # List the nets of the clk tree that no clock gate stands behind
@@ -66,6 +86,9 @@ foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pin
 }
 set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 puts [format "clock: %d ungated nets on clk, registers at %.1f ps on average" [llength $taps] $target]
+set tap_choices 12
+set tap_wire_delay 0.4
+set tap_reach 80
 
 # Find a load pin of a net, for timing the net's own loads
 proc first_load {net} {
@@ -76,14 +99,125 @@ proc first_load {net} {
     }
 }
 
+# Place a clock buffer with its output net
+proc place_clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Drive a buffer's input from a net
+proc drive_from {inst net} {
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+}
+
+# Read a group of tiles' mean register arrival
+# A tile's registers see its pin's arrival plus the insertion delay of its view.
+proc tile_register_mean {tiles} {
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach inst $tiles {
+        set pin [get_pins [$inst getName]/clk]
+        set sum [expr {$sum + [rising_arrival $pin SS clk] + [tile_insertion $::env(TILE_LIB) [get_property $pin slew_max_rise]]}]
+    }
+    expr {$sum / [llength $tiles]}
+}
+
+# Hang the tiles on the register tree, a column at a time
+# The clock pins face the spine in four columns, one pin above it and one below. Each column gets
+# a buffer on the spine's centre line that drives its two pins. Of the tree nets nearest the
+# column, the buffer takes the latest one that leaves the column's registers no later than the
+# top registers' mean, and delay buffers make up the rest. The tiles and the top's registers
+# beside them so share the trunk down to that net. The column's own delay and the tiles'
+# insertion are measured on the nearest net, and the candidates are the nets within 80 um whose
+# arrival, with 0.4 ps a micron for the wire to the column, leaves the least to make up. A long
+# wire from a far tap would time differently once routed.
+set pins {}
+foreach inst $tiles {
+    set box [[$inst findITerm clk] getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+set pins [lsort -integer -index 0 $pins]
+set spine_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+set column 0
+foreach {upper lower} $pins {
+    set x [expr {([lindex $upper 0] + [lindex $lower 0]) / 2}]
+    set column_tiles [list [lindex $upper 2] [lindex $lower 2]]
+    set buffer [place_clock_buffer tile_column_$column $tile_column_buffer $x $spine_y]
+    foreach tile $column_tiles {
+        [$tile findITerm clk] connect [[$buffer findITerm Y] getNet]
+    }
+    set near {}
+    foreach tap $taps {
+        lassign $tap tap_net driver
+        lassign [$driver getLocation] tap_x tap_y
+        lappend near [list [expr {abs($tap_x - $x) + abs($tap_y - $spine_y)}] $tap_net $driver]
+    }
+    set near [lsort -real -index 0 $near]
+    drive_from $buffer [lindex $near 0 1]
+    set offset [expr {[tile_register_mean $column_tiles] - [rising_arrival [first_load [lindex $near 0 1]] SS clk]}]
+    set wanted [expr {$target - $offset}]
+    set ranked {}
+    foreach entry $near {
+        lassign $entry distance tap_net
+        if {$distance > $tap_reach * 1000 && [llength $ranked] >= $tap_choices} {
+            break
+        }
+        set early [expr {$wanted - [rising_arrival [first_load $tap_net] SS clk] - $tap_wire_delay * $distance / 1000.0}]
+        lappend ranked [list [expr {($early < 0 ? 1e6 - $early : $early)}] $tap_net]
+    }
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 $tap_choices-1] {
+        set tap_net [lindex $entry 1]
+        drive_from $buffer $tap_net
+        set arrival [tile_register_mean $column_tiles]
+        set late [expr {$arrival > $target}]
+        set cost [expr {abs($arrival - $target)}]
+        if {$best eq "" || $late < [lindex $best 0] || ($late == [lindex $best 0] && $cost < [lindex $best 1])} {
+            set best [list $late $cost $tap_net $arrival]
+        }
+    }
+    lassign $best - - tap_net arrival
+    drive_from $buffer $tap_net
+    puts [format "clock: tile column %d on %s, tile registers at %.1f ps" $column [$tap_net getName] $arrival]
+
+    # Delay the column up to the registers' mean
+    # The last delay buffer is kept only if it brings the column closer to the mean.
+    for {set count 0} {$count < 8 && $arrival < $target} {incr count} {
+        set delay [place_clock_buffer tile_delay_${column}_$count $tile_delay_buffer $x $spine_y]
+        drive_from $delay [[$buffer findITerm A] getNet]
+        drive_from $buffer [[$delay findITerm Y] getNet]
+        set delayed [tile_register_mean $column_tiles]
+        if {$delayed - $target > $target - $arrival} {
+            drive_from $buffer [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
+            break
+        }
+        set arrival $delayed
+        puts [format "clock: tile column %d delay buffer %d, tile registers at %.1f ps" $column $count $arrival]
+    }
+    incr column
+}
+
 # Hang the SRAMs on the register tree
 # Each SRAM clock pin gets a buffer of its own at the pin. Of the nearest ungated nets of the
-# tree, the buffer takes the one that brings the pin closest to the registers' mean arrival,
-# counting the delay that the new branch adds to the net's own loads. A pin that would come
-# after the mean is taken only where none comes before, since a late SRAM costs both its input
-# hold and its read path.
+# tree, the buffer takes the one that brings the pin closest to its aim, the registers' mean
+# arrival less the advance, counting the delay that the new branch adds to the net's own loads.
+# A pin that would come after the aim is taken only where none comes before, since a late SRAM
+# costs both its input hold and its read path.
+set sram_target [expr {$target - $sram_clock_advance}]
 set sram_clock_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set tap_choices 12
 foreach inst $srams {
     set clock_pin [$inst findITerm clk]
     set box [$clock_pin getBBox]
@@ -121,8 +255,8 @@ foreach inst $srams {
         estimate_parasitics -placement
         set arrival [rising_arrival [get_pins [$inst getName]/clk] SS clk]
         set shift [expr {[rising_arrival [first_load $tap_net] SS clk] - [dict get $before $tap_net]}]
-        set late [expr {$arrival > $target}]
-        set cost [expr {abs($arrival - $target) + max($shift, 0.0)}]
+        set late [expr {$arrival > $sram_target}]
+        set cost [expr {abs($arrival - $sram_target) + max($shift, 0.0)}]
         if {$best eq "" || $late < [lindex $best 0] || ($late == [lindex $best 0] && $cost < [lindex $best 1])} {
             set best [list $late $cost $tap_net $arrival $shift $distance]
         }

@@ -120,12 +120,32 @@ set scan_chains {clk {32 33 34} ring_clk {35}}
 set synchronizer_first_stages {u_config_sync.u_sync_*.stage1* u_core_reset.stage1* u_ring_reset.stage1*}
 
 # Clock tree
-# Clocks route on M4 to M7, and the builder estimates their wires on M5. Clock buffers are LVT,
-# like the flops. The skew bound is the 30 ps that sign-off allows between port registers.
-set clock_layers M4-M7
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Trunks route on M6 and M7, whose resistance is about 60% of M4's and M5's, and the builder
+# estimates clock wires on M7. Leaf nets, which reach register and macro pins, take the signal
+# layers. Clock buffers and gates are LVT, like the flops, and no buffer is weaker than BUFx6f,
+# which keeps weak cells off the long trunk nets. The skew bound is the 30 ps that
+# sign-off allows between port registers, and the 60 ps slew aim at the slow corner stays under
+# sign-off's 60 ps at the typical one. Buffers on the trunk may stand 150 um apart.
+set clock_layers M6-M7
+set clock_estimate_layer M7
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew_limit 30
+set clock_slew_aim 60
+set clock_buffer_distance 150
+set clock_gate_small ICGx1_ASAP7_75t_L
+set clock_gate_large ICGx5_ASAP7_75t_L
+
+# Tile columns
+# Each column buffer drives two tile clock pins, and delay buffers make up the rest of the tiles'
+# arrival.
+set tile_column_buffer BUFx12f_ASAP7_75t_L
+set tile_delay_buffer BUFx4_ASAP7_75t_L
+
+# SRAM clock pins
+# An SRAM is clocked ahead of the registers' mean, which its input hold needs more than its write
+# setup.
+set sram_clock_advance 20
 
 # Timing repair
 # Hold is repaired at both corners with a margin for the change from estimated to extracted
