@@ -76,13 +76,81 @@ notch has no rows, no grid and an obstruction on every layer.
 Clocks
 ------
 
-``clk`` has one tree for the top's registers, the SRAMs and the eight tile
-clock pins. Its trunk runs along the spine with matched branches to the tile
-pins, and the top's registers are balanced to the tiles' insertion delay from
-their timing views. SRAM clock pins hang on the register tree rather than on a
-separate macro tree. ``ring_clk`` has a small tree in the northeast region.
-Clock buffers and flops are LVT. The trees are built in the clock-tree stage,
-which follows placement. The routed figures are in ``runs/``.
+``clk`` enters the top at its west edge, at the spine's height, and each tile
+at the middle of its south edge (north edge for the mirrored row). The top's
+registers, its SRAMs and the tiles' registers are all clocked about one
+insertion delay after the top's clock pin, so that the port budgets of both
+levels hold as they are counted (Timing budgets). Figures below are at SS.
+
+Tile
+~~~~
+
+Of the tile's 7,457 registers, 7,099 sit behind its 92 clock gates (one per
+accumulator entry, lane stage and FIFO entry, 32 to 242 registers each). The
+tree runs from a BUFx16f root at the pin through LVT buffers (BUFx6f, BUFx12f
+and BUFx16f) to the gates' clock pins and to the ungated registers' leaf
+buffers. After placement every gate is sized from ICGx1 to ICGx8DC, which has
+the same function, so that the gate drives its leaf buffers without a buffer
+of its own behind it. Leaf clusters hold up to 64 registers across 60 um. The
+tree is balanced within 30 ps, the skew that sign-off allows at port
+registers, and keeps 50 ps of slew at the slow corner, under sign-off's 60 ps
+at the typical one. Trunks route on M5 and M6.
+
+Top
+~~~
+
+The top's 10,400 registers on ``clk`` lie along the spine, at the splat port
+on the west edge, and in the northeast region, whose farthest clock sinks are
+about 740 um of wire from the clock pin. That distance sets the register
+tree's depth. The register tree is built from the pin with the gates sized up
+as in the tile, buffers no weaker than BUFx6f, trunk buffers up to 150 um
+apart, and its trunk nets on M6 and M7, whose resistance is about 60% of M4's
+and M5's. Leaf nets take the signal layers.
+
+The eight tile clock pins are off that tree while it is built. They face the
+spine in four columns, and each column gets a buffer on the spine's centre
+line for its two pins, above and below. The column buffer hangs on the
+register tree at the net that brings the column's registers (pin arrival plus
+the insertion delay of the tile's timing view) nearest the top registers'
+mean without passing it, and delay buffers make up the rest. A tile and the
+spine registers beside it therefore share the trunk down to that net, which
+lies in the spine near the column.
+
+Each SRAM clock pin gets a buffer of its own and hangs on the register tree at
+the net that brings it nearest to 20 ps before the registers' mean. The SRAMs'
+input hold is met with fewer buffers that way, and their write setup, with
+more than 40 ps to spare at placement, pays for it.
+
+``ring_clk`` has a small tree of its own in the northeast region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+     - Check
+   * - Top registers' mean insertion, SS
+     - at most 380 ps
+     - clock census of the routed top
+   * - Tile registers' mean insertion, SS
+     - below release 1.0's 230 ps
+     - clock census of the routed tile
+   * - Port registers against the mean
+     - within 30 ps at every corner
+     - sign-off ``clocks``
+   * - Tile registers against top registers
+     - within 15 ps of the mean
+     - flow's clock report, flat timing
+   * - Clock slew at registers, TT
+     - at most 60 ps
+     - sign-off ``clocks``
+   * - Hold buffers at the top
+     - at most 1,500
+     - hold census
+
+Scan shift runs on the same trees at 5 ns, and the chains are stitched again
+by leaf net once the tree stands, so that only hops between leaves can need a
+hold buffer.
 
 Timing budgets
 --------------
