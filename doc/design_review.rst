@@ -6,7 +6,10 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Tests are named as ``bench +test=NAME`` runs of the tile bench
 (``blend_tile_tb``) or of the top bench (``sajama_fsc_tb``). A second review
-of the plan found the cases S1 to S4.
+of the plan found the cases S1 to S4. The clock structure of both levels was
+reviewed the same way when it was rebuilt, given only the statement of work
+and the plan; its findings are K1 to K11, with estimates of the reviewer's
+own where the kit gives no figure.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +274,89 @@ project's checks and the mutant runs. Each is fixed as the table says.
        netlist's figure at 20 ps slews where that is later, and the check
        covers every port arc at two pairs of slews.
      - ``make check-views``
+   * - K1
+     - The farthest clock sinks lie 740 to 885 um of wire from the west pin.
+       Six or more trunk stages of 44 to 65 ps at SS and the distribution
+       below them give about 480 to 535 ps, so the top's aim of 380 ps at
+       SS cannot be met by a tree balanced to them.
+     - serious
+     - Open. The aim stays as asked, and the routed top reads 454 ps on the
+       flow's extraction. Moving the clock pin to the notch's west edge
+       would halve the distance but changes the interface.
+     - ``runs/12_clock_recovery.rst``
+   * - K2
+     - The tiles' registers sit a tap, a branch and the tile's insertion
+       behind the pin: about 106 + 131 + 232 = 469 ps at SS with a balanced
+       branch, above any mean of 380 ps.
+     - serious
+     - The balanced branch was replaced by a buffer per tile column on the
+       tree net beside it. The floor (tap, column buffer and tile
+       insertion) sets the top's mean; the tile's insertion fell to about
+       222 ps in its view.
+     - flow's clock report, ``runs/12_clock_recovery.rst``
+   * - K3
+     - Balance is set at SS, but delay cells shrink to about 0.53 at FF and
+       wire does not, so padded registers near the pin fall early at FF,
+       possibly past the 30 ps port-register rule.
+     - serious
+     - Open. The routed top reads the tiles 19 ps early at SS and 15 ps at
+       FF; sign-off ``clocks`` has not run on the new tree.
+     - not run yet
+   * - K4
+     - Tile and spine registers part at a tap about 80 ps after the pin, and
+       5% OCV on the rest costs about 30 ps of hold at FF on each of 1,312
+       port bits; with K3's skew, 2 to 4 buffers a bit.
+     - serious
+     - Each column's tiles hang on the tree net beside the column, so the
+       spine registers near them share more of the trunk. The hold census
+       reads 376 buffers on tile outputs and 374 in the spine.
+     - hold census, ``runs/12_clock_recovery.rst``
+   * - K5
+     - The plan does not say what clock the port budgets count from; counted
+       from the pin, the pixel and tile outputs fail by 70 to 250 ps.
+     - serious
+     - The constraints count every port delay from the mean arrival of the
+       level's own registers (integration notes, Port budgets), and the
+       views carry the insertion. The plan now points there.
+     - sign-off ``sdc`` and ``slack``
+   * - K6
+     - An SRAM clocked 20 ps early at SS is only about 12 ps early at FF, so
+       its inputs still need hold buffers, and write setup keeps about 13 ps.
+     - minor
+     - SRAM figures stay estimates from a single typical view. The routed
+       top reads the SRAMs 32 ps early at SS and 13 ps at FF, with 277 hold
+       buffers on SRAM inputs against 566.
+     - hold census
+   * - K7
+     - With propagated clocks the one-period bound on core-to-ring crossings
+       loses the insertion difference of the two clocks.
+     - question
+     - The crossings are bounded with ``set_max_delay -ignore_clock_latency``
+       and the clocks are asynchronous in every mode.
+     - sign-off ``constrained`` and ``crossings``
+   * - K8
+     - A leaf of 64 registers across 60 um can reach 54 ps of slew at SS,
+       over the tile's own 50 ps aim.
+     - minor
+     - The sign-off limit is 60 ps at TT; the builder reports 50.7 ps at SS
+       on the tile.
+     - sign-off ``clocks`` (not run on the new tree)
+   * - K9
+     - Nothing says when the top's tile columns must be rebuilt after the
+       tile's insertion changes.
+     - minor
+     - The top's clock stage depends on the tile's views and is rebuilt
+       whenever they change.
+     - make rule of the clock stage
+   * - K10
+     - Clock OCV of about 43 ps at SS is not counted in the setup budgets.
+     - minor
+     - The budgets are timed with the 5% derates by sign-off.
+     - sign-off ``slack``
+   * - K11
+     - Scan hops between distant top leaves need 4 to 6 hold buffers each,
+       and the top's chains are longer than the tiles'.
+     - minor
+     - Chains are stitched again by leaf after the tree; the census reads
+       422 buffers on scan shift against 881.
+     - hold census

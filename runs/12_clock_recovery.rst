@@ -307,3 +307,115 @@ The 1.1 column waits for the rebuilt trees and a sign-off run of them. No
 sign-off was run for this record. The census holds a sign-off SPEF to the
 database only on the clock nets, where every driver must have parasitics.
 The SRAM power in the top's total is the estimate of 3 mW each.
+
+Work in progress: flow figures of commit ``625f294``
+----------------------------------------------------
+
+The 1.1 column above stays empty: no sign-off run has been made of the new
+trees, and release 1.1 has not been built. The figures below are the flow's
+own, from the final stage's clock report and the hold census on the flow's
+extraction, for release 1.0 (the release run of ``d6a44ad``) and for the
+layouts of commit ``625f294`` built with ``make top-final`` from a clean build
+folder. They are not sign-off figures: the census on sign-off parasitics read
+the 1.0 top 11 ps later than the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - 1.0
+     - ``625f294``
+   * - Tile, register insertion at SS, mean (least to largest)
+     - about 230 (sign-off parasitics)
+     - 205.7 (191.2 to 223.4)
+   * - Tile, register insertion at FF, mean
+     - 136.0 (sign-off parasitics)
+     - 123.6 (114.4 to 134.9)
+   * - Tile, clock buffers and gates
+     - 685 and 92 ICGx1
+     - 453 and 92 ICGx8DC
+   * - Tile, view's insertion at SS (``max_clock_tree_path`` at 20 ps)
+     - 256.3
+     - about 222
+   * - Tile, hold buffers (scan shift, register to register, inputs)
+     - 4,266, 1,881, 16
+     - 4,357, 1,735, 16
+   * - Tile, setup at SS and hold at FF after the ECO stage
+     - +14.5 and +12.1 (sign-off)
+     - +16.4 and +12.9
+   * - Tile, cells and SLVT share
+     - 67,456 and 28.7%
+     - 67,045 and 22.0%
+   * - Top, ``clk`` register insertion at SS, mean
+     - 521.4 (496.9 to 560.5)
+     - 453.7 (432.3 to 489.3)
+   * - Top, ``clk`` register insertion at FF, mean
+     - 311.9
+     - 291.1 (277.3 to 322.4)
+   * - Top, tile registers against the top registers' mean, SS and FF
+     - +4.3 and +1.3
+     - -18.9 and -15.4
+   * - Top, SRAM clock pins against the mean, SS and FF
+     - +6.9 and +5.4
+     - -32.1 and -13.0
+   * - Top, hold buffers (core, scan, tile outputs, spine, SRAM inputs, ring, ports)
+     - 2,239, 881, 332, 438, 566, 51, 2
+     - 1,481, 422, 376, 374, 277, 27, 2
+   * - Top, hold buffers in all
+     - 4,509
+     - 2,959
+   * - Top, setup at SS and hold at FF after the ECO stage
+     - +40.3 and +8.0 (sign-off)
+     - +23.7 and +8.7
+   * - Top, cells and SLVT share
+     - 41,191 and 6.4%
+     - 38,211 and 9.8%
+
+Against the aims: the tile's insertion is down, and its SLVT share and cell
+count are down. At the top the mean insertion is 454 ps at SS against an aim
+of at most 380, the hold buffers are 2,959 against at most 1,500, and the
+SLVT share rose from 6.4% to 9.8%, because setup repair met paths into tiles
+whose registers are clocked 19 ps before the top's. Clock and total power
+have not been measured, since that needs sign-off's workload.
+
+What was tried
+~~~~~~~~~~~~~~
+
+Each attempt was judged at the clock-tree stage by the builder's estimate of
+the registers' mean arrival, on one placement of the top (``3_place.odb`` of
+the 1.0 inputs) or of the tile.
+
+* Tile, gates sized up to ICGx4, ICGx5 and ICGx8DC with the 1.0 buffers:
+  236, 226 and 220 ps against 240 with ICGx1. Adding BUFx12f and BUFx16f and
+  leaf clusters of 64 registers across 60 um gave 218 ps; buffers from BUFx6f
+  up with trunks on M5 and M6 gave 213 ps, which was kept. A slew aim of 60
+  or 70 ps made the tree deeper (229 and 232 ps). Building only the gates'
+  own nets, so that the gates drove their registers unbuffered, gave slews
+  of 340 to 730 ps and 104 to 227 ps of skew, and was dropped.
+* Top, gates and buffers as in the tile, with the tiles as sinks: 656 ps,
+  worse than 1.0's 572 at this stage, because the builder balanced the
+  registers to the tiles. With the tiles off the tree the registers alone
+  came at 500 ps, at 464 with a 60 ps slew aim, 468 with trunk buffers up to
+  150 um apart, 453 and 436 with trunks on M6 and M7, and 414 with buffers
+  from BUFx6f up. Runs that differ only in the order of the gate sizing and
+  the pin disconnects gave 436 and 470 to 508 ps, so the builder's result
+  moves by some 40 ps with the legalizer's small moves, and figures closer
+  than that were not told apart.
+* Top, an own trunk of BUFx16f along the spine with the sinks moved to five
+  or six regional taps: 538 and 582 ps, since the builder padded the regions
+  near the pin to the farthest. Dropped.
+* Top, upsizing every non-leaf clock buffer to BUFx16f after the tree: 520 to
+  472 ps, with 20 ps more spread. Not used.
+* Top, a balanced branch for the eight tile pins (root between the middle
+  columns, a node per pair of columns, a buffer per column), hung on the
+  register tree: the branch took 150 to 175 ps behind its tap, so the tiles'
+  registers came 47 to 57 ps after the top's. Replaced by a buffer per
+  column on the tree net near it, padded with delay buffers.
+* Top, ICGx8DC gates: the routed clock nets had 8 to 25 rings at the gates'
+  clock pins, which the wiring check fails. ICGx5 routed clean.
+* Top, a skew bound of 15 ps: the builder gave the same tree.
+
+The farthest clock sinks of the top lie about 740 um of wire from the clock
+pin on the west edge, and the review of the plan (``doc/design_review.rst``,
+K1 and K2) puts the floor of a register tree balanced to them, and of the
+tiles' registers behind a tile insertion of over 200 ps, above 380 ps at SS.

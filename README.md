@@ -48,9 +48,19 @@ steps in 93 minutes (`runs/11_release.rst`):
 | `sajama_fsc` | **SIGNOFF PASS** (30 checks passed) |
 
 Every own check of that run passed, as did the build and the checks of the
-hand-off views. The commits after `d6a44ad` change only documents, run
-records and the feed guard of the mutant proofs, which no step of `make
-release` reads.
+hand-off views. Release 1.0 stays buildable from its own commit.
+
+**Work in progress after release 1.0.** Commits `b864379` and `625f294`
+rebuild the clock trees of both levels (the physical plan, Clocks), and later
+commits pad and check the tile's Liberty views against its routed netlist.
+These layouts have **not** been signed off, and release 1.1 has not been
+built: the figures of the table above are still release 1.0's. On the flow's
+own extraction (`runs/12_clock_recovery.rst`, layouts of `625f294`), the
+tile's mean insertion at SS fell from about 230 to 206 ps and its clock
+buffers from 685 to 453; the top's registers come at 454 ps at SS against
+521, its hold buffers are 2,959 against 4,509 and its cells 38,211 against
+41,191. The top misses the aims of 380 ps and 1,500 hold buffers, and its
+SLVT share rose from 6.4% to 9.8%.
 
 The RTL was frozen at commit `658514d`. Since then it changed twice, each
 for a finding of `doc/design_review.rst`: the state assertions wait for their
@@ -109,18 +119,17 @@ Open items:
 - Top mutants 18 and 91 change only what the specification leaves free
   (`pix_out_data` while invalid, and a status lag bounded only from above);
   `runs/09_mutant_survivors.rst` gives the reasons.
-- The remaining top hold buffers sit on register-to-register paths, where
-  5% OCV on a tree some 600 ps deep, balanced to the tiles' own insertion,
-  costs 20 to 35 ps of hold. A shorter tree with the tiles on a branch of
-  their own was not tried.
+- The clock rework after release 1.0 is open: no sign-off, no clock or
+  total power, no release run. Its tiles' registers come 19 ps before the
+  top's at SS, and the review findings K1 to K4 (`doc/design_review.rst`)
+  are open or partly met.
 - SRAM power (3 mW each) and SRAM timing (typical views only) are estimates,
   so the top's IR drop and the paths through the SRAMs are estimates too.
   The sign-off DRC runs on sampled windows. The kit has one RC set, so the
   slow and fast SPEF are one extraction.
-- The tile's Liberty views are neither padded nor checked against the tile's
-  netlist. The top's flat timing with the tile's netlist covers every path
-  across the tile's boundary (at least 26.3 ps of hold and 143.5 ps of
-  setup at SS in the release run).
+- In release 1.0 the tile's Liberty views are neither padded nor checked
+  against the tile's netlist. Later commits pad and check them (`make
+  check-views`); the raw views were at most 0.26 ps early.
 - The top's Liberty is padded only at 20 ps slews. At 40 ps clock and 80 ps
   data slews its setup of `scan_en` is still 2.9 ps early, within the
   check's 1% on an arc of 2.5 ns.
