@@ -114,10 +114,15 @@ register tree at the net that brings the column's registers (pin arrival plus
 the insertion delay of the tile's timing view) nearest the top registers'
 mean without passing it, and delay buffers make up the rest. A tile and the
 spine registers beside it therefore share the trunk down to that net, which
-lies in the spine near the column.
+lies in the spine near the column. A tap that high in the tree is loaded by
+the branch, and the registers behind it come later: the choice counts that
+delay, and once the branches of the tiles and of the SRAMs hang, the
+registers' mean is read again and the delay buffers bring each column up to
+it.
 
 Each SRAM clock pin gets a buffer of its own and hangs on the register tree at
-the net that brings it nearest to 20 ps before the registers' mean. The SRAMs'
+the net that brings it nearest to 20 ps before the registers' mean, as read
+with the tiles' branches hung. The SRAMs'
 input hold is met with fewer buffers that way, and their write setup, with
 more than 40 ps to spare at placement, pays for it.
 

@@ -132,6 +132,46 @@ proc tile_register_mean {tiles} {
     expr {$sum / [llength $tiles]}
 }
 
+# Delay a column of tiles up to an aim
+# Each delay buffer goes between the column's buffer and the net that drives it. The last one is
+# kept only if it brings the column closer to the aim.
+set column_delays [dict create]
+proc pad_column {column x y buffer column_tiles aim} {
+    global tile_delay_buffer column_delays
+    set arrival [tile_register_mean $column_tiles]
+    set count [expr {[dict exists $column_delays $column] ? [dict get $column_delays $column] : 0}]
+    for {set added 0} {$added < 8 && $arrival < $aim} {incr added} {
+        set delay [place_clock_buffer tile_delay_${column}_$count $tile_delay_buffer $x $y]
+        drive_from $delay [[$buffer findITerm A] getNet]
+        drive_from $buffer [[$delay findITerm Y] getNet]
+        set delayed [tile_register_mean $column_tiles]
+        if {$delayed - $aim > $aim - $arrival} {
+            drive_from $buffer [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
+            break
+        }
+        set arrival $delayed
+        puts [format "clock: tile column %d delay buffer %d, tile registers at %.1f ps" $column $count $arrival]
+        incr count
+    }
+    dict set column_delays $column $count
+    return $arrival
+}
+
+# Read the top registers' mean arrival
+proc register_mean {} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend arrivals [rising_arrival $pin SS clk]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 # Hang the tiles on the register tree, a column at a time
 # The clock pins face the spine in four columns, one pin above it and one below. Each column gets
 # a buffer on the spine's centre line that drives its two pins. Of the tree nets nearest the
@@ -141,6 +181,10 @@ proc tile_register_mean {tiles} {
 # insertion are measured on the nearest net, and the candidates are the nets within 80 um whose
 # arrival, with 0.4 ps a micron for the wire to the column, leaves the least to make up. A long
 # wire from a far tap would time differently once routed.
+# The branch also loads its net and delays the registers behind it. A tap high in the tree
+# delays many of them, so each candidate's cost counts that delay, as the SRAMs' does, and the
+# registers' mean is read again once every column hangs. The delay buffers then bring each
+# column up to the mean of the finished tree.
 set pins {}
 foreach inst $tiles {
     set box [[$inst findITerm clk] getBBox]
@@ -149,6 +193,7 @@ foreach inst $tiles {
 set pins [lsort -integer -index 0 $pins]
 set spine_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
 set column 0
+set columns {}
 foreach {upper lower} $pins {
     set x [expr {([lindex $upper 0] + [lindex $lower 0]) / 2}]
     set column_tiles [list [lindex $upper 2] [lindex $lower 2]]
@@ -166,49 +211,40 @@ foreach {upper lower} $pins {
     drive_from $buffer [lindex $near 0 1]
     set offset [expr {[tile_register_mean $column_tiles] - [rising_arrival [first_load [lindex $near 0 1]] SS clk]}]
     set wanted [expr {$target - $offset}]
+    [$buffer findITerm A] disconnect
+    estimate_parasitics -placement
     set ranked {}
     foreach entry $near {
         lassign $entry distance tap_net
         if {$distance > $tap_reach * 1000 && [llength $ranked] >= $tap_choices} {
             break
         }
-        set early [expr {$wanted - [rising_arrival [first_load $tap_net] SS clk] - $tap_wire_delay * $distance / 1000.0}]
-        lappend ranked [list [expr {($early < 0 ? 1e6 - $early : $early)}] $tap_net]
+        set before [rising_arrival [first_load $tap_net] SS clk]
+        set early [expr {$wanted - $before - $tap_wire_delay * $distance / 1000.0}]
+        lappend ranked [list [expr {($early < 0 ? 1e6 - $early : $early)}] $tap_net $before]
     }
     set best ""
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 $tap_choices-1] {
-        set tap_net [lindex $entry 1]
+        lassign $entry - tap_net before
         drive_from $buffer $tap_net
         set arrival [tile_register_mean $column_tiles]
+        set shift [expr {[rising_arrival [first_load $tap_net] SS clk] - $before}]
         set late [expr {$arrival > $target}]
-        set cost [expr {abs($arrival - $target)}]
+        set cost [expr {abs($arrival - $target) + max($shift, 0.0)}]
         if {$best eq "" || $late < [lindex $best 0] || ($late == [lindex $best 0] && $cost < [lindex $best 1])} {
-            set best [list $late $cost $tap_net $arrival]
+            set best [list $late $cost $tap_net $arrival $shift]
         }
     }
-    lassign $best - - tap_net arrival
+    lassign $best - - tap_net arrival shift
     drive_from $buffer $tap_net
-    puts [format "clock: tile column %d on %s, tile registers at %.1f ps" $column [$tap_net getName] $arrival]
-
-    # Delay the column up to the registers' mean
-    # The last delay buffer is kept only if it brings the column closer to the mean.
-    for {set count 0} {$count < 8 && $arrival < $target} {incr count} {
-        set delay [place_clock_buffer tile_delay_${column}_$count $tile_delay_buffer $x $spine_y]
-        drive_from $delay [[$buffer findITerm A] getNet]
-        drive_from $buffer [[$delay findITerm Y] getNet]
-        set delayed [tile_register_mean $column_tiles]
-        if {$delayed - $target > $target - $arrival} {
-            drive_from $buffer [[$delay findITerm A] getNet]
-            set output [[$delay findITerm Y] getNet]
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $output
-            break
-        }
-        set arrival $delayed
-        puts [format "clock: tile column %d delay buffer %d, tile registers at %.1f ps" $column $count $arrival]
-    }
+    puts [format "clock: tile column %d on %s, tile registers at %.1f ps, %.1f ps added to the net's loads" \
+        $column [$tap_net getName] $arrival $shift]
+    pad_column $column $x $spine_y $buffer $column_tiles $target
+    lappend columns [list $column $x $buffer $column_tiles]
     incr column
 }
+set target [register_mean]
+puts [format "clock: registers at %.1f ps on average with the tiles hung" $target]
 
 # Hang the SRAMs on the register tree
 # Each SRAM clock pin gets a buffer of its own at the pin. Of the nearest ungated nets of the
@@ -273,6 +309,18 @@ global_connect
 source flow/common/scan_reorder.tcl
 
 # Legalize the tree
+detailed_placement
+
+# Bring the tile columns up to the finished tree
+# The SRAMs' branches and legalization move the registers' mean once more.
+set target [register_mean]
+puts [format "clock: registers at %.1f ps on average with the SRAMs hung" $target]
+foreach entry $columns {
+    lassign $entry column x buffer column_tiles
+    set arrival [pad_column $column $x $spine_y $buffer $column_tiles $target]
+    puts [format "clock: tile column %d at %.1f ps, %.1f ps from the registers' mean" $column $arrival \
+        [expr {$arrival - $target}]]
+}
 detailed_placement
 
 # Report the trees
