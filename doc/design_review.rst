@@ -280,9 +280,10 @@ project's checks and the mutant runs. Each is fixed as the table says.
        below them give about 480 to 535 ps, so the top's aim of 380 ps at
        SS cannot be met by a tree balanced to them.
      - serious
-     - Open. The aim stays as asked, and the routed top reads 454 ps on the
-       flow's extraction. Moving the clock pin to the notch's west edge
-       would halve the distance but changes the interface.
+     - Open. The aim stays as asked, and the top of release 1.1 reads
+       464.1 ps at SS on sign-off parasitics (450.9 ps on the flow's
+       extraction). Moving the clock pin to the notch's west edge would
+       halve the distance but changes the interface.
      - ``runs/12_clock_recovery.rst``
    * - K2
      - The tiles' registers sit a tap, a branch and the tile's insertion
@@ -291,17 +292,19 @@ project's checks and the mutant runs. Each is fixed as the table says.
      - serious
      - The balanced branch was replaced by a buffer per tile column on the
        tree net beside it. The floor (tap, column buffer and tile
-       insertion) sets the top's mean; the tile's insertion fell to about
-       222 ps in its view.
+       insertion) sets the top's mean; the tile's insertion fell to
+       221.2 ps in its view.
      - flow's clock report, ``runs/12_clock_recovery.rst``
    * - K3
      - Balance is set at SS, but delay cells shrink to about 0.53 at FF and
        wire does not, so padded registers near the pin fall early at FF,
        possibly past the 30 ps port-register rule.
      - serious
-     - Open. The routed top reads the tiles 19 ps early at SS and 15 ps at
-       FF; sign-off ``clocks`` has not run on the new tree.
-     - not run yet
+     - The columns are padded to the registers' mean of the finished tree.
+       On sign-off parasitics the tiles' registers come 7.5 ps after the
+       top's mean at SS and 2.9 ps before it at FF, and sign-off
+       ``clocks`` passes at every corner.
+     - sign-off ``clocks``, release run of ``636b34b``
    * - K4
      - Tile and spine registers part at a tap about 80 ps after the pin, and
        5% OCV on the rest costs about 30 ps of hold at FF on each of 1,312
@@ -309,7 +312,8 @@ project's checks and the mutant runs. Each is fixed as the table says.
      - serious
      - Each column's tiles hang on the tree net beside the column, so the
        spine registers near them share more of the trunk. The hold census
-       reads 376 buffers on tile outputs and 374 in the spine.
+       of release 1.1 reads 231 buffers on tile outputs and 385 in the
+       spine.
      - hold census, ``runs/12_clock_recovery.rst``
    * - K5
      - The plan does not say what clock the port budgets count from; counted
@@ -324,8 +328,9 @@ project's checks and the mutant runs. Each is fixed as the table says.
        its inputs still need hold buffers, and write setup keeps about 13 ps.
      - minor
      - SRAM figures stay estimates from a single typical view. The routed
-       top reads the SRAMs 32 ps early at SS and 13 ps at FF, with 277 hold
-       buffers on SRAM inputs against 566.
+       top of release 1.1 reads the SRAMs 30.1 ps early at SS and 13.1 ps
+       at FF on sign-off parasitics, with 223 hold buffers on SRAM inputs
+       against 566.
      - hold census
    * - K7
      - With propagated clocks the one-period bound on core-to-ring crossings
@@ -339,8 +344,8 @@ project's checks and the mutant runs. Each is fixed as the table says.
        over the tile's own 50 ps aim.
      - minor
      - The sign-off limit is 60 ps at TT; the builder reports 50.7 ps at SS
-       on the tile.
-     - sign-off ``clocks`` (not run on the new tree)
+       on the tile, and sign-off ``clocks`` passes on both levels.
+     - sign-off ``clocks``, release run of ``636b34b``
    * - K9
      - Nothing says when the top's tile columns must be rebuilt after the
        tile's insertion changes.
@@ -358,5 +363,5 @@ project's checks and the mutant runs. Each is fixed as the table says.
        and the top's chains are longer than the tiles'.
      - minor
      - Chains are stitched again by leaf after the tree; the census reads
-       422 buffers on scan shift against 881.
+       414 buffers on scan shift against 881 in release 1.1.
      - hold census

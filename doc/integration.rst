@@ -9,7 +9,8 @@ power connection and the test ports. Port functions and protocols are in the
 interface specification.
 
 Unless a row says otherwise, the figures come from the views and checks that
-the release run of commit ``d6a44ad`` built (``runs/11_release.rst``).
+the release run of commit ``636b34b``, release 1.1, built
+(``runs/13_release_1_1.rst``).
 
 Views
 -----
@@ -84,14 +85,14 @@ add the driver's delay to every arc. ``scan_en`` is left free, so the shift
 paths are in the model, and you hold it in each of your modes.
 
 The view writer gives most setup arcs up to 2 ps early, and it leaves out
-paths through a full adder's carry-to-sum arc. One such path sets the setup of
-``pix_out_ready`` (falling), which came out 3.2 ps early at SS and 2.1 ps at
-FF. Each corner's written view is therefore timed at every port against the
-routed netlist at 20 ps clock and data slews, and every setup arc that the
-netlist finds later is raised by the difference across its whole table. The
-Liberty says so in a comment at its head, and
-``build/flow/sajama_fsc/view_arcs/pad_slow.txt`` lists the largest raises.
-Hold and clock-to-output arcs are left as written.
+paths through a full adder's carry-to-sum arc; in release 1.0 one such path
+left the setup of ``pix_out_ready`` 3.2 ps early at SS. Each corner's written
+view is therefore timed at every port against the routed netlist at 20 ps
+clock and data slews, and every setup arc that the netlist finds later is
+raised by the difference across its whole table. In release 1.1 the largest
+raise is 1.63 ps at SS and 1.65 ps at FF. The Liberty says so in a comment at
+its head, and ``build/flow/sajama_fsc/view_arcs/pad_slow.txt`` lists the
+largest raises. Hold and clock-to-output arcs are left as written.
 
 ``make check-views`` checks the top's LEF and the Liberty views of both levels
 against the layout:
@@ -115,17 +116,16 @@ against the layout:
        (setup from ``scan_in``, hold from the resets); at 20/20 ps, where the
        view is padded, a setup arc more than 0.005 ps earlier than the
        netlist's fails too
-     - pass at SS and FF, 2,280 arcs each; largest difference 0.7 ps at
-       20/20 ps, and 2.9 ps at 40/80 ps on the 2.5 ns setup of ``scan_en``;
-       the rule for padded arcs passed both views in a run of commit
-       ``e5a70b7`` on the release layout
+     - pass at SS and FF, 2,280 arcs each, the rule for padded arcs
+       included; largest difference 1.05 ps at 20/20 ps, and 3.44 ps at
+       40/80 ps on the 2.5 ns setup of ``scan_en``
    * - ``check-views-tile-liberty``
      - the same for the tile's Liberty at SS, TT and FF, timed with the
        tile's netlist and its one SPEF and 5 fF on every output; no arc is
        left out, because the tile's functional constraints have no false
        path, and the shift arcs of ``scan_in`` and ``scan_en`` are compared
-     - pass at SS, TT and FF in a run of commit ``e5a70b7`` on the release
-       layout, 1,392 arcs each; largest difference 0.5 ps at either pair
+     - pass at SS, TT and FF, 1,392 arcs each; largest difference 0.36 ps
+       at either pair; the written views were raised by at most 0.26 ps
 
 The second pair of slews is not used by the padding, so it shows how well the
 raised tables hold away from the point where they were set.
@@ -232,7 +232,8 @@ Clocks
 
 Both clocks enter as ports and are propagated through the block's own trees.
 The insertion delay below is the mean clock arrival at the block's registers
-from its clock pin, at an ideal slew on the pin. The Liberty carries it as
+from its clock pin, at an ideal slew on the pin, as the view-writing step of
+the release run read it. The Liberty carries the insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 .. list-table::
@@ -244,19 +245,34 @@ from its clock pin, at an ideal slew on the pin. The Liberty carries it as
      - Insertion at FF
    * - ``clk``
      - 740.7 ps
-     - 508.1 ps
-     - 306.1 ps
+     - 436.6 ps (release 1.0: 508.1 ps)
+     - 282.5 ps (306.1 ps)
    * - ``ring_clk``
      - 10 ns
-     - 202.5 ps
-     - 122.0 ps
+     - 183.6 ps (202.5 ps)
+     - 116.3 ps (122.0 ps)
 
 With the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, the routed top's final
-stage read a mean of 521.4 ps for ``clk`` and 214.8 ps for ``ring_clk`` at
-SS, and 311.9 ps and 127.3 ps at FF (``build/flow/sajama_fsc/6_final.log`` of
-the release run). The difference, 13 ps at SS, is mostly the driver's own
-delay. The two clocks are asynchronous, and
-every crossing inside the block is synchronized.
+stage read a mean of 450.9 ps for ``clk`` and 197.5 ps for ``ring_clk`` at
+SS, and 289.3 ps and 122.9 ps at FF (``build/flow/sajama_fsc/6_final.log`` of
+the release run). The difference, 14 ps at SS, is mostly the driver's own
+delay. Sign-off's extraction reads ``clk`` 13 ps later still, 464.1 ps at SS
+and 301.1 ps at FF (``runs/12_clock_recovery.rst``). The two clocks are
+asynchronous, and every crossing inside the block is synchronized.
+
+``clk`` is built as one register tree from the pin, with trunks on M6 and M7
+and LVT buffers from BUFx6f to BUFx16f, 11 to 12 stages deep. The SRAMs'
+clock pins hang on it about 30 ps ahead of the registers at SS. The eight
+tiles' clock pins are fed in four columns, one on each side of the spine: a
+BUFx12f on the spine's centre line drives a column's two pins, fed from the
+register tree's net nearest the column through delay buffers that bring the
+tiles' registers (their pin's arrival plus the tile's own insertion of
+221.2 ps at SS and 134.7 ps at FF) to the top registers' mean. On sign-off's
+extraction the tiles' registers come 7.5 ps after that mean at SS and 2.9 ps
+before it at FF. Inside the tile, ``clk`` runs through 92 ICGx8DC clock gates
+and LVT buffers, 6 to 7 stages deep, to 7,457 registers. ``ring_clk`` has a
+small tree of its own, 7 stages deep. The physical plan (Clocks) gives the
+structure in full.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -330,35 +346,35 @@ each row gives the range over its ports and both transitions:
      - SS
      - FF
    * - setup of ``splat_in_*`` (129 ports)
-     - -336.0 to -206.4 ps
-     - -199.6 to -116.7 ps
+     - -246.0 to -129.8 ps
+     - -169.7 to -94.2 ps
    * - hold of ``splat_in_*``
-     - 369.0 to 465.6 ps
-     - 221.2 to 273.0 ps
+     - 287.5 to 373.7 ps
+     - 198.4 to 243.2 ps
    * - setup, hold of ``pix_out_ready``
-     - -212.3 to -206.2, 420.2 to 420.7 ps
-     - -133.9 to -130.4, 259.1 ps
+     - -130.9 to -127.3, 350.8 to 355.3 ps
+     - -101.8 to -101.1, 228.2 to 235.2 ps
    * - clock to output of ``pix_out_*`` (64 ports), min to max
-     - 589.3 to 770.5 ps
-     - 352.4 to 447.4 ps
+     - 521.5 to 694.4 ps
+     - 323.8 to 415.0 ps
    * - clock to output of ``splat_in_ready``, min to max
-     - 682.4 to 777.2 ps
-     - 407.3 to 466.3 ps
+     - 634.9 to 725.7 ps
+     - 401.2 to 463.0 ps
    * - setup of ``ring_in_*`` (17 ports)
-     - -103.9 to -56.4 ps
-     - -66.9 to -41.0 ps
+     - -78.5 to -29.4 ps
+     - -57.6 to -31.0 ps
    * - hold of ``ring_in_*``
-     - 118.3 to 162.4 ps
-     - 77.0 to 102.3 ps
+     - 84.8 to 137.3 ps
+     - 63.9 to 94.0 ps
    * - clock to output of ``ring_out_*`` (17 ports), min to max
-     - 359.5 to 449.2 ps
-     - 204.8 to 250.8 ps
+     - 342.7 to 437.6 ps
+     - 201.2 to 249.6 ps
 
-A hold arc of some 400 ps at SS is met only if the sort unit's registers are
+A hold arc of some 350 ps at SS is met only if the sort unit's registers are
 clocked about one insertion delay after the block's clock pin, as the port
 budgets assume. Flat timing of both levels together counts the port budgets
 from the same reference as the block's own sign-off and meets hold at both
-corners (see the run record of the closing run).
+corners in the release run (``runs/13_release_1_1.rst``).
 
 Resets
 ------
@@ -430,8 +446,8 @@ at five points along its strap. In FN the pads mirror about x = 360.072 um, so
 the VSS pads stand a quarter pitch west of the VDD pads.
 
 The static IR drop of 3% is split between 0.5% inside each tile and 2.5% in
-the top's grid. The figures come from the ``make signoff`` run of commit
-``65d4c0f`` (project overview, Targets and results):
+the top's grid. The figures come from the release run of commit
+``636b34b``, release 1.1 (``runs/13_release_1_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -441,13 +457,13 @@ the top's grid. The figures come from the ``make signoff`` run of commit
      - Measured
    * - tile
      - 0.5%
-     - 0.43%
+     - 0.42% on VDD, 0.49% on VSS
    * - top's grid
      - 2.5%
-     - 2.33% on VDD, 1.32% on VSS
+     - 2.33% on VDD, 1.31% on VSS
    * - both
      - 3%
-     - 2.73% on VDD, 1.75% on VSS
+     - 2.75% on VDD, 1.80% on VSS
 
 The drop of the top and of both together is an estimate, because each SRAM
 is taken to draw 3 mW (36 mW for the twelve). That figure is assumed in the

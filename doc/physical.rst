@@ -134,24 +134,35 @@ more than 40 ps to spare at placement, pays for it.
    * - Figure
      - Aim
      - Check
+     - Release 1.1
    * - Top registers' mean insertion, SS
      - at most 380 ps
      - clock census of the routed top
+     - 464.1 ps, missed
    * - Tile registers' mean insertion, SS
      - below release 1.0's 230 ps
      - clock census of the routed tile
+     - 204.5 ps
    * - Port registers against the mean
      - within 30 ps at every corner
      - sign-off ``clocks``
+     - pass at both levels
    * - Tile registers against top registers
      - within 15 ps of the mean
      - flow's clock report, flat timing
+     - mean +7.5 ps at SS (tiles -1.6 to +15.9 ps), mean -2.9 ps at FF
+       (tiles -3.8 to -2.4 ps), census
    * - Clock slew at registers, TT
      - at most 60 ps
      - sign-off ``clocks``
+     - pass at both levels
    * - Hold buffers at the top
      - at most 1,500
      - hold census
+     - 2,606, missed
+
+The release 1.1 figures come from its release run (``runs/12_clock_recovery.rst``
+gives the census, the attempts and the causes of the two misses).
 
 Scan shift runs on the same trees at 5 ns, and the chains are stitched again
 by leaf net once the tree stands, so that only hops between leaves can need a

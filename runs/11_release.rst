@@ -131,7 +131,9 @@ Own checks
 
 What was not run here: ``make mutant-proofs`` (tile mutant 97, a listed
 miss, see ``runs/09_mutant_survivors.rst``) and the fault cases of the own
-checks other than equivalence, which ``make ci`` and their own targets run.
+checks other than equivalence and the simulations (the ``scan_and_reset``
+step runs ``make sim-checks``, which includes ``sim-faults``), which ``make
+ci`` and their own targets run.
 
 Record
 ------

@@ -128,10 +128,19 @@ command's record check compares against.
      - top 41,191 cells, 4,509 hold buffers; SIGNOFF PASS at both levels
    * - ``12_clock_recovery``
      - both
-     - clock census of the release layouts (draft, 1.1 open)
-     - tile +14.5, top +40.3 (release run's sign-off)
-     -
-     - tile +12.1, top +8.0 (release run's sign-off)
-     -
-     -
-     - tile 6,163 and top 4,509 hold buffers
+     - clock census of the release 1.0 and 1.1 layouts, and the attempts between
+     - tile +19.0, top +32.0 (1.1 release run's sign-off)
+     - 0
+     - tile +12.4, top +7.7 (1.1 release run's sign-off)
+     - none
+     - 0
+     - tile 6,108 and top 2,606 hold buffers (1.0: 6,163 and 4,509)
+   * - ``13_release_1_1``
+     - both
+     - ``make release`` from clean, whole sign-off under the release bars; release 1.1
+     - tile +19.0, top +32.0
+     - 0
+     - tile +12.4, top +7.7
+     - none
+     - 0
+     - tile 67,045 and top 37,776 cells; SIGNOFF PASS at both levels

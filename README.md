@@ -13,61 +13,82 @@ twelve 256 x 64 SRAMs.
 
 ## Targets and results
 
-The figures come from the release run of commit `d6a44ad`, release 1.0
-(`runs/11_release.rst`), unless a row names another run.
+The figures come from the release run of commit `636b34b`, release 1.1
+(`runs/13_release_1_1.rst`), unless a row names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +14.5 ps, top +40.3 ps | sign-off `slack` |
-| Hold at every corner | 8 ps uncertainty | tile +12.1 ps (FF), top +8.0 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | met at SS and FF | setup +14.6 ps (SS), +184.2 ps (FF); hold +23.3 ps (SS), +8.0 ps (FF); at least 26.3 ps across every tile boundary | `make check-flat` |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +19.0 ps, top +32.0 ps | sign-off `slack` |
+| Hold at every corner | 8 ps uncertainty | tile +12.4 ps (FF), top +7.7 ps (FF) | sign-off `slack` |
+| Flat timing across both levels | met at SS and FF | setup +20.2 / +177.3 ps, hold +24.1 / +7.7 ps (SS / FF) | `make check-flat` |
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
-| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 67,456 placed with the clock tree and repair | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,965 synthesized; 41,191 placed with the clock trees, repair and 4,509 hold buffers | sign-off `size` |
+| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 67,045 placed with the clock tree and repair | sign-off `size`, `placement` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,958 synthesized; 37,776 placed with the clock trees, repair and 2,606 hold buffers | sign-off `size` |
 | Tile outline | at most 15,630 um2 | 114.156 x 136.890 um, 15,627 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
-| Tile utilization | 62% routed | 62.1% | `make check-utilization` |
+| Tile utilization | 62% routed | 62.36% | `make check-utilization` |
 | Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
-| SLVT share | at most 32% of each level's cells | tile 28.7%, top 6.4% | `make check-slvt` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, top 2.33% (VDD), 1.32% (VSS); with the tile's, 2.73% and 1.75% (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
+| SLVT share | at most 32% of each level's cells | tile 22.0%, top 8.7% | `make check-slvt` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.49%, top 2.33%, 2.75% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
 
-## Status and release 1.0
+### Clocks, release 1.0 and 1.1
 
-Both levels are **signed off**, and release 1.0 is commit `d6a44ad`. `make
+Release 1.1 rebuilt the clock trees of both levels (the physical plan,
+Clocks). Insertion is the mean clock arrival at a level's registers, on
+sign-off's parasitics, from the clock census of each release run
+(`runs/12_clock_recovery.rst`, where the ranges, the attempts and the causes
+of the misses are).
+
+| Figure | Release 1.0, `d6a44ad` | Release 1.1, `636b34b` | Aim of 1.1 |
+|---|---|---|---|
+| Tile, register insertion at SS / FF | 230.3 / 136.0 ps | 204.5 / 123.2 ps | down: met |
+| Top, `clk` register insertion at SS / FF | 532.8 / 322.7 ps | 464.1 / 301.1 ps | at most 380 ps at SS: **missed** |
+| Top, tiles' registers against the top's at SS / FF | +3.4 / -1.9 ps | +7.5 / -2.9 ps | |
+| Top, SRAM clock pins against the registers at SS / FF | +8.8 / +6.6 ps | -30.1 / -13.1 ps | |
+| Tile, clock buffers and gates | 685, 92 ICGx1 | 453, 92 ICGx8DC | |
+| Top, clock buffers and gates (`clk`, `ring_clk`) | 1,523 and 52; 248 and 2 ICGx1 | 933 and 60; 248 and 2 ICGx5 | |
+| Top, hold buffers | 4,509 | 2,606 | at most 1,500: **missed** |
+| Tile, hold buffers | 6,163 | 6,108 | |
+| Tile, clock power | 4.208 mW | 4.294 mW | down: **missed** (+2%) |
+| Top, clock power (own trees) | 3.777 mW | 3.526 mW | down: met |
+| Tile, total power | 25.090 mW | 24.937 mW | |
+| Top, total power with tiles and SRAMs | 289.891 mW | 288.362 mW | down: met |
+| Cells placed, tile / top | 67,456 / 41,191 | 67,045 / 37,776 | down or equal: met |
+| SLVT share, tile / top | 28.7% / 6.4% | 22.0% / 8.7% | down or equal: met at the tile, **missed** at the top |
+
+## Status and release 1.1
+
+Both levels are **signed off**, and release 1.1 is commit `636b34b`. `make
 release` (the whole of `make signoff` under the release bars, where nothing
 may be open) was run on a clean checkout of that commit and passed all nine
-steps in 93 minutes (`runs/11_release.rst`):
+steps in 99 minutes (`runs/13_release_1_1.rst`):
 
 | Level | Verdict under `--release` |
 |---|---|
-| `blend_tile` | **SIGNOFF PASS** (28 checks passed) |
-| `sajama_fsc` | **SIGNOFF PASS** (30 checks passed) |
+| `blend_tile` | **SIGNOFF PASS** (27 checks passed) |
+| `sajama_fsc` | **SIGNOFF PASS** (29 checks passed) |
 
 Every own check of that run passed, as did the build and the checks of the
-hand-off views. Release 1.0 stays buildable from its own commit.
+hand-off views. The previous release, 1.0, is commit `d6a44ad`
+(`runs/11_release.rst`); it stays buildable from its own commit.
 
-**Work in progress after release 1.0.** Commits `b864379` and `625f294`
-rebuild the clock trees of both levels (the physical plan, Clocks), and later
-commits pad and check the tile's Liberty views against its routed netlist.
-These layouts have **not** been signed off, and release 1.1 has not been
-built: the figures of the table above are still release 1.0's. On the flow's
-own extraction (`runs/12_clock_recovery.rst`, layouts of `625f294`), the
-tile's mean insertion at SS fell from about 230 to 206 ps and its clock
-buffers from 685 to 453; the top's registers come at 454 ps at SS against
-521, its hold buffers are 2,959 against 4,509 and its cells 38,211 against
-41,191. The top misses the aims of 380 ps and 1,500 hold buffers, and its
-SLVT share rose from 6.4% to 9.8%.
+Release 1.1 changes the layout and the views, not the RTL, the benches or the
+constraints. Against 1.0 it has the rebuilt clock trees of both levels, the
+tile's Liberty views padded and checked against the tile's routed netlist at
+SS, TT and FF, and the specification's rule for a splat that covers none of
+a tile's entries. The top's synthesis reads the tile's slow view, so its
+netlist moved with the new tile (27,958 cells against 27,965).
 
 The RTL was frozen at commit `658514d`. Since then it changed twice, each
 for a finding of `doc/design_review.rst`: the state assertions wait for their
 reset (simulation only, the netlists are byte for byte the same, C3), and the
 FIFO reads no slot past its end (C2).
 
-Release 1.0 contains the RTL, the testbenches and the reference model, the
+A release contains the RTL, the testbenches and the reference model, the
 constraints of both modes, the layout flow of both levels with its ECO stage,
 and the hand-off views that `make views` builds into `build/views/`: GDS,
 LEF, netlists with and without supply pins, SPEF, SDC, and Liberty of the
@@ -77,7 +98,23 @@ them. Its known limits are the open items below.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
+
+- The clock trees of both levels are rebuilt. The tile's gates are sized to
+  ICGx8DC and its buffers start at BUFx6f; the top's register tree is built
+  without the tiles, whose clock pins hang on it by column, padded to the
+  registers' mean of the finished tree, and the SRAMs are clocked ahead of
+  the registers. Sign-off `clocks` passes at both levels, with the tiles'
+  registers within 8 ps of the top's at SS and FF (review finding K3).
+- The tile's Liberty views are padded and checked at every port arc against
+  the tile's routed netlist at SS, TT and FF (`make check-views`); the check
+  fails any setup arc still early at the padding point, and its fault case
+  fails on a damaged copy.
+- The design review's R8, R10, R11 and M1 name the runs that cover them, and
+  the clock plan's review findings K1 to K11 are listed with their covering
+  runs.
+
+Closed in release 1.0 and kept:
 
 - The top's gate simulation passes from three random starts and from all
   ones on both netlists. Every assertion on state waits until its own reset
@@ -89,8 +126,7 @@ Closed in this release:
   outputs `scan_out[31:0]` are compared at the top. The filter's FIFO reads
   no slot past its end (finding C2).
 - The scan chains of the top are stitched again by clock leaf once the tree
-  stands, which took the top's hold buffers from 13,129 to about 4,000
-  (`runs/08_top_hold_buffers.rst`).
+  stands (`runs/08_top_hold_buffers.rst`).
 - An ECO stage repairs each level on extracted wires at SS and FF before
   the final database, and checks and reports its result.
 - The top's power sources are a generated file that the grid stage holds the
@@ -98,18 +134,29 @@ Closed in this release:
 - The packing rule and the tile's latency are settled in the specification
   and timed by the tile bench's `cycles` run (finding C1). Mutant survivors
   are down to tile 97 and top 18 and 91 (`runs/09_mutant_survivors.rst`).
-- The hand-off views of both levels, with checks of the top's LEF and
-  Liberty against its routed database.
-- The reset synchronizers' first stages stand at their pins, which mended a
-  -6.1 ps setup miss on `rst_n` seen by sign-off, and the port buffers of
-  both reset inputs are kept through timing repair (finding C7).
+- The reset synchronizers' first stages stand at their pins, and the port
+  buffers of both reset inputs are kept through timing repair (finding C7).
 - The top's Liberty is timed at every port against the routed netlist, and
-  its setup arcs are raised where the view writer gave them early (300 arcs,
-  at most 3.22 ps at SS, finding C8). The Liberty check covers all 2,280
-  arcs of each corner at two pairs of slews.
+  its setup arcs are raised where the view writer gave them early (finding
+  C8).
 
 Open items:
 
+- Aims of the clock rework that release 1.1 missed, each after three or
+  more attempts (`runs/12_clock_recovery.rst`):
+  - the top's mean register insertion at SS is 464.1 ps against at most 380:
+    the farthest sinks lie about 740 um of wire from the clock pin on the
+    west edge, and the tiles' registers sit behind their own 221 ps
+    (findings K1 and K2). Moving the clock pin would change the interface.
+  - the top has 2,606 hold buffers against at most 1,500. Two registers on
+    leaves that part high in the tree lose the 5% derates on the rest of
+    some 290 ps at FF, which the flow's 10 ps hold margin meets with
+    buffers; repairing hold only on extracted wires gave 610, but changes
+    the margins and was not taken.
+  - the top's SLVT share rose from 6.4% to 8.7%.
+  - the tile's clock power rose 2%, from 4.208 to 4.294 mW: the x8 gates'
+    own power grew more than the buffers' fell. ICGx5 gates cut it to
+    4.012 mW but took more cells than release 1.0.
 - Tile mutant 97 (`tile_control`'s packer) survives and is not proved
   equivalent: `make mutant-proofs` ends on it with no answer (exit 2), a
   listed miss. The checker's last counterexample needed a reset shorter than
@@ -119,23 +166,16 @@ Open items:
 - Top mutants 18 and 91 change only what the specification leaves free
   (`pix_out_data` while invalid, and a status lag bounded only from above);
   `runs/09_mutant_survivors.rst` gives the reasons.
-- The clock rework after release 1.0 is open: no sign-off, no clock or
-  total power, no release run. Its tiles' registers come 19 ps before the
-  top's at SS, and the review findings K1 to K4 (`doc/design_review.rst`)
-  are open or partly met.
 - SRAM power (3 mW each) and SRAM timing (typical views only) are estimates,
   so the top's IR drop and the paths through the SRAMs are estimates too.
   The sign-off DRC runs on sampled windows. The kit has one RC set, so the
   slow and fast SPEF are one extraction.
-- In release 1.0 the tile's Liberty views are neither padded nor checked
-  against the tile's netlist. Later commits pad and check them (`make
-  check-views`); the raw views were at most 0.26 ps early.
 - The top's Liberty is padded only at 20 ps slews. At 40 ps clock and 80 ps
-  data slews its setup of `scan_en` is still 2.9 ps early, within the
+  data slews its setup of `scan_en` is still 3.44 ps early, within the
   check's 1% on an arc of 2.5 ns.
-- The plan gives no numbers for clock skew or insertion delay. The project's
-  clock check bounds only the balance of the tiles' registers against the
-  top's (within 30 ps).
+- The release run's `lock` check had nothing to compare in the release's
+  clean checkout (N/A at both levels); the locked files of `636b34b` equal
+  those of the working checkout, where `lock` passed at both levels.
 
 ## Building
 
@@ -159,9 +199,10 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
 `make ci`, called by `.ci/run` with an empty `HOME`, passed all 17 steps in
-22.6 minutes on a clean clone of commit `267557d`, and in 21.0 minutes on
-one of the release commit `d6a44ad`; the layout and the sign-off runs go side
-by side at 8 and 7 threads.
+21.8 minutes on a clean clone of the release 1.1 commit `636b34b`, run with
+no environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`, and in 21.0 minutes
+on one of the release 1.0 commit `d6a44ad`; the layout and the sign-off runs
+go side by side at 8 and 7 threads.
 
 ## The project's own checks
 
@@ -171,8 +212,8 @@ by side at 8 and 7 threads.
 | Equivalence (`tools/equiv.mk`) | the last netlist of each level equals its RTL, `scan_en` at 0, x strict at both levels | pass at both levels, and both fault cases found |
 | Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end | pass: tile chains of 1,864 and 1,865 flops, top 36 chains, 70,057 flops |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
-| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/11_release.rst`) |
-| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of its Liberty against the routed netlist and SPEF, at two pairs of slews | pass: 309 pins; 2,280 arcs at SS and at FF, largest difference 0.7 ps at 20 ps slews and 2.9 ps at 40/80 ps |
+| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/13_release_1_1.rst`) |
+| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins; top 2,280 arcs at SS and at FF, largest difference 1.05 ps at 20 ps slews and 3.44 ps at 40/80 ps; tile 1,392 arcs at SS, TT and FF, at most 0.36 ps |
 
 ## Layout of the repository
 
