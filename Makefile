@@ -155,3 +155,4 @@ include flow/views.mk
 # Mutant proofs
 include tools/mutant_proofs.mk
 include flow/clock_census.mk
+include flow/hold_margins.mk

@@ -72,6 +72,8 @@ proc net_record {block} {
 read_corner_parasitics $results/5_4_eco_before.spef
 set before [timing_figures]
 report_figures before $before
+source flow/common/hold_endpoints.tcl
+write_hold_endpoints $results/5_4_eco.hold_before.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair on the extracted wires
@@ -143,6 +145,7 @@ if {[llength $added] + [llength $resized] + [llength $removed] + [llength $moved
     file copy -force $eco_input $eco_output
     file mtime $eco_output [clock seconds]
     report_figures after $before
+    file copy -force $results/5_4_eco.hold_before.tsv $results/5_4_eco.hold_after.tsv
     return
 }
 
@@ -220,6 +223,7 @@ eco_check $block $drc_report
 read_corner_parasitics $results/5_4_eco_after.spef
 set after [timing_figures]
 report_figures after $after
+write_hold_endpoints $results/5_4_eco.hold_after.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Summarize the changes
