@@ -38,6 +38,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 global_connect
 
+# Stitch the scan chains again by clock leaf
+source flow/common/scan_reorder.tcl
+
 # Legalize the tree
 detailed_placement
 
@@ -65,12 +68,18 @@ report_worst_slack -min -digits 1
 # Placement kept synthesis's Vt, and the setting stays in the database.
 set_opt_config -keep_sizing_vt 0
 
-# Repair setup and hold
-# Both corners are loaded, so hold is repaired at the fast one. The margin covers the few
-# picoseconds that the top's flat timing takes from hold inside the tile.
+# Repair setup, and hold where this stage's view can tell it
+# Both corners are loaded, so hold would be repaired at the fast one. The settings give the
+# reason for the margin.
+source flow/common/hold_endpoints.tcl
+write_hold_endpoints $::env(RESULTS_DIR)/4_cts.hold_before.tsv
 stage_hook repair
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -hold_margin 15
+if {$estimated_hold_margin eq ""} {
+    repair_timing -setup
+} else {
+    repair_timing -setup -hold -hold_margin $estimated_hold_margin
+}
 
 # Return SLVT cells with slack to LVT
 # Setup repair turns more cells SLVT than the 32% cap allows, mostly on paths that meet. Cells go
@@ -114,10 +123,10 @@ proc return_to_lvt {share thresholds} {
     }
 }
 
-# Keep SLVT under its cap
-# The share is left two points under the cap for the repair at global route. The repair that
+# Keep SLVT under its share
+# The share is well under the cap, so the repair at global route has room. The repair that
 # follows keeps each cell's Vt, or it would turn the returned cells back.
-return_to_lvt 0.30 {150 100 70 50 35}
+return_to_lvt $slvt_return_share {150 100 70 50 35}
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup
 global_connect
@@ -140,5 +149,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 source flow/common/vt_mix.tcl
+write_hold_endpoints $::env(RESULTS_DIR)/4_cts.hold_after.tsv
 
 write_db $::env(RESULTS_DIR)/4_cts.odb

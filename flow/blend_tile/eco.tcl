@@ -18,8 +18,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock $clock_layers
 set top_routing_layer M6
 
-# Repair hold to zero
-# The routing stage kept 15 ps in hand for the step from estimated to extracted wires, which
-# this stage has already taken.
-set eco_hold_margin 0
+# Repair hold to the margin kept on extracted wires
+set eco_hold_margin $routed_hold_margin
 source flow/common/eco.tcl

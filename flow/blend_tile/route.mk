@@ -11,14 +11,14 @@ tile-eco: $(TILE_FLOW)/5_4_eco.odb
 tile-final: $(TILE_FLOW)/6_final.gds
 
 # Clock tree and timing repair
-$(TILE_FLOW)/4_cts.odb: $(TILE_FLOW)/3_place.odb flow/blend_tile/cts.tcl flow/common/vt_mix.tcl $(TILE_SETTINGS) \
-		constraints/blend_tile.func.sdc
+$(TILE_FLOW)/4_cts.odb: $(TILE_FLOW)/3_place.odb flow/blend_tile/cts.tcl flow/common/vt_mix.tcl \
+		flow/common/hold_endpoints.tcl flow/common/scan_reorder.tcl $(TILE_SETTINGS) constraints/blend_tile.func.sdc
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/4_cts.log flow/blend_tile/cts.tcl
 	@test -s $@
 
 # Global route, repair, detailed route and fill
-$(TILE_FLOW)/5_3_fill.odb: $(TILE_FLOW)/4_cts.odb flow/blend_tile/route.tcl flow/common/vt_mix.tcl $(TILE_SETTINGS) \
-		constraints/blend_tile.func.sdc
+$(TILE_FLOW)/5_3_fill.odb: $(TILE_FLOW)/4_cts.odb flow/blend_tile/route.tcl flow/common/vt_mix.tcl \
+		flow/common/hold_endpoints.tcl $(TILE_SETTINGS) constraints/blend_tile.func.sdc
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/5_route.log flow/blend_tile/route.tcl
 	@test -s $@
 
@@ -26,8 +26,8 @@ $(TILE_FLOW)/5_3_fill.odb: $(TILE_FLOW)/4_cts.odb flow/blend_tile/route.tcl flow
 # ECO_HOLD_MARGIN, in ps, replaces the level's own hold margin.
 ECO_HOLD_MARGIN ?=
 
-$(TILE_FLOW)/5_4_eco.odb: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl $(TILE_SETTINGS) \
-		constraints/blend_tile.func.sdc
+$(TILE_FLOW)/5_4_eco.odb: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl \
+		flow/common/hold_endpoints.tcl $(TILE_SETTINGS) constraints/blend_tile.func.sdc
 	$(TILE_STAGE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(TILE_FLOW)/5_4_eco.log flow/blend_tile/eco.tcl
 	@test -s $@
 

@@ -35,10 +35,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
 
-# Repair setup and hold on the global routes
+# Repair setup, and hold where this stage's view can tell it, on the global routes
 # Cells keep their Vt, as the clock-tree stage left the setting, so that SLVT stays under its cap.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 15
+source flow/common/hold_endpoints.tcl
+write_hold_endpoints $results/5_1_grt.hold_before.tsv
+if {$estimated_hold_margin eq ""} {
+    repair_timing -setup
+} else {
+    repair_timing -setup -hold -hold_margin $estimated_hold_margin
+}
 global_route -start_incremental
 global_connect
 detailed_placement
@@ -51,6 +57,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 report_stage
+write_hold_endpoints $results/5_1_grt.hold_after.tsv
 
 # Check antennas
 # The kit's technology LEF states no antenna rules and the library has no diode, so the check
@@ -70,6 +77,15 @@ if {$setup_slack < $setup_floor} {
 
 # Route in detail
 detailed_route -output_drc $results/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# Repair setup and hold on extracted wires
+# A tool that can repair, route and extract in rounds does it here; otherwise the ECO stage
+# repairs them.
+extract_for_timing $results/5_2_route_before.spef
+write_hold_endpoints $results/5_2_route.hold_before.tsv
+stage_hook routed_repair $routed_hold_margin M2 M6
+report_stage
+write_hold_endpoints $results/5_2_route.hold_after.tsv
 write_db $results/5_2_route.odb
 
 # Fill the rows

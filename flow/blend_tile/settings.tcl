@@ -1,17 +1,18 @@
 # Blend tile settings
 
 # Floorplan
-# The die comes from a routed trial of the tile at high repair effort. Its scanned netlist with
-# taps had 8340 um2 of cells, and the routed tile 9353 um2, 12% more, so routing is taken to add
-# 12% to the scanned area: 8340 x 1.12 = 9341 um2 routed, and 62% routed utilization needs a
-# core of 9341 / 0.62 = 15066 um2. The pinwheel of file and lanes sets the core's width near
-# 106 um, so the core stays 2074 sites (111.996 um) wide, and its height is 15066 / 111.996 =
-# 134.52 um, rounded up to 499 rows of 0.27 um (134.73 um). The die adds the core margin on each
-# side. Placement reports the outline that its own netlist needs.
+# The die comes from the routed tile. Releases 1.0 and 1.1 sized it from the scanned netlist's
+# 8340 um2 of cells and the 12% that routing added in a trial, at 499 rows. Once the chains were
+# stitched by leaf and hold was repaired on extracted wires, the routed tile in that outline had
+# 9082 um2 of cells, 60.2%. At 62% routed that needs a core of 9082 / 0.62 = 14648 um2. The
+# pinwheel of file and lanes sets the core's width near 106 um, so the core stays 2074 sites
+# (111.996 um) wide, and its height is 14648 / 111.996 = 130.80 um, rounded up to 485 rows of
+# 0.27 um (130.95 um). The die adds the core margin on each side. Placement reports the outline
+# that its own netlist needs.
 set die_width 114.156
-set die_height 136.89
+set die_height 133.11
 set core_margin 1.08
-set routed_growth 1.12
+set routed_growth 1.09
 set routed_utilization 0.62
 set tap_distance 25
 
@@ -35,9 +36,20 @@ set strap_pitch 5.4
 set strap_offsets {0.300 0.513}
 
 # Pins
-# Every signal pin is on the south edge, which faces the spine.
-set pin_layers {M4 M5}
-set pin_gap 2.0
+# Every signal pin is on the south edge, which faces the spine, on M5 tracks 0.096 um apart. The
+# groups start where the pin placer put them in releases 1.0 and 1.1 (the left edges of their
+# first pins), and keep those places when the outline changes, since the top is built on them.
+# Each group takes its pins in dictionary order: the feed west of the clock, then the scan pins,
+# the reset and the drain east of it.
+set pin_layer M5
+set pin_pitch 0.096
+set pin_groups {
+    {feed_valid feed_data[*] feed_credit} 42.624
+    {scan_en scan_in[*] scan_out[*]} 59.712
+    rst_n 83.424
+    {drain_valid drain_data[*] drain_credit} 104.256
+}
+set clock_pin_left 57.072
 
 # Placement
 set place_density 0.65
@@ -51,6 +63,32 @@ set clock_buffers {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_small ICGx1_ASAP7_75t_L
 set clock_gate_large ICGx8DC_ASAP7_75t_L
 
+# Timing repair
+# Each hold margin comes from measurement (physical plan, Hold margins; runs/14_hold_recovery.rst).
+# A stage repairs hold to the target that sign-off is to show plus the error of its own view
+# against sign-off's timing of the final layout. The tile's target is the 5 ps that sign-off is to
+# show and the most that flat timing took from a tile-internal hold path in release 1.1's layouts,
+# 3.2 ps in both modes, since the tile's own sign-off cannot see that. On release 1.1's layout, at
+# FF, the error of the endpoints that no later repair moved ran from -10.7 to +9.4 ps at the tree
+# stage and from -10.9 to +7.7 ps at global route, so a margin there that covers the pessimistic
+# end, 8.2 - 10.7 or 8.2 - 10.9 ps, repairs nothing, and those stages repair setup alone (an empty
+# margin). On extracted wires the error ran from -6.3 to +3.3 ps, so the routed stage and the
+# ECO repair hold to 8.2 + 3.3 = 11.5 ps.
+set estimated_hold_margin {}
+set routed_hold_margin 11.5
+
+# SLVT share
+# Cells with slack go back to LVT after the tree stage's setup repair until the share is under
+# this. Release 1.1 ended at 22.0%; without its 4,000 hold buffers the same SLVT cells are a
+# larger share, so they go back to 21%.
+set slvt_return_share 0.21
+
 # Scan
 set scan_chains {clk {0 1 2 3}}
 set synchronizer_first_stages {}
+
+# Scan reorder
+# Chains are stitched again by clock leaf once the tree stands. Leaving a leaf, the walk takes
+# the nearest leaf of all (no reach).
+set scan_reorder_corner FF
+set scan_reorder_reach {}

@@ -364,11 +364,18 @@ foreach port {rst_n ring_rst_n} {
     }
 }
 
-# Repair setup and hold
-# Both corners are loaded, so hold is repaired at the fast one and setup at the slow one.
+# Repair setup, and hold where this stage's view can tell it
+# Both corners are loaded, so hold would be repaired at the fast one and setup at the slow one.
+# The settings give the reason for the margin.
 set_opt_config -keep_sizing_vt 0
+source flow/common/hold_endpoints.tcl
+write_hold_endpoints $::env(RESULTS_DIR)/4_cts.hold_before.tsv
 stage_hook repair
-repair_timing -setup -hold -hold_margin $hold_margin
+if {$estimated_hold_margin eq ""} {
+    repair_timing -setup
+} else {
+    repair_timing -setup -hold -hold_margin $estimated_hold_margin
+}
 source flow/common/vt_mix.tcl
 global_connect
 
@@ -397,5 +404,6 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 report_net scan_en
 source flow/common/vt_mix.tcl
+write_hold_endpoints $::env(RESULTS_DIR)/4_cts.hold_after.tsv
 
 write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -36,11 +36,17 @@ set row_width [expr {3 * $tile_pitch + $tile_width}]
 set notch_x [expr {[round_up $row_width $site_width] + 2 * $core_margin}]
 set die_width [round_up [expr {$notch_x / (1.0 - $notch_width_share)}] $macro_step_x]
 set region_height [expr {$sram_tiers * $sram_height + $filter_band_least + 2 * $core_margin}]
-set rows_height [expr {2 * $tile_height + $spine_least + 2 * $core_margin}]
-set die_height [expr {max($region_height / (1.0 - $notch_height_share), $rows_height)}]
-set die_height [round_up $die_height $macro_step_y]
+set rows_height [expr {2 * $tile_height + $spine_height_frozen + 2 * $core_margin}]
+set die_height $die_height_frozen
+if {$spine_height_frozen < $spine_least} {
+    error [format "the frozen spine of %.3f um is under its least height of %.3f um" $spine_height_frozen $spine_least]
+}
+if {$rows_height > $die_height + 1e-6 || $region_height / (1.0 - $notch_height_share) > $die_height + 1e-6} {
+    error [format "the tile rows (%.3f um) or the northeast region (%.3f um) do not fit the frozen outline (%.3f um)" \
+        $rows_height [expr {$region_height / (1.0 - $notch_height_share)}] $die_height]
+}
 set notch_y [expr {$die_height * $notch_height_share}]
-set spine_height [expr {$die_height - 2 * $core_margin - 2 * $tile_height}]
+set spine_height $spine_height_frozen
 puts [format "outline: %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, 0)" \
     $die_width $die_height [expr {$die_width - $notch_x}] $notch_y $notch_x]
 puts [format "tiles: %.3f x %.3f um at a pitch of %.3f um, channels %.3f um, spine %.3f um high" \

@@ -58,9 +58,10 @@ proc place_fixed {inst x y orientation} {
 }
 
 # Place the tiles
-# u_tile0 to u_tile3 lie along the north edge with their pins down, and u_tile4 to u_tile7 along
-# the south edge mirrored, so that every tile's pins face the spine. The north row stands on the
-# highest row that it fits under.
+# u_tile0 to u_tile3 lie above the spine with their pins down, and u_tile4 to u_tile7 below it
+# mirrored, so that every tile's pins face the spine, whose height the outline froze. Rows that the
+# tiles leave over go to the die's north and south edges, as many to each. The north row stands
+# on the highest row that it fits under, less those rows.
 set tiles [instances_of $block $tile_master]
 if {[llength $tiles] != 8} {
     error "expected 8 tiles, found [llength $tiles]"
@@ -69,13 +70,19 @@ set tile [[ord::get_db] findMaster $tile_master]
 set tile_width [microns [$tile getWidth]]
 set tile_height [microns [$tile getHeight]]
 set tile_pitch [expr {ceil(($tile_width + $tile_channel_least) / $macro_step_x - 1e-6) * $macro_step_x}]
-set north_y [expr {$core_y0 + floor(($core_y1 - $tile_height - $core_y0) / $row_height + 1e-6) * $row_height}]
+set edge_rows [expr {floor(($core_y1 - $core_y0 - 2 * $tile_height - $spine_height_frozen) / 2 / $row_height + 1e-6)}]
+if {$edge_rows < 0} {
+    error "the tile rows and the spine do not fit the core"
+}
+set south_y [expr {$core_y0 + $edge_rows * $row_height}]
+set north_y [expr {$core_y0 + (floor(($core_y1 - $tile_height - $core_y0) / $row_height + 1e-6) - $edge_rows) * $row_height}]
+puts [format "tiles: %d rows left free at each of the die's north and south edges" [expr {int($edge_rows)}]]
 foreach inst $tiles index {0 1 2 3 4 5 6 7} {
     set x [expr {$core_x0 + ($index % 4) * $tile_pitch}]
     if {$index < 4} {
         place_fixed $inst $x $north_y R0
     } else {
-        place_fixed $inst $x $core_y0 MX
+        place_fixed $inst $x $south_y MX
     }
 }
 
@@ -165,7 +172,7 @@ proc create_region {block name box cells area} {
 }
 
 set row_x1 [expr {$core_x0 + 3 * $tile_pitch + $tile_width}]
-set spine_y0 [expr {$core_y0 + $tile_height}]
+set spine_y0 [expr {$south_y + $tile_height}]
 set spine_y1 $north_y
 set spine_height [expr {$spine_y1 - $spine_y0}]
 set sram_x0 [tcl::mathfunc::min {*}[lmap slot $slots { lindex $slot 0 }]]

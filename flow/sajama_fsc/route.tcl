@@ -57,10 +57,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
 check_overflow $results/5_1_congestion_design.rpt
 
-# Repair setup and hold on the global routes
+# Repair setup, and hold where this stage's view can tell it, on the global routes
 estimate_parasitics -global_routing
+source flow/common/hold_endpoints.tcl
+write_hold_endpoints $results/5_1_grt.hold_before.tsv
 stage_hook repair
-repair_timing -setup -hold -hold_margin $hold_margin
+if {$estimated_hold_margin eq ""} {
+    repair_timing -setup
+} else {
+    repair_timing -setup -hold -hold_margin $estimated_hold_margin
+}
 global_route -start_incremental
 global_connect
 detailed_placement
@@ -78,6 +84,7 @@ foreach corner {SS FF} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 report_stage
+write_hold_endpoints $results/5_1_grt.hold_after.tsv
 
 # Check antennas
 # The kit's technology LEF states no antenna rules and the library has no diode, so the check
@@ -93,8 +100,11 @@ detailed_route -output_drc $results/5_2_route_drc.rpt -bottom_routing_layer M2 -
 # The estimates put the tree's trunk and its leaves in a slightly different ratio than
 # extraction does, which moves port paths and short paths by 10 to 30 ps. A tool that can
 # repair, route and extract in rounds does it here; otherwise the ECO stage repairs them.
+extract_for_timing $results/5_2_route_before.spef
+write_hold_endpoints $results/5_2_route.hold_before.tsv
 stage_hook routed_repair $routed_hold_margin M2 M7
 report_stage
+write_hold_endpoints $results/5_2_route.hold_after.tsv
 write_db $results/5_2_route.odb
 
 # Fill the rows

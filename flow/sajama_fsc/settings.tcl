@@ -22,6 +22,14 @@ set core_margin 2.16
 # It carries the scan wires from the south edge to the spine and no cells.
 set tile_channel_least 6.0
 
+# Outline
+# The outline was frozen at RTL freeze from the first tile: two tile rows of 136.89 um, the spine
+# and the core margins, rounded up to the SRAM step, 311.04 um high, which left the spine
+# 32.94 um. A later tile outline keeps both: the tile rows stand on the spine, and rows that a
+# shorter tile leaves go to the die's north and south edges.
+set die_height_frozen 311.04
+set spine_height_frozen 32.94
+
 # Spine
 # About 400 wires of the feed bus and the drain links cross the spine's east end. At some 30 free
 # tracks per um on M2, M4 and M6 they need 13 um. The spine's own logic (1,370 um2 as synthesized,
@@ -119,6 +127,13 @@ set place_density 0.55
 set scan_chains {clk {32 33 34} ring_clk {35}}
 set synchronizer_first_stages {u_config_sync.u_sync_*.stage1* u_core_reset.stage1* u_ring_reset.stage1*}
 
+# Scan reorder
+# Chains are stitched again by clock leaf once the tree stands. Leaving a leaf, the walk
+# prefers the nearest leaf that the clock reaches no later at FF, if it lies within
+# scan_reorder_reach um of the nearest leaf of all.
+set scan_reorder_corner FF
+set scan_reorder_reach 20
+
 # Clock tree
 # Trunks route on M6 and M7, whose resistance is about 60% of M4's and M5's, and the builder
 # estimates clock wires on M7. Leaf nets, which reach register and macro pins, take the signal
@@ -148,7 +163,14 @@ set tile_delay_buffer BUFx4_ASAP7_75t_L
 set sram_clock_advance 20
 
 # Timing repair
-# Hold is repaired at both corners with a margin for the change from estimated to extracted
-# wires, and with a smaller one once the wires are extracted.
-set hold_margin 10
-set routed_hold_margin 5
+# Each hold margin comes from measurement (physical plan, Hold margins; runs/14_hold_recovery.rst).
+# A stage repairs hold to the target that sign-off is to show, 5 ps here, plus the error of its
+# own view against sign-off's timing of the final layout. On release 1.1's layout, at FF, the
+# error of the endpoints that no later repair moved ran from -25.4 to +64.1 ps at the tree stage
+# and from -17.6 to +21.2 ps at global route, so a margin there that covers the pessimistic end,
+# 5 - 25.4 or 5 - 17.6 ps, repairs nothing, and those stages repair setup alone (an empty
+# margin). On extracted wires the error ran from -16.4 to +7.2 ps, which gave 12.5 ps; measured
+# again on the first layout of release 1.2 it reached +8.8 ps, on input paths from pix_out_ready,
+# so the routed stage and the ECO repair hold to 5 + 8.8 ps, rounded up to 14 ps.
+set estimated_hold_margin {}
+set routed_hold_margin 14.0
