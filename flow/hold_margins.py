@@ -198,6 +198,7 @@ def main():
         alone = next(iter(alone.values()))
         flat = next(iter(flat.values()))
         groups = {}
+        near = {}
         instances = set()
         least_flat = None
         for endpoint, (value, start) in flat.items():
@@ -210,7 +211,10 @@ def main():
             alone_value, alone_start = alone[inner]
             if "/" not in alone_start:
                 continue
-            groups.setdefault(kind(inner, alone_start), []).append(alone_value - value)
+            loss = alone_value - value
+            groups.setdefault(kind(inner, alone_start), []).append(loss)
+            if alone_value < args.window or value < args.window:
+                near.setdefault(kind(inner, alone_start), []).append(loss)
             least_flat = value if least_flat is None else min(least_flat, value)
         if not groups:
             fail(f"no tile-internal endpoint found in {flat_path}")
@@ -220,8 +224,10 @@ def main():
               f"tile-internal paths of {len(instances)} instances")
         print(f"    {'':34s}{HEADER}")
         every = print_groups("all", groups)
-        print(f"  most taken by the flat top: {max(every):.1f} ps; least tile-internal slack alone "
-              f"{min(internal):.1f} ps, in the flat top {least_flat:.1f} ps")
+        close = print_groups(f"under {args.window:.0f} ps in either scope", near)
+        print(f"  most taken by the flat top: {max(every):.1f} ps over every endpoint, "
+              f"{max(close) if close else 0.0:.1f} ps under {args.window:.0f} ps; least tile-internal slack "
+              f"alone {min(internal):.1f} ps, in the flat top {least_flat:.1f} ps")
 
 
 if __name__ == "__main__":

@@ -67,13 +67,15 @@ set clock_gate_large ICGx8DC_ASAP7_75t_L
 # Each hold margin comes from measurement (physical plan, Hold margins; runs/14_hold_recovery.rst).
 # A stage repairs hold to the target that sign-off is to show plus the error of its own view
 # against sign-off's timing of the final layout. The tile's target is the 5 ps that sign-off is to
-# show and the most that flat timing took from a tile-internal hold path in release 1.1's layouts,
-# 3.2 ps in both modes, since the tile's own sign-off cannot see that. On release 1.1's layout, at
-# FF, the error of the endpoints that no later repair moved ran from -10.7 to +9.4 ps at the tree
-# stage and from -10.9 to +7.7 ps at global route, so a margin there that covers the pessimistic
-# end, 8.2 - 10.7 or 8.2 - 10.9 ps, repairs nothing, and those stages repair setup alone (an empty
-# margin). On extracted wires the error ran from -6.3 to +3.3 ps, so the routed stage and the
-# ECO repair hold to 8.2 + 3.3 = 11.5 ps.
+# show and what flat timing takes from a tile-internal path, which the tile's own sign-off cannot
+# see: 3.2 ps at most in release 1.1, over every endpoint. On release 1.1's layout, at FF, the
+# error of the endpoints that no later repair moved ran from -10.7 to +9.4 ps at the tree stage
+# and from -10.9 to +7.7 ps at global route, so a margin there that covers the pessimistic end,
+# 8.2 - 10.7 or 8.2 - 10.9 ps, repairs nothing, and those stages repair setup alone (an empty
+# margin). On extracted wires the error ran from -6.3 to +3.3 ps, so the routed stage and the ECO
+# repair hold to 8.2 + 3.3 = 11.5 ps. Measured again on the first layouts of release 1.2, the
+# error on extracted wires was +2.7 ps at most, and the flat top took 0.0 ps from every endpoint
+# under 25 ps (5.0 ps from one path with 67.3 ps of slack), so nothing raised the margin.
 set estimated_hold_margin {}
 set routed_hold_margin 11.5
 
