@@ -165,6 +165,9 @@ run_make equivalence equiv
 run_make scan_shift sim-scan
 run_make four_state sim-four-state
 
+# Read the stages' hold files, and stop on a damaged one
+run_make hold_margins_fault hold-margins-fault
+
 # Wait for the sign-off runs
 # A step of theirs that printed no result failed.
 wait "$signoff_pid"

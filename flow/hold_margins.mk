@@ -50,13 +50,20 @@ top-hold-margins:
 			--signoff $(call hold_facts,$(HOLD_TOP_RUN),$$corner) $(TOP_HOLD_STAGES) || exit 1; \
 	done | tee $(HOLD_OUT)/sajama_fsc.txt
 
-# Show the measurement stopping on a stage file with an unparsed line
+# Show the measurement reading a stage file and stopping on one with an unparsed line
+# The sign-off facts are cut down to three endpoints (tests/cases), so no sign-off run is needed.
+HOLD_FAULT_FACTS := tests/cases/hold_margins_sta.tsv
+
 hold-margins-fault:
 	@mkdir -p $(HOLD_OUT)/fault
+	@python3 flow/hold_margins.py --level blend_tile --signoff $(HOLD_FAULT_FACTS) \
+		--stage eco $(TILE_FLOW)/5_4_eco.hold_before.tsv $(TILE_FLOW)/5_4_eco.hold_after.tsv $(TILE_ROUTED_HOLD_MARGIN) \
+		> $(HOLD_OUT)/fault/good.txt 2>&1 || { tail -n 3 $(HOLD_OUT)/fault/good.txt; \
+		echo "FAIL  fault/hold_margins: the measurement stopped on the stage's own file"; exit 1; }
 	@sed '2s/\t/ /g' $(TILE_FLOW)/5_4_eco.hold_after.tsv > $(HOLD_OUT)/fault/5_4_eco.hold_after.tsv
-	@if python3 flow/hold_margins.py --level blend_tile --signoff $(call hold_facts,$(HOLD_TILE_RUN),FF) \
-			--stage eco $(TILE_FLOW)/5_4_eco.hold_before.tsv $(HOLD_OUT)/fault/5_4_eco.hold_after.tsv $(TILE_ROUTED_HOLD_MARGIN) \
-			> $(HOLD_OUT)/fault/out.txt 2>&1; then \
+	@if python3 flow/hold_margins.py --level blend_tile --signoff $(HOLD_FAULT_FACTS) \
+			--stage eco $(TILE_FLOW)/5_4_eco.hold_before.tsv $(HOLD_OUT)/fault/5_4_eco.hold_after.tsv \
+			$(TILE_ROUTED_HOLD_MARGIN) > $(HOLD_OUT)/fault/out.txt 2>&1; then \
 		echo "FAIL  fault/hold_margins: the measurement read a stage file with an unparsed line"; exit 1; \
 	else \
 		tail -n 1 $(HOLD_OUT)/fault/out.txt; echo "PASS  fault/hold_margins: the measurement stopped"; \
