@@ -9,7 +9,9 @@ that covers it. Tests are named as ``bench +test=NAME`` runs of the tile bench
 of the plan found the cases S1 to S4. The clock structure of both levels was
 reviewed the same way when it was rebuilt, given only the statement of work
 and the plan; its findings are K1 to K11, with estimates of the reviewer's
-own where the kit gives no figure.
+own where the kit gives no figure. The plan of release 1.2 for the scan chains, the hold
+margins and the tile's outline was reviewed the same way; its findings are
+H1 to H8.
 
 .. list-table::
    :header-rows: 1
@@ -363,5 +365,77 @@ project's checks and the mutant runs. Each is fixed as the table says.
        and the top's chains are longer than the tiles'.
      - minor
      - Chains are stitched again by leaf after the tree; the census reads
-       414 buffers on scan shift against 881 in release 1.1.
+       414 buffers on scan shift in release 1.1, against 881 in release 1.0.
      - hold census
+   * - H1
+     - A shift hop between two leaves whose clock paths part a few stages
+       below the root loses the common-path credit on both branches, about
+       10 ps at FF (reviewer's estimate), and may miss hold by some 25 ps. A
+       leaf of up to 60 um is split over two or three chains, so there are
+       more such hops than one per leaf.
+     - serious
+     - Hops between leaves are repaired on extracted wires like any other
+       endpoint, and the hold census counts the buffers on shift paths. The
+       plan counts a hop between leaves for every leaf segment of a chain. A
+       lockup latch is not used, since every hop stays inside one clock.
+     - hold census, ``runs/14_hold_recovery.rst``
+   * - H2
+     - The plan did not name the flop at a tile chain's head, nor say how
+       the top times the hops into and out of a tile once other flops sit at
+       the chain's ends.
+     - serious
+     - The walk starts at the chain's old first flop, so the head keeps its
+       flop, and the last flop changes. The tile's views are written per
+       corner from the final tile, and the top's sign-off times the scan
+       ports through them. Flat timing in the scan-shift mode times every
+       hop across a tile boundary through the netlists.
+     - flat hold measurement in both modes, ``runs/14_hold_recovery.rst``
+   * - H3
+     - The loss of hold that flat timing takes from a tile-internal path was
+       not tied to common-path pessimism removal or to one extraction, and
+       could be read as tens of ps.
+     - moderate
+     - The tile alone and the flat top are timed in one tool from sign-off's
+       netlists, parasitics and constraints, with pessimism removal, at FF in
+       both modes. Over every endpoint the loss was 3.2 ps in release 1.1,
+       which the tile's target takes, and 5.0 ps in 1.2, each on one path
+       with 88.8 and 67.3 ps of slack. Under 25 ps in either scope, the
+       window of the stage errors, it was 0.0 ps in both, so the re-measure
+       did not raise the tile's margin.
+     - ``flow/common/flat_hold_endpoints.tcl``, ``runs/14_hold_recovery.rst``
+   * - H4
+     - A later repair moves an endpoint's slack, so the error of an earlier
+       stage's view read against the final layout mixes in the later repair.
+     - serious
+     - The measurement also reports the error on the endpoints that no later
+       stage's repair moved by more than 0.5 ps, and the rule uses those.
+     - ``flow/hold_margins.py``
+   * - H5
+     - An endpoint above the 25 ps window in the stage's view but under it at
+       sign-off is left out, though it sets the error.
+     - moderate
+     - Endpoints under the window in either view are measured.
+     - ``flow/hold_margins.py``
+   * - H6
+     - The largest error is one endpoint, measured at FF only, on one layout.
+     - moderate
+     - The errors are measured at SS too, and again on the 1.2 layouts, once,
+       with what remains recorded.
+     - ``runs/14_hold_recovery.rst``
+   * - H7
+     - The outline section froze the tile's die at RTL freeze, while this
+       plan derives it again. The strips that shorter tiles leave at the
+       die's north and south edges lie far from the spine.
+     - moderate
+     - The outline section gives both outlines and the reason for the
+       change. The strips are counted in the top's placement record.
+     - ``make check-utilization``, ``make check-channels``
+   * - H8
+     - One tile at +15.9 ps at SS was not marked against the 15 ps aim, the
+       top's width was said to be four tile pitches and the notch (three
+       pitches and a tile width are meant), and the plan did not say when
+       the reorder runs against the tree stage's repair.
+     - minor
+     - The text is corrected. The reorder runs right after the tree is
+       built, before any repair of the stage.
+     - this plan

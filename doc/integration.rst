@@ -9,8 +9,8 @@ power connection and the test ports. Port functions and protocols are in the
 interface specification.
 
 Unless a row says otherwise, the figures come from the views and checks that
-the release run of commit ``636b34b``, release 1.1, built
-(``runs/13_release_1_1.rst``).
+the release run of release 1.2 built
+(``runs/15_release_1_2.rst``).
 
 Views
 -----
@@ -89,8 +89,8 @@ paths through a full adder's carry-to-sum arc; in release 1.0 one such path
 left the setup of ``pix_out_ready`` 3.2 ps early at SS. Each corner's written
 view is therefore timed at every port against the routed netlist at 20 ps
 clock and data slews, and every setup arc that the netlist finds later is
-raised by the difference across its whole table. In release 1.1 the largest
-raise is 1.63 ps at SS and 1.65 ps at FF. The Liberty says so in a comment at
+raised by the difference across its whole table. In release 1.2 the largest
+raise is 1.69 ps at SS and 1.70 ps at FF. The Liberty says so in a comment at
 its head, and ``build/flow/sajama_fsc/view_arcs/pad_slow.txt`` lists the
 largest raises. Hold and clock-to-output arcs are left as written.
 
@@ -117,15 +117,15 @@ against the layout:
        view is padded, a setup arc more than 0.005 ps earlier than the
        netlist's fails too
      - pass at SS and FF, 2,280 arcs each, the rule for padded arcs
-       included; largest difference 1.05 ps at 20/20 ps, and 3.44 ps at
-       40/80 ps on the 2.5 ns setup of ``scan_en``
+       included; largest difference 1.13 ps at 20/20 ps and 1.08 ps at
+       40/80 ps, both on the clock to output of a top scan chain
    * - ``check-views-tile-liberty``
      - the same for the tile's Liberty at SS, TT and FF, timed with the
        tile's netlist and its one SPEF and 5 fF on every output; no arc is
        left out, because the tile's functional constraints have no false
        path, and the shift arcs of ``scan_in`` and ``scan_en`` are compared
-     - pass at SS, TT and FF, 1,392 arcs each; largest difference 0.36 ps
-       at either pair; the written views were raised by at most 0.26 ps
+     - pass at SS, TT and FF, 1,392 arcs each; largest difference 0.38 ps
+       at either pair; the written views were raised by at most 0.28 ps
 
 The second pair of slews is not used by the padding, so it shows how well the
 raised tables hold away from the point where they were set.
@@ -245,12 +245,12 @@ the release run read it. The Liberty carries the insertion as
      - Insertion at FF
    * - ``clk``
      - 740.7 ps
-     - 436.6 ps (release 1.0: 508.1 ps)
-     - 282.5 ps (306.1 ps)
+     - 389.7 ps (release 1.1: 436.6 ps)
+     - 249.5 ps (282.5 ps)
    * - ``ring_clk``
      - 10 ns
-     - 183.6 ps (202.5 ps)
-     - 116.3 ps (122.0 ps)
+     - 166.2 ps (183.6 ps)
+     - 103.6 ps (116.3 ps)
 
 With the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, the routed top's final
 stage read a mean of 450.9 ps for ``clk`` and 197.5 ps for ``ring_clk`` at
@@ -346,35 +346,35 @@ each row gives the range over its ports and both transitions:
      - SS
      - FF
    * - setup of ``splat_in_*`` (129 ports)
-     - -246.0 to -129.8 ps
-     - -169.7 to -94.2 ps
+     - -217.8 to -91.7 ps
+     - -135.2 to -60.8 ps
    * - hold of ``splat_in_*``
-     - 287.5 to 373.7 ps
-     - 198.4 to 243.2 ps
+     - 242.4 to 349.5 ps
+     - 157.7 to 214.2 ps
    * - setup, hold of ``pix_out_ready``
-     - -130.9 to -127.3, 350.8 to 355.3 ps
-     - -101.8 to -101.1, 228.2 to 235.2 ps
+     - -106.2 to -101.3, 326.2 to 327.6 ps
+     - -83.7 to -80.6, 212.6 to 213.8 ps
    * - clock to output of ``pix_out_*`` (64 ports), min to max
-     - 521.5 to 694.4 ps
-     - 323.8 to 415.0 ps
+     - 476.6 to 667.1 ps
+     - 297.7 to 399.3 ps
    * - clock to output of ``splat_in_ready``, min to max
-     - 634.9 to 725.7 ps
-     - 401.2 to 463.0 ps
+     - 587.0 to 678.2 ps
+     - 366.3 to 424.5 ps
    * - setup of ``ring_in_*`` (17 ports)
-     - -78.5 to -29.4 ps
-     - -57.6 to -31.0 ps
+     - -50.2 to -25.4 ps
+     - -39.8 to -27.0 ps
    * - hold of ``ring_in_*``
-     - 84.8 to 137.3 ps
-     - 63.9 to 94.0 ps
+     - 81.2 to 108.2 ps
+     - 58.7 to 75.3 ps
    * - clock to output of ``ring_out_*`` (17 ports), min to max
-     - 342.7 to 437.6 ps
-     - 201.2 to 249.6 ps
+     - 316.3 to 404.8 ps
+     - 182.6 to 231.3 ps
 
 A hold arc of some 350 ps at SS is met only if the sort unit's registers are
 clocked about one insertion delay after the block's clock pin, as the port
 budgets assume. Flat timing of both levels together counts the port budgets
 from the same reference as the block's own sign-off and meets hold at both
-corners in the release run (``runs/13_release_1_1.rst``).
+corners in the release run (``runs/15_release_1_2.rst``).
 
 Resets
 ------

@@ -12,7 +12,9 @@ and the figures of each run are in ``runs/``.
 Outlines
 --------
 
-Both outlines are frozen with the RTL.
+The top's outline was frozen with the RTL. The tile's was derived again in
+release 1.2 at the same routed utilization, after the hold buffers that it no
+longer needs took it under its band (Tile outline, below).
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +24,11 @@ Both outlines are frozen with the RTL.
      - Area
      - Derived from
    * - ``blend_tile``
-     - 114.156 x 136.890 um
-     - 15,627 um2
-     - the scanned netlist's 8,340 um2 of cells, 12% growth to routing (as
-       the routed trial showed) and a routed utilization of 62%
+     - 114.156 x 133.110 um (releases 1.0 and 1.1: 114.156 x 136.890 um)
+     - 15,195 um2 (15,627 um2)
+     - the routed tile's 9,082 um2 of cells in the old outline and a routed
+       utilization of 62% (1.0 and 1.1: the scanned netlist's 8,340 um2 of
+       cells and 12% growth to routing, as a routed trial showed)
    * - ``sajama_fsc``
      - L shape in a 720.144 x 311.040 um box (223,994 um2), with the notch
        of 240.084 x 155.520 um at (480.060, 0)
@@ -35,10 +38,11 @@ Both outlines are frozen with the RTL.
        a third of the width by half the height
 
 The tile's core is 2074 sites (111.996 um) wide, set by the pinwheel of file
-and lanes, and 499 rows (134.73 um) high: 9,341 um2 of routed cells at 62%
-need 15,066 um2 of core. The routed tile came out at 9,367 um2 in a
-15,089 um2 core, 62.1%. The top's width is four tile pitches and the notch;
-its height is two tile rows, the spine, and the core margins.
+and lanes, and 485 rows (130.95 um) high: 9,082 um2 of routed cells at 62%
+need 14,648 um2 of core. The routed tile of release 1.2 came out at 9,180 um2
+in a 14,666 um2 core, 62.6%. The top's width is three tile pitches and a tile's
+width, the core margins and the notch; its height is two tile rows, the
+spine, and the core margins.
 
 The tile is larger than the first estimate of about 85 x 90 um, because it
 holds 57,492 cells against 34,000 estimated (``runs/01_trial_synthesis.rst``),
@@ -164,9 +168,113 @@ more than 40 ps to spare at placement, pays for it.
 The release 1.1 figures come from its release run (``runs/12_clock_recovery.rst``
 gives the census, the attempts and the causes of the two misses).
 
-Scan shift runs on the same trees at 5 ns, and the chains are stitched again
-by leaf net once the tree stands, so that only hops between leaves can need a
-hold buffer.
+Scan shift runs on the same trees at 5 ns (Scan chains and hold margins).
+
+Scan chains and hold margins
+----------------------------
+
+This section is the plan of release 1.2, which takes hold buffers out at their
+causes without giving away any sign-off margin. The sign-off bars stay: 8 ps
+of hold uncertainty in every mode's constraints, the 5% derates, and hold met
+at FF and SS in both modes at both levels and in flat timing.
+
+Chain order
+~~~~~~~~~~~
+
+Each level's chains are stitched by location at placement: a chain takes a
+column band, climbs its west half and comes down its east half. Once the
+clock tree stands, both levels stitch each chain again by clock leaf
+(``flow/common/scan_reorder.tcl``, which the top has used since the layout of
+``runs/08_top_hold_buffers.rst``; the tile takes it in 1.2):
+
+* a chain keeps its flops, so its length is unchanged, and its first flop,
+  whose scan input stays on the net of ``scan_in[i]``; the buffer that
+  drives ``scan_out[i]`` alone takes the new last flop;
+* from the first flop the chain walks to the nearest flop of the same leaf
+  net until the leaf is done, and then to the nearest flop of any leaf not
+  yet taken;
+* each flop's scan input hangs on the shift branch of its new predecessor,
+  the net that fed that flop's old successor, so that the buffers and
+  inverter pairs that placement's repair put between a flop's output and a
+  distant scan input keep that load off the functional paths;
+* a synchronizer's first stage is kept off a chain's end (the tile has none).
+
+The reorder runs right after the tree is built, before any repair of the
+tree stage.
+
+The tile's four chains stay on ``clk`` with their ports, pin edge and pin
+order unchanged, so the top's stitching of the tile chains does not change.
+Only the flop at each end of a tile chain changes, and with it the scan
+arcs of the tile's timing views; the top times the hops into and out of each
+tile through those views, and flat timing times them through the netlists.
+The scan-shift checks (``checks/scan_shift/``) shift through every chain of
+both levels on the new order, and the equivalence proof holds each level
+with ``scan_en`` at 0.
+
+A hop between two flops of one leaf is clocked within a few ps at both ends,
+and meets hold with the launching flop's clock-to-output, about +14 ps at FF
+after the uncertainty (``runs/08_top_hold_buffers.rst``). A hop between
+leaves may need a buffer. A leaf's flops may lie on more than one chain, so
+a chain has one such hop for each piece of a leaf that it takes, less one.
+
+Hold margins
+~~~~~~~~~~~~
+
+A stage that repairs hold does it at both corners, to a margin above the
+constraints' 8 ps uncertainty. The stages that may repair it are, at both
+levels, the tree stage and global route on estimated wires, and the repair
+on extracted wires after detailed routing and the ECO stage on extracted
+wires. Each stage writes every endpoint's hold slack at SS and
+FF before and after its repair (``flow/common/hold_endpoints.tcl``).
+
+Each margin is set from measurement, by one rule:
+
+* The error of a stage's view is, for each endpoint under 25 ps in that view
+  at the end of the stage (the range where any margin acts), the stage's FF
+  slack less sign-off's FF slack of the same endpoint on the final layout, on
+  sign-off's own extraction, in the worse of the two modes.
+  ``flow/hold_margins.py`` reads it from the stage files and sign-off's
+  timing reports.
+* The target is the least hold slack that sign-off is to show. At the top it
+  is 5 ps, this release's aim. At the tile it is 5 ps plus the most that
+  flat timing takes from the hold slack of a tile-internal path against the
+  tile alone, over every endpoint of every tile instance in both modes,
+  since the tile's own sign-off cannot see that loss. When the errors are
+  measured again, the loss counts only endpoints under 25 ps in either
+  scope, the window of the stage errors.
+* A stage on extracted wires (the routed repair and the ECO stage) repairs
+  to the target plus the largest error of its view, so that an endpoint that
+  it leaves at its margin meets the target at sign-off.
+* A stage on estimated wires (the tree stage and global route) would repair
+  to the target plus the least error of its view, so that it mends only
+  endpoints that miss the target even where its view is as pessimistic as
+  measured. Where that margin is zero or less, the stage repairs setup alone
+  and leaves hold to the stages on extracted wires, since any hold repair
+  there would pad endpoints that sign-off finds met.
+* Margins are rounded up to the next 0.5 ps. The errors are measured on
+  release 1.1's layouts, whose stages were run again, unchanged, to write the
+  files. They are measured once more on the first 1.2 layouts; a margin that
+  the new errors would raise is raised once, the levels are built again, and
+  what the final layouts show is recorded.
+
+The measurements, the margins they give and the hold buffers that each
+margin costs (the endpoints between zero and the margin before a stage's
+repair) are in ``runs/14_hold_recovery.rst``.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's routed utilization stays within 61% to 63% (``make
+check-utilization``). Should the recovered cell area take it below 61%, the
+outline is derived again at 62% routed, as in Outlines: the core keeps its
+2074 sites of width, set by the pinwheel, and takes the rows that the routed
+cell area needs at 62%, rounded up to a whole row. The pins keep their edge,
+their order and their distances from the tile's west edge. At the top the
+tiles keep their columns and their edges on the spine, so the spine, the
+6.372 um channels between tiles and the SRAM region do not move, and the
+rows that the shorter tiles leave at the die's north and south edges go to
+the top's own cells. The top's outline does not move, so both die areas stay
+as they are. A tile is never padded with cells to hold its utilization.
 
 Timing budgets
 --------------
