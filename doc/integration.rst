@@ -253,25 +253,25 @@ the release run read it. The Liberty carries the insertion as
      - 103.6 ps (116.3 ps)
 
 With the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, the routed top's final
-stage read a mean of 450.9 ps for ``clk`` and 197.5 ps for ``ring_clk`` at
-SS, and 289.3 ps and 122.9 ps at FF (``build/flow/sajama_fsc/6_final.log`` of
-the release run). The difference, 14 ps at SS, is mostly the driver's own
-delay. Sign-off's extraction reads ``clk`` 13 ps later still, 464.1 ps at SS
-and 301.1 ps at FF (``runs/12_clock_recovery.rst``). The two clocks are
+stage read a mean of 405.5 ps for ``clk`` and 180.3 ps for ``ring_clk`` at
+SS, and 256.8 ps and 110.2 ps at FF (``build/flow/sajama_fsc/6_final.log``).
+The difference, 16 ps at SS, is mostly the driver's own delay. Sign-off's
+extraction reads ``clk`` 18 ps later still, 423.0 ps at SS and 271.5 ps at FF
+(``runs/14_hold_recovery.rst``). The two clocks are
 asynchronous, and every crossing inside the block is synchronized.
 
 ``clk`` is built as one register tree from the pin, with trunks on M6 and M7
-and LVT buffers from BUFx6f to BUFx16f, 11 to 12 stages deep. The SRAMs'
-clock pins hang on it about 30 ps ahead of the registers at SS. The eight
+and LVT buffers from BUFx6f to BUFx16f, 10 to 11 stages deep. The SRAMs'
+clock pins hang on it about 23 ps ahead of the registers at SS. The eight
 tiles' clock pins are fed in four columns, one on each side of the spine: a
 BUFx12f on the spine's centre line drives a column's two pins, fed from the
 register tree's net nearest the column through delay buffers that bring the
 tiles' registers (their pin's arrival plus the tile's own insertion of
-221.2 ps at SS and 134.7 ps at FF) to the top registers' mean. On sign-off's
-extraction the tiles' registers come 7.5 ps after that mean at SS and 2.9 ps
+219.9 ps at SS and 134.1 ps at FF) to the top registers' mean. On sign-off's
+extraction the tiles' registers come 8.1 ps after that mean at SS and 2.8 ps
 before it at FF. Inside the tile, ``clk`` runs through 92 ICGx8DC clock gates
-and LVT buffers, 6 to 7 stages deep, to 7,457 registers. ``ring_clk`` has a
-small tree of its own, 7 stages deep. The physical plan (Clocks) gives the
+and LVT buffers, 5 to 7 stages deep, to 7,457 registers. ``ring_clk`` has a
+small tree of its own, 6 to 7 stages deep. The physical plan (Clocks) gives the
 structure in full.
 
 Port budgets
@@ -446,8 +446,8 @@ at five points along its strap. In FN the pads mirror about x = 360.072 um, so
 the VSS pads stand a quarter pitch west of the VDD pads.
 
 The static IR drop of 3% is split between 0.5% inside each tile and 2.5% in
-the top's grid. The figures come from the release run of commit
-``636b34b``, release 1.1 (``runs/13_release_1_1.rst``):
+the top's grid. The figures come from the release run of release 1.2
+(``runs/15_release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -457,13 +457,13 @@ the top's grid. The figures come from the release run of commit
      - Measured
    * - tile
      - 0.5%
-     - 0.42% on VDD, 0.49% on VSS
+     - 0.39% on VDD, 0.39% on VSS
    * - top's grid
      - 2.5%
      - 2.33% on VDD, 1.31% on VSS
    * - both
      - 3%
-     - 2.75% on VDD, 1.80% on VSS
+     - 2.72% on VDD, 1.69% on VSS
 
 The drop of the top and of both together is an estimate, because each SRAM
 is taken to draw 3 mW (36 mW for the twelve). That figure is assumed in the

@@ -138,15 +138,15 @@ more than 40 ps to spare at placement, pays for it.
    * - Figure
      - Aim
      - Check
-     - Release 1.1
+     - Release 1.2 (1.1)
    * - Top registers' mean insertion, SS
      - at most 380 ps
      - clock census of the routed top
-     - 464.1 ps, missed
+     - 423.0 ps (464.1 ps), missed
    * - Tile registers' mean insertion, SS
      - below release 1.0's 230 ps
      - clock census of the routed tile
-     - 204.5 ps
+     - 206.4 ps (204.5 ps)
    * - Port registers against the mean
      - within 30 ps at every corner
      - sign-off ``clocks``
@@ -154,8 +154,9 @@ more than 40 ps to spare at placement, pays for it.
    * - Tile registers against top registers
      - within 15 ps of the mean
      - flow's clock report, flat timing
-     - mean +7.5 ps at SS (tiles -1.6 to +15.9 ps), mean -2.9 ps at FF
-       (tiles -3.8 to -2.4 ps), census
+     - mean +8.1 ps at SS, mean -2.8 ps at FF (1.1: +7.5 and -2.9 ps); met
+       by the mean, missed by single tiles at SS (1.2: -2.2 to +24.4 ps,
+       1.1: -1.6 to +15.9 ps), census
    * - Clock slew at registers, TT
      - at most 60 ps
      - sign-off ``clocks``
@@ -163,10 +164,12 @@ more than 40 ps to spare at placement, pays for it.
    * - Hold buffers at the top
      - at most 1,500
      - hold census
-     - 2,606, missed
+     - 1,869 (2,606), missed
 
-The release 1.1 figures come from its release run (``runs/12_clock_recovery.rst``
-gives the census, the attempts and the causes of the two misses).
+The release 1.2 figures come from the clock census of its layouts
+(``runs/14_hold_recovery.rst``), and those of 1.1 from its release run
+(``runs/12_clock_recovery.rst`` gives the attempts and the causes of the
+misses).
 
 Scan shift runs on the same trees at 5 ns (Scan chains and hold margins).
 

@@ -479,6 +479,21 @@ that part high in a tree of 423 ps lose the 5% derates, and 616 on scan
 shift, where a chain passes from leaf to leaf; the 14 ps margin that covers
 the flow's largest error sends 1,427 endpoints that met hold to repair.
 
+Pictures
+--------
+
+``make pictures tile-picture top-picture`` drew the placed and routed
+layouts of both levels of release 1.2 (``blend_tile_placed.png``,
+``blend_tile_routed.png``, ``sajama_fsc_placed.png``,
+``sajama_fsc_routed.png`` and ``sajama_fsc_small.png`` beside this record).
+The top shows the shorter tiles on the spine and the free rows along the
+north and south edges.
+
+.. image:: sajama_fsc_small.png
+
+.. image:: blend_tile_routed.png
+   :width: 50%
+
 Not checked or left open
 ------------------------
 

@@ -144,3 +144,21 @@ command's record check compares against.
      - none
      - 0
      - tile 67,045 and top 37,776 cells; SIGNOFF PASS at both levels
+   * - ``14_hold_recovery``
+     - both
+     - hold margins measured against sign-off, chains by leaf in the tile, tile outline at 62%; whole sign-off with ``--record``
+     - tile +7.1, top +36.9
+     - 0
+     - tile +12.8, top +9.5, flat +9.2
+     - none
+     - 0
+     - tile 2,206 and top 1,869 hold buffers (1.1: 6,108 and 2,606); tile 15,195 um2
+   * - ``15_release_1_2``
+     - both
+     - ``make release`` from clean beside the locked copies, whole sign-off under the release bars; release 1.2
+     - tile +7.1, top +36.9
+     - 0
+     - tile +12.8, top +9.5
+     - none
+     - 0
+     - tile 64,459 and top 37,281 cells; SIGNOFF PASS at both levels, ``lock`` passed

@@ -13,75 +13,78 @@ twelve 256 x 64 SRAMs.
 
 ## Targets and results
 
-The figures come from the release run of commit `636b34b`, release 1.1
-(`runs/13_release_1_1.rst`), unless a row names another run.
+The figures come from the release run of commit `754f40f`, release 1.2
+(`runs/15_release_1_2.rst`), unless a row names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +19.0 ps, top +32.0 ps | sign-off `slack` |
-| Hold at every corner | 8 ps uncertainty | tile +12.4 ps (FF), top +7.7 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | met at SS and FF | setup +20.2 / +177.3 ps, hold +24.1 / +7.7 ps (SS / FF) | `make check-flat` |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +7.1 ps, top +36.9 ps | sign-off `slack` |
+| Hold at every corner | 8 ps uncertainty | tile +12.8 ps (FF), top +9.5 ps (FF) | sign-off `slack` |
+| Flat timing across both levels | met at SS and FF | setup +6.3 / +192.2 ps, hold +28.2 / +9.2 ps (SS / FF) | `make check-flat` |
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
-| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 67,045 placed with the clock tree and repair | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,958 synthesized; 37,776 placed with the clock trees, repair and 2,606 hold buffers | sign-off `size` |
-| Tile outline | at most 15,630 um2 | 114.156 x 136.890 um, 15,627 um2 | sign-off `goals` |
+| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 64,459 placed with the clock tree, repair and 2,206 hold buffers | sign-off `size`, `placement` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,979 synthesized; 37,281 placed with the clock trees, repair and 1,869 hold buffers | sign-off `size` |
+| Tile outline | at most 15,630 um2 | 114.156 x 133.110 um, 15,195 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
-| Tile utilization | 62% routed | 62.36% | `make check-utilization` |
+| Tile utilization | 62% routed | 62.60% | `make check-utilization` |
 | Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
-| SLVT share | at most 32% of each level's cells | tile 22.0%, top 8.7% | `make check-slvt` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.49%, top 2.33%, 2.75% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
+| SLVT share | at most 32% of each level's cells | tile 19.0%, top 7.4% | `make check-slvt` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.39%, top 2.33%, 2.72% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
 
-### Clocks, release 1.0 and 1.1
+### Hold and power, release 1.1 and 1.2
 
-Release 1.1 rebuilt the clock trees of both levels (the physical plan,
-Clocks). Insertion is the mean clock arrival at a level's registers, on
-sign-off's parasitics, from the clock census of each release run
-(`runs/12_clock_recovery.rst`, where the ranges, the attempts and the causes
-of the misses are).
+Release 1.2 stitches the tile's scan chains by clock leaf, sets every hold
+margin from a measurement of what it has to cover, and derives the tile's
+outline again at 62% (the physical plan, Scan chains and hold margins).
+Hold buffers come from the census of each release's layouts, the rest from
+sign-off (`runs/14_hold_recovery.rst` has the whole table, the measurements
+and the attempts).
 
-| Figure | Release 1.0, `d6a44ad` | Release 1.1, `636b34b` | Aim of 1.1 |
+| Figure | Release 1.1, `636b34b` | Release 1.2, `754f40f` | Aim of 1.2 |
 |---|---|---|---|
-| Tile, register insertion at SS / FF | 230.3 / 136.0 ps | 204.5 / 123.2 ps | down: met |
-| Top, `clk` register insertion at SS / FF | 532.8 / 322.7 ps | 464.1 / 301.1 ps | at most 380 ps at SS: **missed** |
-| Top, tiles' registers against the top's at SS / FF | +3.4 / -1.9 ps | +7.5 / -2.9 ps | |
-| Top, SRAM clock pins against the registers at SS / FF | +8.8 / +6.6 ps | -30.1 / -13.1 ps | |
-| Tile, clock buffers and gates | 685, 92 ICGx1 | 453, 92 ICGx8DC | |
-| Top, clock buffers and gates (`clk`, `ring_clk`) | 1,523 and 52; 248 and 2 ICGx1 | 933 and 60; 248 and 2 ICGx5 | |
-| Top, hold buffers | 4,509 | 2,606 | at most 1,500: **missed** |
-| Tile, hold buffers | 6,163 | 6,108 | |
-| Tile, clock power | 4.208 mW | 4.294 mW | down: **missed** (+2%) |
-| Top, clock power (own trees) | 3.777 mW | 3.526 mW | down: met |
-| Tile, total power | 25.090 mW | 24.937 mW | |
-| Top, total power with tiles and SRAMs | 289.891 mW | 288.362 mW | down: met |
-| Cells placed, tile / top | 67,456 / 41,191 | 67,045 / 37,776 | down or equal: met |
-| SLVT share, tile / top | 28.7% / 6.4% | 22.0% / 8.7% | down or equal: met at the tile, **missed** at the top |
+| Tile, hold buffers on scan shift | 4,357 | 425 | at most 800: met |
+| Tile, hold buffers in all | 6,108 | 2,206 | at most 2,500: met |
+| Top, hold buffers | 2,606 | 1,869 | at most 1,500: **missed** |
+| Tile, hold at FF (sign-off) | +12.4 ps | +12.8 ps | at least +5 ps: met |
+| Top, hold at FF (sign-off) | +7.7 ps | +9.5 ps | at least +5 ps: met |
+| Flat, hold at FF | +7.7 ps | +9.2 ps | at least +5 ps: met |
+| Tile, clock and total power | 4.294 and 24.937 mW | 4.480 and 24.909 mW | total down: met |
+| Top, clock power (own trees) | 3.526 mW | 3.431 mW | |
+| Top, total power with tiles and SRAMs | 288.362 mW | 288.037 mW | down: met |
+| Cells placed, tile / top | 67,045 / 37,776 | 64,459 / 37,281 | down: met |
+| SLVT share, tile / top | 22.0% / 8.7% | 19.0% / 7.4% | not up: met |
+| Tile outline | 114.156 x 136.890 um | 114.156 x 133.110 um | 61% to 63% routed: 62.60% |
+| Top, `clk` register insertion at SS | 464.1 ps | 423.0 ps | |
 
-## Status and release 1.1
+## Status and release 1.2
 
-Both levels are **signed off**, and release 1.1 is commit `636b34b`. `make
+Both levels are **signed off**, and release 1.2 is commit `754f40f`. `make
 release` (the whole of `make signoff` under the release bars, where nothing
-may be open) was run on a clean checkout of that commit and passed all nine
-steps in 99 minutes (`runs/13_release_1_1.rst`):
+may be open) was run on a clean checkout of that commit, with the locked
+copies beside it, and passed all nine steps in 88 minutes
+(`runs/15_release_1_2.rst`):
 
 | Level | Verdict under `--release` |
 |---|---|
-| `blend_tile` | **SIGNOFF PASS** (27 checks passed) |
-| `sajama_fsc` | **SIGNOFF PASS** (29 checks passed) |
+| `blend_tile` | **SIGNOFF PASS** (28 checks passed, `lock` and `record` included) |
+| `sajama_fsc` | **SIGNOFF PASS** (30 checks passed, `lock` and `record` included) |
 
 Every own check of that run passed, as did the build and the checks of the
-hand-off views. The previous release, 1.0, is commit `d6a44ad`
-(`runs/11_release.rst`); it stays buildable from its own commit.
+hand-off views.
 
-Release 1.1 changes the layout and the views, not the RTL, the benches or the
-constraints. Against 1.0 it has the rebuilt clock trees of both levels, the
-tile's Liberty views padded and checked against the tile's routed netlist at
-SS, TT and FF, and the specification's rule for a splat that covers none of
-a tile's entries. The top's synthesis reads the tile's slow view, so its
-netlist moved with the new tile (27,958 cells against 27,965).
+The previous releases stay buildable from their own commits: 1.1 is
+`636b34b` (`runs/13_release_1_1.rst`) and 1.0 is `d6a44ad`
+(`runs/11_release.rst`).
+
+Release 1.2 changes the layout flow, the tile's outline and the views, not the
+RTL, the benches or the constraints. The tile's pins keep their places and
+order, and the top's outline, spine and channels do not move; the tile rows
+stand on the spine. The top's synthesis reads the tile's slow view, so its
+netlist moved with the new tile (27,979 cells against 27,958).
 
 The RTL was frozen at commit `658514d`. Since then it changed twice, each
 for a finding of `doc/design_review.rst`: the state assertions wait for their
@@ -97,6 +100,25 @@ integration notes (`doc/integration.rst`) tell a chip integrator how to use
 them. Its known limits are the open items below.
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- The tile's chains are stitched again by clock leaf once its tree stands,
+  with the top's procedure, which now follows inverter pairs on the shift
+  nets, walks to the nearest flop of the same leaf and keeps placement's
+  shift branches; the scan-shift checks and equivalence hold on the new
+  order. The tile's shift-path hold buffers fell from 4,357 to 425.
+- Every hold margin comes from measuring each stage's timing against
+  sign-off's on the final layout (`make tile-hold-margins top-hold-margins`,
+  `runs/14_hold_recovery.rst`): the tree and global-route stages repair setup
+  alone, and hold is repaired on extracted wires to 11.5 ps at the tile and
+  14 ps at the top. The measurement is seen to stop on a damaged input
+  (`make hold-margins-fault`, in CI).
+- The tile's outline is 114.156 x 133.110 um at 62.6% routed, with its pins
+  at their former places, and the tiles stand on the top's frozen spine.
+- The design review's K11 names release 1.0's 881 shift buffers, and the
+  chain and margin plan's review findings H1 to H8 are listed with their
+  covering runs.
 
 Closed in release 1.1:
 
@@ -142,21 +164,23 @@ Closed in release 1.0 and kept:
 
 Open items:
 
-- Aims of the clock rework that release 1.1 missed, each after three or
-  more attempts (`runs/12_clock_recovery.rst`):
-  - the top's mean register insertion at SS is 464.1 ps against at most 380:
-    the farthest sinks lie about 740 um of wire from the clock pin on the
-    west edge, and the tiles' registers sit behind their own 221 ps
-    (findings K1 and K2). Moving the clock pin would change the interface.
-  - the top has 2,606 hold buffers against at most 1,500. Two registers on
-    leaves that part high in the tree lose the 5% derates on the rest of
-    some 290 ps at FF, which the flow's 10 ps hold margin meets with
-    buffers; repairing hold only on extracted wires gave 610, but changes
-    the margins and was not taken.
-  - the top's SLVT share rose from 6.4% to 8.7%.
-  - the tile's clock power rose 2%, from 4.208 to 4.294 mW: the x8 gates'
-    own power grew more than the buffers' fell. ICGx5 gates cut it to
-    4.012 mW but took more cells than release 1.0.
+- Aims that release 1.2 missed (`runs/14_hold_recovery.rst`):
+  - the top has 1,869 hold buffers against at most 1,500 (from 2,606). The
+    14 ps margin that covers the flow's largest measured error sends 1,427
+    endpoints that met hold to repair. The count moves by a factor of two
+    with the tree that the builder gives, which changes with every change of
+    the tile's views; three attempts and two other trees gave 1,556 to 4,214.
+  - the re-measure on the 1.2 top found an error of 9.5 ps on extracted
+    wires, 0.5 ps over what its margin covers; the plan raises a margin once,
+    and the top's sign-off hold is +9.5 ps.
+- Aims of release 1.1 that stay missed (`runs/12_clock_recovery.rst`): the
+  top's mean register insertion at SS is 423.0 ps against at most 380, and
+  the tile's clock power is 4.480 mW, above release 1.0's 4.208 mW. Single
+  tiles' registers lie up to 24.4 ps after the top's mean at SS (the mean is
+  +8.1 ps), against the plan's 15 ps; the 30 ps sign-off limit holds.
+- The tile's setup at SS fell from +19.0 to +7.1 ps and the flat setup from
+  +20.2 to +6.3 ps, since the tree stage no longer pads hold and SLVT cells
+  go back to LVT down to 21%.
 - Tile mutant 97 (`tile_control`'s packer) survives and is not proved
   equivalent: `make mutant-proofs` ends on it with no answer (exit 2), a
   listed miss. The checker's last counterexample needed a reset shorter than
@@ -171,11 +195,7 @@ Open items:
   The sign-off DRC runs on sampled windows. The kit has one RC set, so the
   slow and fast SPEF are one extraction.
 - The top's Liberty is padded only at 20 ps slews. At 40 ps clock and 80 ps
-  data slews its setup of `scan_en` is still 3.44 ps early, within the
-  check's 1% on an arc of 2.5 ns.
-- The release run's `lock` check had nothing to compare in the release's
-  clean checkout (N/A at both levels); the locked files of `636b34b` equal
-  those of the working checkout, where `lock` passed at both levels.
+  data slews its arcs are within 1.08 ps of the netlist's.
 
 ## Building
 
@@ -186,7 +206,7 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, early sign-off on both placed levels, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, and the scan shift and four-state reset simulations |
+| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, early sign-off on both placed levels, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, and the scan shift and four-state reset simulations, and the hold measurement's fault case |
 | `make signoff` | rebuilds both levels from clean to GDS, builds and checks the hand-off views, runs the whole sign-off of the tile and then the top, and the project's own checks |
 | `make release` | `make signoff` under the release bars |
 | `make tile-final tile-views` | the tile to GDS, and its abstract and Liberty views at SS, TT and FF |
@@ -196,6 +216,7 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make check-routed-faults`, `make check-eco-faults`, `make sim-faults`, `make check-phys-faults`, `make check-views-faults`, `make check-power-sources-fault`, `make mutant-proofs-fault`, `make clock-census-fault` | each own check failing on its fault case in `tests/cases/` |
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
 | `make tile-clock-census`, `make top-clock-census`, `make tile-hold-census` | each level's clock insertion, tree, hold buffers and sign-off power from its final layout and sign-off (`runs/12_clock_recovery.rst`); the tile's hold buffers alone |
+| `make tile-hold-margins`, `make top-hold-margins`, `make flat-hold-endpoints` | each repair stage's timing of hold against sign-off's on the final layout, and the tile's endpoints alone and in the flat top (`runs/14_hold_recovery.rst`); `make hold-margins-fault` shows the measurement stopping on a damaged file |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
 `make ci`, called by `.ci/run` with an empty `HOME`, passed all 17 steps in
@@ -212,8 +233,8 @@ go side by side at 8 and 7 threads.
 | Equivalence (`tools/equiv.mk`) | the last netlist of each level equals its RTL, `scan_en` at 0, x strict at both levels | pass at both levels, and both fault cases found |
 | Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end | pass: tile chains of 1,864 and 1,865 flops, top 36 chains, 70,057 flops |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
-| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/13_release_1_1.rst`) |
-| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins; top 2,280 arcs at SS and at FF, largest difference 1.05 ps at 20 ps slews and 3.44 ps at 40/80 ps; tile 1,392 arcs at SS, TT and FF, at most 0.36 ps |
+| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/15_release_1_2.rst`) |
+| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins; top 2,280 arcs at SS and at FF, largest difference 1.13 ps at 20 ps slews and 1.08 ps at 40/80 ps; tile 1,392 arcs at SS, TT and FF, at most 0.38 ps |
 
 ## Layout of the repository
 
