@@ -95,5 +95,7 @@ simulations with theirs all passed.
 CI
 --
 
-``.ci/run``, with no environment but ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE``, was
-started on a clean clone of ``754f40f`` once the release run had ended.
+``.ci/run``, with no environment but ``PATH``, ``FLOW_HOME`` and
+``PYTHON_EXE``, ran on a clean clone of ``754f40f`` once the release run had
+ended and passed all 18 steps in 19.9 minutes, the hold measurement's fault
+case among them.

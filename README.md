@@ -219,11 +219,11 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make tile-hold-margins`, `make top-hold-margins`, `make flat-hold-endpoints` | each repair stage's timing of hold against sign-off's on the final layout, and the tile's endpoints alone and in the flat top (`runs/14_hold_recovery.rst`); `make hold-margins-fault` shows the measurement stopping on a damaged file |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
-`make ci`, called by `.ci/run` with an empty `HOME`, passed all 17 steps in
-21.8 minutes on a clean clone of the release 1.1 commit `636b34b`, run with
-no environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`, and in 21.0 minutes
-on one of the release 1.0 commit `d6a44ad`; the layout and the sign-off runs
-go side by side at 8 and 7 threads.
+`make ci`, called by `.ci/run` with an empty `HOME`, passed all 18 steps in
+19.9 minutes on a clean clone of the release 1.2 commit `754f40f`, run with
+no environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`; the layout and the
+sign-off runs go side by side at 8 and 7 threads. It passed all 17 steps it
+then had in 21.8 minutes on the release 1.1 commit `636b34b`.
 
 ## The project's own checks
 
