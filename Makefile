@@ -156,3 +156,4 @@ include flow/views.mk
 include tools/mutant_proofs.mk
 include flow/clock_census.mk
 include flow/hold_margins.mk
+include flow/sajama_fsc_eco/eco.mk

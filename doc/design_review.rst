@@ -11,7 +11,9 @@ reviewed the same way when it was rebuilt, given only the statement of work
 and the plan; its findings are K1 to K11, with estimates of the reviewer's
 own where the kit gives no figure. The plan of release 1.2 for the scan chains, the hold
 margins and the tile's outline was reviewed the same way; its findings are
-H1 to H8.
+H1 to H8. The plan of release 1.3's functional ECO (bit 63 of the pixel beat)
+was reviewed the same way, given only the statement of work, the change and
+the plan; its findings are E1 to E6.
 
 .. list-table::
    :header-rows: 1
@@ -438,4 +440,54 @@ project's checks and the mutant runs. Each is fixed as the table says.
      - minor
      - The text is corrected. The reorder runs right after the tree is
        built, before any repair of the stage.
+     - this plan
+   * - E1
+     - The patched design's bench fails at frame 0, block 0, line 15, beat 15:
+       the reference model still builds bit 63 as zero, and the bench
+       compares all 64 bits, so bench, gate simulation, coverage, mutants and
+       the power workload of the ECO's configuration fail.
+     - serious
+     - A model patch sets bit 63 on each block's last beat, and a bench patch
+       adds directed tests, both in ``eco/`` and applied to the copy with
+       the RTL patch. The locked model and bench stay as they are.
+     - ECO sign-off ``bench``, ``gatesim``, ``coverage``, ``mutants``;
+       ``bench +test=block_last`` on the patched copy
+   * - E2
+     - Neither the release run nor CI built the ECO or judged it, and the own
+       checks and views still read release 1.2's top, so flat timing, the
+       shift check at the new lengths and the new Liberty arc were not
+       measured.
+     - serious
+     - The release run builds the ECO, checks its start, signs it off and
+       runs every own check and the views on the ECO'd top. CI applies the
+       patches, runs the ECO's bench and the ECO stage on the routed top.
+     - ``make release``, ``make ci``, ``make eco-checks``
+   * - E3
+     - The top's ECO procedure frees resized cells for legalization, so a
+       start cell that repair resized could move, against the frozen
+       placement and the goal of no moved cell.
+     - moderate
+     - The ECO's repair stage holds every start cell (don't touch), so that
+       only the change's cells can be resized or moved.
+     - ``flow/sajama_fsc_eco/repair.tcl``; a repair forced with a 16 ps
+       margin (``runs/16_block_last_eco.rst``); ECO sign-off ``frozen``
+   * - E4
+     - The stitch took the successor of the nearest flop of the leaf without
+       checking that the successor is on the same leaf, while the hold of
+       the new hop rests on it.
+     - minor
+     - A candidate whose successor is on another leaf is passed over.
+     - the change stage's scan lines, the shift check of the ECO'd top
+   * - E5
+     - The plan counted 85 nets where the stage routes 86, and the allowance
+       for neighbouring nets was stated without a reason.
+     - minor
+     - The count comes from the stage (48 new nets, 38 frozen ones), and the
+       allowance is about one neighbour for each changed net.
+     - ECO sign-off ``frozen`` and ``goals``
+   * - E6
+     - "High on every 256th beat of a block" reads as a period inside a
+       block.
+     - minor
+     - The specification says the last (256th) beat of every block.
      - this plan

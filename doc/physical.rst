@@ -307,3 +307,204 @@ Vt
 Synthesis maps to LVT and SLVT. Placement keeps synthesis's choice of Vt for
 each cell, so that SLVT stays under its cap of 32% of each level's cells until
 the last timing repair.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 sets bit 63 of the pixel beat on the last beat of every block
+(the specification, Pixel stream). The change is made as a hardened block
+takes one: on release 1.2's routed top, with the tile untouched. The RTL,
+benches, model, constraints and layout scripts of release 1.2 stay as they
+are, so that make still builds release 1.2's databases from the same
+checkout, and the ECO starts from the top's final database that they give.
+
+Change
+~~~~~~
+
+The output queue of the reconstruction filter grows from 63 to 64 bits. At
+its input, bit 63 is ``pixel_line == 15 && pixel_index == 15``, taken from
+the interpolation stage's registers beside the flags, and the pixel port
+register takes the queue's bit 63 as it takes bits 62:0. The patch is
+``eco/10_block_last_rtl.patch``; ``make eco-source`` applies every patch in
+``eco/`` to a copy under ``build/eco/src`` and writes its design description,
+``build/eco/design.json``.
+
+Synthesis of the patched copy with the top's own script and views gives
+10 registers more and 17 cells more than release 1.2's netlist, but gate and
+net names differ across the whole netlist, since synthesis starts afresh.
+The ECO therefore takes only the cones of the new logic.
+
+Method
+~~~~~~
+
+``flow/sajama_fsc_eco/cones.tcl`` reads the patched netlist and finds, by
+query:
+
+* the new registers, as those of the patched register list that the frozen
+  one lacks (every frozen register must still be there);
+* the endpoints that the new registers feed, which must be new registers or
+  output ports (here ``pix_out_data[63]``); an existing register whose input
+  changed would stop the stage;
+* the fan-in cone of each such endpoint, back to registers, clock gates,
+  macros and input ports.
+
+``flow/sajama_fsc_eco/change.tcl`` then edits the routed top:
+
+1. The tie cell behind the port buffer of ``pix_out_data[63]`` is removed,
+   and the cone's output drives the buffer's input. The port, its buffer and
+   its pin do not change.
+2. Each new register is created as the scan flop of its synthesized drive
+   and Vt (``SDFHx1``), under its synthesized name, so that sign-off pairs it
+   with the RTL. Logic cells are copied under the prefix ``eco_``, and nets
+   that the cones create take the same prefix.
+3. A pin on a frozen net (a register's output) is connected to the nearest
+   net of that register's buffer tree, buffers and inverter pairs included,
+   since each carries the same value.
+4. Fill is removed, and each new cell starts among its neighbours (a
+   register among the flops of its clock gate) and is drawn to the cells it
+   shares nets with. Detailed placement then legalizes the new cells alone,
+   every start cell locked, and the stage stops if any start cell moved.
+5. Each register is hung on a leaf of its clock gate's tree and stitched
+   into that leaf's scan chain (below).
+6. The nets that gained or lost a pin lose their wires, and incremental
+   global routing and detailed routing route them again. The rows are
+   filled again.
+
+The repair stage (``flow/sajama_fsc_eco/repair.tcl``) then times the result
+on extracted wires and repairs what misses with the top's ECO procedure
+(``flow/common/eco.tcl``) and the top's measured hold margin of 14 ps. Every
+start cell is held (don't touch) during the repair, so that only the
+change's cells may be resized and no start cell is legalized again. The top's
+final stage writes the database, DEF, netlist and GDS into
+``build/flow/sajama_fsc_eco``.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Flops
+     - Logic cells
+   * - Bit 63 at the queue's input (two AND4, an AND2, eight inverters)
+     - 9, one in each queue slot
+     - 11
+   * - Read of bit 63 from the slot at the read pointer
+     -
+     - 23
+   * - Pixel port register and its synchronous reset
+     - 1
+     - 4
+   * - Output inverter ahead of the port buffer
+     -
+     - 1
+   * - Total
+     - 10
+     - 39
+
+The change thus adds 49 cells and removes one tie cell. It routes 86 nets
+again: the 48 nets that it creates, and 38 frozen nets that gain or lose a
+pin (the nine slots' and the output register's clock leaves, the shift nets
+where the new flops join their chains, the scan-enable nets, the outputs of
+the pixel line, pixel index, read pointer and reset trees, and the port
+buffer's input).
+
+Region
+~~~~~~
+
+Every new cell lies in the reconstruction filter's output corner, between
+the notch's north edge (about y = 155.5 um) and the row-buffer SRAMs, in the box
+from x = 625 to 670 um and y = 155 to 215 um that also holds the pixel port
+registers, the queue's slots and the interpolation registers that give line
+and index. In release 1.2's final layout the cells of that box fill 46% of
+its rows, so fill sites are free near every new cell.
+
+Clock
+~~~~~
+
+Each slot's flops sit on that slot's clock gate, and the port register on
+the output gate. The new flop hangs on the leaf net of its gate's tree whose
+nearest flop is closest, so it takes that leaf's arrival, within a few ps of
+its neighbours'. No clock buffer is added, and the tree keeps its shape.
+
+Scan
+~~~~
+
+Each new flop joins the chain of its leaf by the reorder's rule
+(Scan chains and hold margins): it goes after the nearest flop of the same
+leaf whose successor is a flop of the same leaf too, takes the shift branch
+that fed that successor, and feeds the successor directly. No chain changes its first or
+last flop or its ports. The ten flops fall into chain 34, which grows from
+3,326 to 3,336 flops; chains 32, 33 and 35 keep 3,325, 3,326 and 424. Each
+new hop joins two flops of one leaf, so it meets hold with the flop's own
+clock-to-output. The scan-shift check shifts through every chain of the
+ECO'd top at those lengths.
+
+Timing
+~~~~~~
+
+The new paths are short against the 740.7 ps period: line and index
+registers through three levels to the slot flops, the slots and read
+pointer through four levels to the port register, and the port register
+through one inverter and the port buffer to ``pix_out_data[63]``, under the
+same 330 ps output budget as bits 62:0. The port register is clocked by the
+output gate like the other 63 bits, so the port's skew check sees one more
+register of the same group. Hold of the new paths is repaired at FF and SS
+on extracted wires to 14 ps, the top's margin, and sign-off then needs
+setup positive at SS and hold at least +5 ps at FF, at the top and in flat
+timing.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration (``signoff/sajama_fsc_eco.toml``) takes the
+patched copy as its design, the resynthesized patched netlist as its
+synthesized netlist and the ECO's layout as its final one, and includes the
+top's locked limits. Its ``[frozen]`` table starts from release 1.2's final
+DEF and keeps the ports, the pin shapes, the pin order, the outline and
+placement: no start cell may move or go, except the tie cell that the change
+replaces. It does not keep the netlist, the clock tree, the base layers or
+the logic, which the change alters. Fill is not counted.
+
+Its goals bound the frozen figures by the plan's counts with an allowance
+for repair and for the router. Repair adds at most one net with each buffer.
+The router may rip up and rewire a neighbour where a changed net crosses it,
+so about one neighbour is allowed for each changed net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Allowance
+     - Goal
+   * - ``cells_moved``
+     - 0
+     - 0
+     - 0
+   * - ``cells_added``
+     - 49
+     - 20 repair buffers
+     - at most 69
+   * - ``cells_removed``
+     - 1
+     - 0
+     - at most 1
+   * - ``cells_resized``
+     - 0
+     - 20
+     - at most 20
+   * - ``nets_rerouted``
+     - 86
+     - 20 for repair, 89 neighbours
+     - at most 195
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's ``equiv`` proves the ECO'd netlist equal to the resynthesized
+patched netlist register by register, the new registers included, since
+they keep their synthesized names, and ``rtl`` compares it with the patched
+RTL. Scan is compared in functional mode, with ``scan_en`` held at 0, as at
+release 1.2.

@@ -618,10 +618,37 @@ Pixel stream
 ~~~~~~~~~~~~
 
 Each beat of ``pix_out_data`` holds the left pixel in [29:0] and the right one
-in [59:30], each with red in the low ten bits, then green, then blue. Bit 60
-marks the first beat of a frame, bit 61 the first beat of a block, bit 62 the
-last beat of a frame, and bit 63 is zero. While ``pix_out_ready`` is high and
-the bins of the block are resolved, a beat leaves every cycle.
+in [59:30], each with red in the low ten bits, then green, then blue. The top
+four bits mark the beat's place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - High on
+   * - 60
+     - the first beat of a frame
+   * - 61
+     - the first beat of a block (line 0, beat 0)
+   * - 62
+     - the last beat of a frame
+   * - 63
+     - the last beat of a block (line 15, beat 15)
+
+A block is 16 lines of 16 beats at every rate, culled blocks included, so
+bit 63 is high on the last (256th) beat of every block and low on every other
+beat.
+It lets the display-link controller close a block's lines on its last beat
+instead of waiting for the next block's first beat. The last beat of a frame
+carries bits 62 and 63. The flags follow the core reset as the pixels do: no
+beat of an open frame leaves after ``rst_n``, and the first beat after it
+carries bits 60 and 61. Release 1.2 ties bit 63 low. Release 1.3 sets it,
+by a functional ECO of the routed top (physical plan, Functional ECO of
+release 1.3); nothing else at the ports or in the timing changes.
+
+While ``pix_out_ready`` is high and the bins of the block are resolved, a
+beat leaves every cycle. While it is low, the beat on the port, its flags
+included, stays as it is.
 
 Pixels leave in block order, not in raster order: a block row of a 2048-pixel
 screen at full rate holds 1,024 bins, and the tile buffer only 128. The
