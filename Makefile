@@ -157,3 +157,4 @@ include tools/mutant_proofs.mk
 include flow/clock_census.mk
 include flow/hold_margins.mk
 include flow/sajama_fsc_eco/eco.mk
+include flow/sajama_fsc_eco/checks.mk

@@ -15,6 +15,7 @@ PHYS_TOP_DB ?= $(TOP_FLOW)/6_final.odb
 PHYS_TOP_PLACED ?= $(TOP_FLOW)/3_place.odb
 PHYS_BUMPS ?= $(TOP_FLOW)/bump_sources.toml
 PHYS_FLAT_SDC ?= constraints/sajama_fsc.func.sdc
+PHYS_TOP_CONFIG ?= signoff/sajama_fsc.toml
 
 # Check commands
 # Flat timing takes a corner, an SDC and an output folder; the top's clock check takes the file
@@ -31,7 +32,7 @@ phys_clocks_top = CHECK_DATABASE=$(PHYS_TOP_DB) CHECK_LEVEL=sajama_fsc CHECK_SDC
 	CHECK_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/blend_tile_slow.lib" CHECK_FIGURES=$(1) CHECK_TILE_MASTER=blend_tile \
 	CHECK_TILE_FIGURES=$(2) $(PHYS_PNR) checks/physical/clock_tree.tcl
 phys_ir = python3 checks/physical/ir_split.py --tile-report $(1) --top-report $(PHYS_TOP_RUN)/report.json \
-	--top-config signoff/sajama_fsc.toml --bumps $(2)
+	--top-config $(PHYS_TOP_CONFIG) --bumps $(2)
 
 .PHONY: check-phys check-flat check-flat-slow check-flat-fast check-slvt check-slvt-tile check-slvt-top \
 	check-utilization check-channels check-clocks check-clocks-tile check-clocks-top check-ir check-phys-faults \

@@ -244,7 +244,7 @@ proc clock_root {iterm} {
 proc buffered_nets {net} {
     set reached [list $net]
     set frontier [list $net]
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set next_frontier {}
         foreach probe $frontier {
             foreach iterm [$probe getITerms] {
@@ -266,10 +266,12 @@ proc buffered_nets {net} {
 }
 
 # Follow a net to the scan input it feeds, through buffers and inverters
-# Timing repair may hang the scan input behind a functional inverter and a second one.
+# Timing repair may hang the scan input behind a functional inverter and a second one. On a
+# routed layout, hold and slew repair put up to eight buffers on one shift hop, so the walks
+# go sixteen levels deep.
 proc next_scan_input {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set next_frontier {}
         foreach probe $frontier {
             foreach iterm [$probe getITerms] {

@@ -5,8 +5,13 @@ VIEWS_THREADS := 4
 VIEWS_PNR = $(subst -threads $(THREADS),-threads $(VIEWS_THREADS),$(PNR))
 VIEW_MODES := func scan_shift
 TOP_VIEW_CORNERS := slow fast
-TOP_VIEW_SDC := $(TOP_FLOW)/sajama_fsc.views.sdc
-VIEW_ARCS := $(TOP_FLOW)/view_arcs
+
+# Top's source folder
+# Release 1.3 hands off the ECO'd top. Its timing views and arcs are written beside its own
+# database, so that release 1.2's folder stays as its flow left it.
+TOP_VIEW_FLOW ?= build/flow/sajama_fsc_eco
+TOP_VIEW_SDC := $(TOP_VIEW_FLOW)/sajama_fsc.views.sdc
+VIEW_ARCS := $(TOP_VIEW_FLOW)/view_arcs
 VIEW_PAD_POINT := 20/20
 lib_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
@@ -47,7 +52,7 @@ $(VIEWS)/blend_tile.gds: $(TILE_FLOW)/6_final.gds | $(VIEWS)/.folder
 	cp $< $@
 	@$(call view_stamp,$@)
 
-$(VIEWS)/sajama_fsc.gds: $(TOP_FLOW)/6_final.gds | $(VIEWS)/.folder
+$(VIEWS)/sajama_fsc.gds: $(TOP_VIEW_FLOW)/6_final.gds | $(VIEWS)/.folder
 	cp $< $@
 	@$(call view_stamp,$@)
 
@@ -69,7 +74,7 @@ $(VIEWS)/blend_tile_slow.spef: $(TILE_FLOW)/6_final.odb flow/common/handoff.tcl 
 	@touch -r $@ $(VIEWS)/blend_tile.v $(VIEWS)/blend_tile.pg.v
 	@$(call view_stamp,$(VIEWS)/blend_tile.v) && $(call view_stamp,$(VIEWS)/blend_tile.pg.v) && $(call view_stamp,$@)
 
-$(VIEWS)/sajama_fsc_slow.spef: $(TOP_FLOW)/6_final.odb flow/common/handoff.tcl $(TOP_SCRIPTS) | $(VIEWS)/.folder
+$(VIEWS)/sajama_fsc_slow.spef: $(TOP_VIEW_FLOW)/6_final.odb flow/common/handoff.tcl $(TOP_SCRIPTS) | $(VIEWS)/.folder
 	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_DIR=$(VIEWS) \
 		VIEW_SPEF=$@ $(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_handoff.log flow/common/handoff.tcl
 	@test -s $@ && test -s $(VIEWS)/sajama_fsc.v && test -s $(VIEWS)/sajama_fsc.pg.v
@@ -87,7 +92,7 @@ $(VIEWS)/%_fast.spef: $(VIEWS)/%_slow.spef
 	@$(call view_stamp,$@)
 
 # Write the top's abstract
-$(VIEWS)/sajama_fsc.lef: $(TOP_FLOW)/6_final.odb flow/sajama_fsc/abstract.tcl $(TOP_SCRIPTS) | $(VIEWS)/.folder
+$(VIEWS)/sajama_fsc.lef: $(TOP_VIEW_FLOW)/6_final.odb flow/sajama_fsc/abstract.tcl $(TOP_SCRIPTS) | $(VIEWS)/.folder
 	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_LEF=$@ \
 		$(VIEWS_PNR) -log $(VIEWS)/sajama_fsc_lef.log flow/sajama_fsc/abstract.tcl
 	@test -s $@
@@ -134,11 +139,11 @@ endif
 # the same corner. The SDC loses its driving cells, which the model would otherwise add to every
 # arc.
 $(TOP_VIEW_SDC): $(TOP_SDC)
-	@mkdir -p $(TOP_FLOW)
+	@mkdir -p $(TOP_VIEW_FLOW)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/sajama_fsc_%.raw.lib): $(VIEW_ARCS)/sajama_fsc_%.raw.lib: $(TOP_FLOW)/6_final.odb \
+$(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/sajama_fsc_%.raw.lib): $(VIEW_ARCS)/sajama_fsc_%.raw.lib: $(TOP_VIEW_FLOW)/6_final.odb \
 		$(VIEWS)/sajama_fsc_%.spef $(TOP_VIEW_SDC) $(TILE_VIEWS)/blend_tile_%.lib flow/sajama_fsc/timing_view.tcl $(TOP_SCRIPTS)
 	@mkdir -p $(VIEW_ARCS)
 	DESIGN_NAME=sajama_fsc FLOW_SETTINGS=flow/sajama_fsc/settings.tcl VIEW_DATABASE=$< VIEW_LIB=$@ \

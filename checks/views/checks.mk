@@ -7,7 +7,7 @@ VIEWS_CHECK_FAULTS := $(VIEWS_CHECK)/faults
 # The LEF check takes the LEF, the routed database and a work folder; the Liberty check the level,
 # a corner, the view, the routed netlist and SPEF, a work folder, the point at which the view was
 # padded and the macros' views. Every corner of the tile takes its one SPEF.
-views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_FLOW)/6_final.odb $(2)
+views_lef = PNR="$(VIEWS_PNR)" python3 checks/views/check_lef.py $(1) $(TOP_VIEW_FLOW)/6_final.odb $(2)
 views_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py sajama_fsc $(call lib_corner,$(1)) $(2) \
 	$(VIEWS)/sajama_fsc.v $(VIEWS)/sajama_fsc_$(1).spef $(3) --pad-point $(VIEW_PAD_POINT) \
 	--macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --macro-lef $(TILE_LEF) \

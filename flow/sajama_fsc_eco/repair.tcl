@@ -38,7 +38,14 @@ set eco_hold_margin $routed_hold_margin
 source flow/common/eco.tcl
 
 # Free the start cells again
-foreach inst [[ord::get_db_block] getInsts] {
-    $inst setDoNotTouch 0
+# With nothing to repair, the procedure has copied its input, fill and all, to its output while
+# the fill was out of the design in memory, so that copy stands. Otherwise the database is
+# written again without the holds.
+if {[llength $added] + [llength $resized] + [llength $removed] + [llength $moved] + [dict size $touched] == 0} {
+    puts "eco repair: nothing repaired, $eco_output is the change's database"
+} else {
+    foreach inst [[ord::get_db_block] getInsts] {
+        $inst setDoNotTouch 0
+    }
+    write_db $eco_output
 }
-write_db $eco_output
