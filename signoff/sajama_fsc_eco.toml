@@ -96,3 +96,9 @@ max = 20
 [[goal]]
 figure = "nets_rerouted"
 max = 195
+
+# Planted mutant of the new logic
+# The draw of 50 mutants puts none in the block-last term, so one is planted: block_last on line 14.
+[[fault]]
+patch = "tests/cases/block_last_mutant.patch"
+fails = "bench"
