@@ -73,6 +73,13 @@ equiv-fault: $(EQUIV_TILE_NETLIST) $(TILE_JSON) $(TILE_FILES) $(EQUIV_FAULT_RULE
 # on both sides rather than removed, and those 32 bits are compared.
 EQUIV_TOP = $(EQUIV_ROOT)/sajama_fsc
 EQUIV_TOP_NETLIST ?= $(TOP_FLOW)/6_final.v
+
+# Design of the proof
+# The ECO's proof takes the patched copy and its synthesis's stages. These are inputs only, so
+# that the proof never remakes the top's layout from another design.
+EQUIV_TOP_JSON ?= $(TOP_JSON)
+EQUIV_TOP_FILES = $(call design_files,$(EQUIV_TOP_JSON))
+EQUIV_TOP_STAGES ?= $(TOP_SYNTH)/stages
 EQUIV_TOP_BUDGET := 1200
 
 # Write the placed top's netlist
@@ -88,14 +95,14 @@ define equiv_top_prepare
 	@mkdir -p $(1)/in
 	$(GATESYN) ref --top sajama_fsc --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 		--lib $(SRAM_LIB) --blackbox blend_tile --threads $(EQUIV_THREADS) \
-		-o $(1)/in/reference.v --findings $(1)/in/reference.findings $(TOP_FILES)
-	$(EQUIV_PREPARE) --top sajama_fsc --netlist $(2) --stages $(TOP_SYNTH)/stages \
+		-o $(1)/in/reference.v --findings $(1)/in/reference.findings $(EQUIV_TOP_FILES)
+	$(EQUIV_PREPARE) --top sajama_fsc --netlist $(2) --stages $(EQUIV_TOP_STAGES) \
 		--template tools/equiv/sajama_fsc.yaml --folder $(1) --narrow-output scan_out=31:0 \
 		--budget $(EQUIV_TOP_BUDGET) --threads $(EQUIV_THREADS) \
 		$(EQUIV_CELL_LIBS:%=--library %) --library $(SRAM_LIB)
 endef
 
-equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES)
+equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_JSON) $(EQUIV_TOP_FILES)
 	$(call equiv_top_prepare,$(EQUIV_TOP),$(EQUIV_TOP_NETLIST))
 	$(call equiv_run,$(EQUIV_TOP),sajama_fsc)
 
@@ -106,7 +113,7 @@ equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES)
 EQUIV_TOP_FAULT_RULE := tests/cases/equiv_top_scan_fault.sed
 EQUIV_TOP_FAULT = $(EQUIV_ROOT)/sajama_fsc_fault
 
-equiv-top-fault: $(EQUIV_TOP_NETLIST) $(TOP_JSON) $(TOP_FILES) $(EQUIV_TOP_FAULT_RULE)
+equiv-top-fault: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_JSON) $(EQUIV_TOP_FILES) $(EQUIV_TOP_FAULT_RULE)
 	@mkdir -p $(EQUIV_TOP_FAULT)
 	sed -E -f $(EQUIV_TOP_FAULT_RULE) $(EQUIV_TOP_NETLIST) > $(EQUIV_TOP_FAULT)/faulty.v
 	@diff $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_FAULT)/faulty.v; test $$? -eq 1 || \
