@@ -82,10 +82,11 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_4_eco.odb flow/sajama_fsc/final.tcl $(TOP
 
 # Prove the ECO'd netlist equal to the patched RTL
 # The top's own proof runs on the patched copy, with the patched synthesis's stages for the
-# register names, in a folder of its own.
+# register names, in a folder of its own. Only the proof's inputs are overridden: the top's own
+# design and synthesis stay, or the recursive make would rebuild the frozen top from the patch.
 .PHONY: eco-equiv
 eco-equiv: $(ECO_FLOW)/6_final.gds $(ECO_JSON)
-	$(MAKE) --no-print-directory equiv-top TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH) \
+	$(MAKE) --no-print-directory equiv-top EQUIV_TOP_JSON=$(ECO_JSON) EQUIV_TOP_STAGES=$(ECO_SYNTH)/stages \
 		EQUIV_TOP_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_ROOT=$(shell realpath -m build)/equiv_eco
 
 # Check the ECO's start
