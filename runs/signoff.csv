@@ -29,3 +29,18 @@ sajama_fsc,setup_slack_ns,0.036867
 sajama_fsc,synth_cells,27979
 sajama_fsc,timed_endpoints,46112
 sajama_fsc,wire_length_um,546451
+sajama_fsc_eco,bench_full_bin_splat_cycles,8
+sajama_fsc_eco,bench_pixels_per_cycle,2
+sajama_fsc_eco,cell_area_um2,6567.77
+sajama_fsc_eco,core_area_um2,219558
+sajama_fsc_eco,die_area_um2,223994
+sajama_fsc_eco,excepted_endpoints,1156
+sajama_fsc_eco,exceptions,16
+sajama_fsc_eco,hold_slack_ns,0.009476
+sajama_fsc_eco,max_delays_ns,0.7407
+sajama_fsc_eco,period_ns,0.7407
+sajama_fsc_eco,power_mw,288.047
+sajama_fsc_eco,setup_slack_ns,0.036926
+sajama_fsc_eco,synth_cells,27976
+sajama_fsc_eco,timed_endpoints,46154
+sajama_fsc_eco,wire_length_um,546904
