@@ -12,6 +12,27 @@ Unless a row says otherwise, the figures come from the views and checks that
 the release run of release 1.2 built
 (``runs/15_release_1_2.rst``).
 
+Release 1.3
+-----------
+
+Release 1.3 gives bit 63 of ``pix_out_data`` a meaning: it is high on the last
+beat of every block (the specification, Pixel stream). Your
+display-link controller can close a block's 16 lines on that beat. The change
+is a functional ECO on release 1.2's routed top, so the block's outline, pins,
+pin order, ports and abstract are those of release 1.2, and the tile is the
+same. What changes for you:
+
+* ``pix_out_data[63]`` is driven by a register clocked like bits 62:0, under
+  the same 330 ps output budget, and the Liberty views of the top gain its
+  clock-to-output arc;
+* the GDS, the netlists and the SPEF are those of the ECO'd top, with 49 cells
+  more and one tie cell less;
+* scan chain 34 is 10 flops longer (3,336 flops), which adds 10 shift cycles
+  to a test of that chain.
+
+``make views`` builds the views of the ECO'd top. Release 1.2's views can be
+built from release 1.2's commit.
+
 Views
 -----
 
