@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record here. The placed pictures are made by
-``make pictures``, and the routed ones by ``make tile-picture`` and ``make top-picture``.
-``signoff.csv`` holds the figures of the last recorded sign-off run, which the sign-off
-command's record check compares against.
+``make pictures``, the routed ones by ``make tile-picture`` and ``make top-picture``, and
+those of the ECO'd top by ``make eco-pictures``. ``signoff.csv`` holds the figures of the
+last recorded sign-off run of each configuration, which the sign-off command's record check
+compares against.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,12 @@ command's record check compares against.
      - none
      - 0
      - tile 64,459 and top 37,281 cells; SIGNOFF PASS at both levels, ``lock`` passed
+   * - ``16_block_last_eco``
+     - top
+     - functional ECO on release 1.2's routed top (bit 63 marks a block's last beat); whole sign-off of the ECO with ``--record``
+     - +36.9
+     - 0
+     - +9.5, flat +9.2
+     - none
+     - 0
+     - 49 cells added, 1 removed, 0 moved, 96 nets rerouted; 37,329 cells

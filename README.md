@@ -11,29 +11,52 @@ twelve 256 x 64 SRAMs.
 
 ![Routed top](runs/sajama_fsc_small.png)
 
+Release 1.3 gives bit 63 of the pixel beat a meaning: it marks the last beat
+of every block. The change is a functional ECO on release 1.2's routed top
+(`runs/16_block_last_eco.rst`), and the hand-off top is the ECO'd one.
+
 ## Targets and results
 
-The figures come from the release run of commit `754f40f`, release 1.2
-(`runs/15_release_1_2.rst`), unless a row names another run.
+The figures come from the release run of commit `9e66eae`, release 1.3
+(`runs/17_release_1_3.rst`), unless a row names another run. The tile's are
+release 1.2's, since the tile did not change.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +7.1 ps, top +36.9 ps | sign-off `slack` |
 | Hold at every corner | 8 ps uncertainty | tile +12.8 ps (FF), top +9.5 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | met at SS and FF | setup +6.3 / +192.2 ps, hold +28.2 / +9.2 ps (SS / FF) | `make check-flat` |
+| Flat timing across both levels | met at SS and FF | setup +6.3 / +192.5 ps, hold +28.2 / +9.2 ps (SS / FF) | `make eco-checks` |
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
 | Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 64,459 placed with the clock tree, repair and 2,206 hold buffers | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,979 synthesized; 37,281 placed with the clock trees, repair and 1,869 hold buffers | sign-off `size` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,976 synthesized from the patched RTL; 37,329 placed with the clock trees, repair and 1,869 hold buffers | sign-off `size` |
 | Tile outline | at most 15,630 um2 | 114.156 x 133.110 um, 15,195 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
 | Tile utilization | 62% routed | 62.60% | `make check-utilization` |
-| Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
-| SLVT share | at most 32% of each level's cells | tile 19.0%, top 7.4% | `make check-slvt` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.39%, top 2.33%, 2.72% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
+| Channels between tiles | at most 12 um | 6.372 um | `make eco-checks` |
+| SLVT share | at most 32% of each level's cells | tile 19.0%, top 7.4% | `make check-slvt-tile eco-checks` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.39%, top 2.33%, 2.72% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make eco-checks` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
+
+### The block-last ECO, release 1.3
+
+The ECO's own targets are goals on sign-off's frozen figures, set from the
+plan's count of the change (the physical plan, Functional ECO of release
+1.3). Figures from the release run of `9e66eae` (`runs/17_release_1_3.rst`).
+
+| Figure | Release 1.2, `754f40f` | Release 1.3, `9e66eae` | Aim |
+|---|---|---|---|
+| Cells added, removed, resized, moved | | 49, 1, 0, 0 | at most 69, 1, 20, 0: met |
+| Nets rerouted | | 96 | at most 195: met |
+| Top, setup at SS / hold at FF (sign-off) | +36.9 / +9.5 ps | +36.9 / +9.5 ps | positive / at least +5 ps: met |
+| Flat, setup at SS / hold at FF | +6.3 / +9.2 ps | +6.3 / +9.2 ps | positive / at least +5 ps: met |
+| `pix_out_data[63]` setup at SS, 330 ps budget | tied low | +213.9 ps | positive: met |
+| Top, hold buffers | 1,869 | 1,869 | only the ECO's own: met |
+| Top, SLVT share | 7.39% of 37,281 | 7.39% of 37,329 | only the ECO's own: met |
+| Top, total power with tiles and SRAMs | 288.037 mW | 288.047 mW | only the ECO's own: met |
+| Scan chain 34 | 3,326 flops | 3,336 flops | |
 
 ### Hold and power, release 1.1 and 1.2
 
@@ -60,31 +83,34 @@ and the attempts).
 | Tile outline | 114.156 x 136.890 um | 114.156 x 133.110 um | 61% to 63% routed: 62.60% |
 | Top, `clk` register insertion at SS | 464.1 ps | 423.0 ps | |
 
-## Status and release 1.2
+## Status and release 1.3
 
-Both levels are **signed off**, and release 1.2 is commit `754f40f`. `make
+Both levels are **signed off**, and release 1.3 is commit `9e66eae`. `make
 release` (the whole of `make signoff` under the release bars, where nothing
 may be open) was run on a clean checkout of that commit, with the locked
-copies beside it, and passed all nine steps in 88 minutes
-(`runs/15_release_1_2.rst`):
+copies beside it, and passed all eleven steps in 109 minutes
+(`runs/17_release_1_3.rst`). It rebuilt both levels, checked that the top's
+and the tile's final DEFs are release 1.2's byte for byte, applied the ECO,
+and signed off the tile and the ECO'd top:
 
 | Level | Verdict under `--release` |
 |---|---|
 | `blend_tile` | **SIGNOFF PASS** (28 checks passed, `lock` and `record` included) |
-| `sajama_fsc` | **SIGNOFF PASS** (30 checks passed, `lock` and `record` included) |
+| `sajama_fsc_eco`, the ECO'd top | **SIGNOFF PASS** (32 checks passed, `lock`, `frozen`, `equiv`, `faults` and `record` included) |
 
-Every own check of that run passed, as did the build and the checks of the
-hand-off views.
+Release 1.2's top is not signed off again in that run: its rebuilt DEF is
+checked equal to the one that release 1.2's run signed off. Every own check
+of the run passed, on the tile and on the ECO'd top, as did the build and the
+checks of the hand-off views.
 
-The previous releases stay buildable from their own commits: 1.1 is
-`636b34b` (`runs/13_release_1_1.rst`) and 1.0 is `d6a44ad`
-(`runs/11_release.rst`).
-
-Release 1.2 changes the layout flow, the tile's outline and the views, not the
-RTL, the benches or the constraints. The tile's pins keep their places and
-order, and the top's outline, spine and channels do not move; the tile rows
-stand on the spine. The top's synthesis reads the tile's slow view, so its
-netlist moved with the new tile (27,979 cells against 27,958).
+The previous releases stay buildable from their own commits: 1.2 is
+`754f40f` (`runs/15_release_1_2.rst`), 1.1 is `636b34b`
+(`runs/13_release_1_1.rst`) and 1.0 is `d6a44ad` (`runs/11_release.rst`).
+This checkout still builds release 1.2's databases: its RTL, benches, model,
+constraints and layout scripts are release 1.2's, and the change lives in
+`eco/` as patches that make applies to a copy under `build/eco/`, in the ECO
+stages of `flow/sajama_fsc_eco/`, and in its own sign-off configuration,
+`signoff/sajama_fsc_eco.toml`, which includes the top's locked limits.
 
 The RTL was frozen at commit `658514d`. Since then it changed twice, each
 for a finding of `doc/design_review.rst`: the state assertions wait for their
@@ -93,13 +119,27 @@ FIFO reads no slot past its end (C2).
 
 A release contains the RTL, the testbenches and the reference model, the
 constraints of both modes, the layout flow of both levels with its ECO stage,
-and the hand-off views that `make views` builds into `build/views/`: GDS,
+the block-last ECO with its patches, and the hand-off views that `make views`
+builds into `build/views/` (the tile's and the ECO'd top's): GDS,
 LEF, netlists with and without supply pins, SPEF, SDC, and Liberty of the
 tile at SS, TT and FF and of the top at SS and FF, with a manifest. The
 integration notes (`doc/integration.rst`) tell a chip integrator how to use
 them. Its known limits are the open items below.
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- Bit 63 of the pixel beat marks the last beat of every block (the
+  specification, Pixel stream), by a functional ECO on release 1.2's routed
+  top: 10 flops and 39 logic cells copied by query from the resynthesized
+  patched netlist, one tie cell removed, no start cell moved, the new flops
+  on their clock leaves and in chain 34 by the reorder's rule, and no repair
+  needed. The patched benches check bit 63 of every beat and a directed
+  `+test=block_last`; a planted mutant of the new logic is a fault case.
+- The ECO's plan was reviewed given only the statement of work, the change
+  and the plan; its findings E1 to E6 are in `doc/design_review.rst` with
+  their covering runs.
 
 Closed in release 1.2:
 
@@ -164,6 +204,13 @@ Closed in release 1.0 and kept:
 
 Open items:
 
+- Release 1.2's top sits at exactly 14.0 ps of hold at FF by the flow's
+  extraction, the ECO's repair margin, so a drift below it would start a
+  repair of the whole top (a margin of 16 ps added 7,843 buffers on a copy,
+  `runs/16_block_last_eco.rst`). The frozen goals would fail such a run.
+- No mutant of sign-off's draw falls in the block-last logic; the planted one
+  stands in. The top bench has 12 runs, sign-off's most.
+
 - Aims that release 1.2 missed (`runs/14_hold_recovery.rst`):
   - the top has 1,869 hold buffers against at most 1,500 (from 2,606). The
     14 ps margin that covers the flow's largest measured error sends 1,427
@@ -206,12 +253,14 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, early sign-off on both placed levels, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, and the scan shift and four-state reset simulations, and the hold measurement's fault case |
-| `make signoff` | rebuilds both levels from clean to GDS, builds and checks the hand-off views, runs the whole sign-off of the tile and then the top, and the project's own checks |
+| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, the block-last ECO's bench and its stage on the routed top with the ECO'd top's routed check, proof and scan shift, early sign-off on both placed levels, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, and the scan shift and four-state reset simulations, and the hold measurement's fault case |
+| `make signoff` | rebuilds both levels from clean to GDS, checks the ECO's start, applies the ECO, builds and checks the hand-off views, runs the whole sign-off of the tile and then of the ECO'd top, and the project's own checks |
 | `make release` | `make signoff` under the release bars |
 | `make tile-final tile-views` | the tile to GDS, and its abstract and Liberty views at SS, TT and FF |
 | `make top-final` | the top to GDS on the tile's views |
-| `make views` | every hand-off view of both levels into `build/views/`, with `manifest.txt` |
+| `make views` | every hand-off view of the tile and the ECO'd top into `build/views/`, with `manifest.txt` |
+| `make eco-source`, `make eco-final` | the patched copy of the design under `build/eco/`; the ECO on release 1.2's routed top, to GDS in `build/flow/sajama_fsc_eco/` |
+| `make eco-start-check`, `make eco-equiv`, `make eco-checks`, `make eco-pictures` | the ECO's start against release 1.2's DEF sums; the ECO'd netlist proved equal to the patched RTL; every own check on the ECO'd top; its pictures in `runs/` |
 | `make check-routed`, `make equiv`, `make sim-checks`, `make check-phys`, `make check-views` | the project's own checks (below) |
 | `make check-routed-faults`, `make check-eco-faults`, `make sim-faults`, `make check-phys-faults`, `make check-views-faults`, `make check-power-sources-fault`, `make mutant-proofs-fault`, `make clock-census-fault` | each own check failing on its fault case in `tests/cases/` |
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
@@ -219,11 +268,15 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make tile-hold-margins`, `make top-hold-margins`, `make flat-hold-endpoints` | each repair stage's timing of hold against sign-off's on the final layout, and the tile's endpoints alone and in the flat top (`runs/14_hold_recovery.rst`); `make hold-margins-fault` shows the measurement stopping on a damaged file |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
-`make ci`, called by `.ci/run` with an empty `HOME`, passed all 18 steps in
-19.9 minutes on a clean clone of the release 1.2 commit `754f40f`, run with
-no environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`; the layout and the
-sign-off runs go side by side at 8 and 7 threads. It passed all 17 steps it
-then had in 21.8 minutes on the release 1.1 commit `636b34b`.
+`make ci`, called by `.ci/run` with an empty `HOME`, passed all 25 steps in
+26.2 minutes on a clean clone of the release 1.3 commit `9e66eae`, run with no
+environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`, while the release run
+shared the machine; the layout and the sign-off runs go side by side at 8 and
+7 threads. The steps added for the ECO are the patched copy, the ECO's bench
+(`signoff run signoff/sajama_fsc_eco.toml --only lock,design,bench`), the
+ECO's start check, the ECO stage on the routed top, and the routed check,
+proof and scan shift of the ECO'd top. It passed all 18 steps it then had in
+19.9 minutes on the release 1.2 commit `754f40f`.
 
 ## The project's own checks
 
@@ -231,10 +284,11 @@ then had in 21.8 minutes on the release 1.1 commit `636b34b`.
 |---|---|---|
 | Routed-layout gate (`checks/routed.tcl`) | constraints that match nothing, unconstrained endpoints, legal cells and macros, connected supplies, routed nets, router DRC, and slack at SS and FF unless `signoff/pending` lists it | pass at both levels and modes |
 | Equivalence (`tools/equiv.mk`) | the last netlist of each level equals its RTL, `scan_en` at 0, x strict at both levels | pass at both levels, and both fault cases found |
-| Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end | pass: tile chains of 1,864 and 1,865 flops, top 36 chains, 70,057 flops |
+| Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end | pass: tile chains of 1,864 and 1,865 flops; the ECO'd top's 36 chains, 70,067 flops, chain 34 at 3,336 |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
-| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass (`runs/15_release_1_2.rst`) |
-| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins; top 2,280 arcs at SS and at FF, largest difference 1.13 ps at 20 ps slews and 1.08 ps at 40/80 ps; tile 1,392 arcs at SS, TT and FF, at most 0.38 ps |
+| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass on the tile and the ECO'd top (`runs/17_release_1_3.rst`) |
+| ECO checks (`flow/sajama_fsc_eco/checks.mk`) | every check above on the ECO'd top, the chains' lengths, `pix_out_data[63]`'s arc in the Liberty views, the ECO'd LEF equal to release 1.2's, and their fault cases | 20 of 20 steps pass |
+| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins; the ECO'd top's 2,288 arcs at SS and at FF (release 1.2's top: 2,280, the new ones those of `pix_out_data[63]`); tile 1,392 arcs at SS, TT and FF |
 
 ## Layout of the repository
 
