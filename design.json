@@ -81,7 +81,8 @@
       "+test=resets",
       "+test=errors",
       "+test=tiles",
-      "+test=fills"
+      "+test=fills",
+      "+test=block_last"
     ],
     "timescale": "1ns/1ps"
   },

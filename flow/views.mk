@@ -7,9 +7,8 @@ VIEW_MODES := func scan_shift
 TOP_VIEW_CORNERS := slow fast
 
 # Top's source folder
-# Release 1.3 hands off the ECO'd top. Its timing views and arcs are written beside its own
-# database, so that release 1.2's folder stays as its flow left it.
-TOP_VIEW_FLOW ?= build/flow/sajama_fsc_eco
+# An ECO'd top writes its views from its own folder.
+TOP_VIEW_FLOW ?= $(TOP_FLOW)
 TOP_VIEW_SDC := $(TOP_VIEW_FLOW)/sajama_fsc.views.sdc
 VIEW_ARCS := $(TOP_VIEW_FLOW)/view_arcs
 VIEW_PAD_POINT := 20/20

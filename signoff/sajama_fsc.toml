@@ -63,8 +63,9 @@ to = ["u_tile*.scan_in"]
 modes = ["func"]
 reason = "scan_in reaches only scan flops' SI pins, in the tiles and at the top, and those capture D while scan_en is held low in func; the RTL leaves scan_in unread and the equivalence check holds scan_en at 0. Shift is timed in scan_shift."
 
-# Constant outputs
-[[allow]]
-what = "constant_output"
-names = ["pix_out_data[63]"]
-reason = "the specification (Reconstruction filter, Pixel stream) defines bit 63 of a pixel beat as zero; bits 62:60 carry the frame and block marks"
+
+# Planted mutant of the block-last term
+# The draw of 50 mutants puts none in the block-last term, so one is planted.
+[[fault]]
+patch = "tests/cases/block_last_mutant.patch"
+fails = "bench"

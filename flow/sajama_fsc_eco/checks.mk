@@ -1,8 +1,9 @@
 # Project checks of the ECO'd top
 
-# The checks of release 1.2 run again by recursive make, with the ECO's inputs and output folders
-# of their own, so that release 1.2's results stay where they are.
+# The level's checks run again by recursive make, with the ECO's inputs and output folders of
+# their own, so that the base's results stay where they are.
 ECO_SIGNOFF_RUN ?= build/signoff/sajama_fsc_eco
+ECO_SIGNOFF_CONFIG ?= signoff/sajama_fsc_eco.toml
 ECO_CHECKS := build/ecochecks
 ECO_FAULTS := $(ECO_CHECKS)/faults
 ECO_SIM_CHECKS := build/simchecks_eco
@@ -83,7 +84,7 @@ eco-slvt: $(ECO_FLOW)/6_final.odb
 	$(ECO_SUBMAKE) check-slvt-top PHYS_TOP_DB=$(ECO_FLOW)/6_final.odb PHYS_BUILD=$(ECO_PHYS)
 
 eco-ir:
-	$(ECO_SUBMAKE) check-ir PHYS_TOP_RUN=$(ECO_SIGNOFF_RUN) PHYS_TOP_CONFIG=signoff/sajama_fsc_eco.toml \
+	$(ECO_SUBMAKE) check-ir PHYS_TOP_RUN=$(ECO_SIGNOFF_RUN) PHYS_TOP_CONFIG=$(ECO_SIGNOFF_CONFIG) \
 		PHYS_BUILD=$(ECO_PHYS)
 
 eco-channels: $(ECO_FLOW)/6_final.odb

@@ -1,4 +1,7 @@
-# Sajama-FSC top ECO: bit 63 marks a block's last beat
+# Sajama-FSC top ECO
+
+# A change of function after the base is made comes as patches in eco/, which make applies to a
+# copy of the design. The stages below take the changed cones into the routed top.
 
 ECO_SRC := build/eco/src
 ECO_JSON := build/eco/design.json
@@ -90,9 +93,9 @@ eco-equiv: $(ECO_FLOW)/6_final.gds $(ECO_JSON)
 		EQUIV_TOP_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_ROOT=$(shell realpath -m build)/equiv_eco
 
 # Check the ECO's start
-# The ECO was planned on release 1.2's final layouts. Their DEFs, rebuilt from this checkout,
-# must have the sums that release 1.2's own build gave. The fault case holds one wrong sum.
-ECO_START_SUMS := eco/release_1_2.sha256
+# A change is planned on release 1.4's final layouts. Their DEFs, rebuilt from this checkout, must
+# have the sums that release 1.4's own build gave. The fault case holds one wrong sum.
+ECO_START_SUMS := eco/release_1_4.sha256
 
 .PHONY: eco-start-check eco-start-fault
 eco-start-check: $(TOP_FLOW)/6_final.gds $(TILE_FLOW)/6_final.gds
