@@ -82,7 +82,7 @@ $(TILE_FLOW)/2_3_pins.odb: $(TILE_FLOW)/2_2_pdn.odb flow/blend_tile/pins.tcl $(T
 	@test -s $@
 
 # Placement, scan stitch and design repair
-$(TILE_FLOW)/3_place.def: $(TILE_FLOW)/2_3_pins.odb flow/blend_tile/place.tcl flow/common/scan_stitch.tcl \
+$(TILE_FLOW)/3_place.def: $(TILE_FLOW)/2_3_pins.odb flow/blend_tile/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
 		flow/common/vt_mix.tcl $(TILE_SETTINGS)
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/3_place.log flow/blend_tile/place.tcl
 	@test -s $(TILE_FLOW)/3_place.odb

@@ -23,6 +23,10 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains
 source flow/common/scan_stitch.tcl
 
+# Note the regions for the spare cells
+source flow/common/spares.tcl
+set spare_boxes [spare_region_boxes [ord::get_db_block]]
+
 # Release the unit regions
 # The regions have set where each unit lies. Buffers join no region and are kept out of every
 # region's box, far from the cells they serve, so the regions end before buffers are placed.
@@ -32,6 +36,11 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Place the chains and the buffers
 global_placement -incremental -timing_driven -density $place_density
+
+# Create the spare cells
+# After the chains, so that no spare flop joins one, and ahead of the port buffers, so that a
+# spare flop's clock pin is on the port's own net. Detailed placement legalizes them below.
+spare_create [ord::get_db_block] $spare_boxes
 
 # Buffer the ports
 buffer_ports
@@ -50,6 +59,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_fix [ord::get_db_block]
 
 # Report at the slow corner
 estimate_parasitics -placement

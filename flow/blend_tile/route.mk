@@ -11,7 +11,7 @@ tile-eco: $(TILE_FLOW)/5_4_eco.odb
 tile-final: $(TILE_FLOW)/6_final.gds
 
 # Clock tree and timing repair
-$(TILE_FLOW)/4_cts.odb: $(TILE_FLOW)/3_place.odb flow/blend_tile/cts.tcl flow/common/vt_mix.tcl \
+$(TILE_FLOW)/4_cts.odb: $(TILE_FLOW)/3_place.odb flow/blend_tile/cts.tcl flow/common/vt_mix.tcl flow/common/vt_return.tcl \
 		flow/common/hold_endpoints.tcl flow/common/scan_reorder.tcl $(TILE_SETTINGS) constraints/blend_tile.func.sdc
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/4_cts.log flow/blend_tile/cts.tcl
 	@test -s $@

@@ -81,9 +81,34 @@ set routed_hold_margin 11.5
 
 # SLVT share
 # Cells with slack go back to LVT after the tree stage's setup repair until the share is under
-# this. Release 1.1 ended at 22.0%; without its 4,000 hold buffers the same SLVT cells are a
-# larger share, so they go back to 21%.
-set slvt_return_share 0.21
+# this. Release 1.1 ended at 22.0%, release 1.3 at 19.0% (12,257 of 64,459 cells). The first
+# layout with spares left the tree stage at the former 21% bound (12,946 of 61,653 cells) and
+# ended at 20.3%, so the bound is 19.5% of the tree stage's cells, about 18.8% once the hold
+# buffers are in.
+set slvt_return_share 0.195
+
+# Spare cells
+# Clusters for metal-only changes (physical plan, Spare cells). Each region is cut into boxes of
+# at most spare_pitch um a side with a cluster at the centre of each, so clusters stand in the
+# accumulator file, along each lane's strip and in the feed and drain band; registers still
+# farther than spare_aim um from a cluster get one of their own. The check allows spare_reach.
+set spare_mix {
+    inv INVx1_ASAP7_75t_L 2
+    buf BUFx2_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L 3
+    nor2 NOR2x1_ASAP7_75t_L 3
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 3
+    flop SDFHx1_ASAP7_75t_L 1
+}
+set spare_ties {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+set spare_high_functions {nand2 aoi21}
+set spare_pitch 30
+set spare_aim 30
+set spare_reach 35
+set spare_groups {}
+set spare_clocks {clk}
 
 # Scan
 set scan_chains {clk {0 1 2 3}}

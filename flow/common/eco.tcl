@@ -68,6 +68,58 @@ proc net_record {block} {
     return $nets
 }
 
+# Endpoints under the hold margin at any corner
+proc hold_misses {margin} {
+    set pins [dict create]
+    foreach corner {SS FF} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            dict set pins [get_full_name [get_property $end endpoint]] 1
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Mend a few endpoints one by one
+# Once any endpoint misses, repair_timing -hold pads every endpoint near the margin: one top
+# endpoint at 10.4 ps of a 14 ps margin drew 1,833 buffers. A few misses get a buffer at the pin
+# instead, and another while the pin still misses and setup allows.
+set eco_hold_mend_limit 20
+set eco_hold_mend_cell BUFx2_ASAP7_75t_L
+proc pin_slack {pin kind} {
+    set worst 1e9
+    foreach corner {SS FF} {
+        set path [find_timing_paths -path_delay $kind -corner $corner -to $pin]
+        if {[llength $path] > 0} {
+            set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+        }
+    }
+    return $worst
+}
+proc mend_hold {pins margin} {
+    global eco_hold_mend_cell
+    set block [ord::get_db_block]
+    foreach name $pins {
+        for {set round 0} {$round < 4} {incr round} {
+            set pin [get_pins $name]
+            set hold [pin_slack $pin min]
+            set setup [pin_slack $pin max]
+            if {$hold >= $margin} {
+                break
+            }
+            if {$setup < 2 * $margin} {
+                puts [format "eco mend: %s at %.1f ps of hold has %.1f ps of setup, left to repair" $name $hold $setup]
+                break
+            }
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $eco_hold_mend_cell -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_mend -net_name hold_mend
+            puts [format "eco mend: buffer before %s, which had %.1f ps of hold" $name $hold]
+        }
+    }
+}
+
 # Read the routed database's parasitics and time it
 read_corner_parasitics $results/5_4_eco_before.spef
 set before [timing_figures]
@@ -99,7 +151,12 @@ if {min([dict get $before setup_SS], [dict get $before setup_FF]) < 0} {
     puts "eco repair: setup met at both corners, setup repair skipped"
 }
 if {min([dict get $before hold_SS], [dict get $before hold_FF]) < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    set misses [hold_misses $eco_hold_margin]
+    if {[llength $misses] <= $eco_hold_mend_limit} {
+        mend_hold $misses $eco_hold_margin
+    } else {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
 } else {
     puts [format "eco repair: hold meets the %.1f ps margin at both corners, hold repair skipped" $eco_hold_margin]
 }

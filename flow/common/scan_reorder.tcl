@@ -159,7 +159,8 @@ proc remove_idle_buffers {block} {
         set again 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {!([string match BUF* $master] || [string match INV* $master]) || [string match clkbuf* [$inst getName]]} {
+            if {!([string match BUF* $master] || [string match INV* $master]) || [string match clkbuf* [$inst getName]]
+                || [$inst isDoNotTouch]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]

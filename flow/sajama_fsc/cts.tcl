@@ -376,6 +376,13 @@ if {$estimated_hold_margin eq ""} {
 } else {
     repair_timing -setup -hold -hold_margin $estimated_hold_margin
 }
+
+# Keep SLVT under its share
+# The repair that follows and the later stages keep each cell's Vt.
+source flow/common/vt_return.tcl
+return_to_lvt $slvt_return_share {150 100 70 50 35}
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup
 source flow/common/vt_mix.tcl
 global_connect
 

@@ -24,6 +24,10 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains
 source flow/common/scan_stitch.tcl
 
+# Note the regions for the spare cells
+source flow/common/spares.tcl
+set spare_boxes [spare_region_boxes [ord::get_db_block]]
+
 # Release the unit regions
 # They have set where their units lie. Buffers join no region and are kept out of every region's
 # box, so the regions end before buffers are placed.
@@ -33,9 +37,6 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Place the chains and the buffers
 global_placement -incremental -timing_driven -density $place_density
-
-# Buffer the ports
-buffer_ports
 
 # Put each reset synchronizer's first stage at its reset pin
 # The reset inputs have one period from the registers' mean clock arrival, which leaves about
@@ -56,6 +57,15 @@ foreach {port flop} {rst_n {u_core_reset.stage1$_DFF_P_} ring_rst_n {u_ring_rese
     puts [format "reset: %s at %.1f, %.1f um beside %s" $flop [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $port]
 }
 
+# Create the spare cells
+# After the chains, so that no spare flop joins one, after the reset synchronizers have moved,
+# and ahead of the port buffers, so that a spare flop's clock pin is on the port's own net.
+# Detailed placement legalizes them below.
+spare_create [ord::get_db_block] $spare_boxes
+
+# Buffer the ports
+buffer_ports
+
 # Repair slew, load and fanout
 # The scan enable gets its buffer tree here. The margins leave room for legalization and routes.
 estimate_parasitics -placement
@@ -69,6 +79,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_fix [ord::get_db_block]
 
 # Check the notch
 # No cell or supply wire may reach into the display-link controller's corner. Signal wires come

@@ -14,7 +14,7 @@ top-final: $(TOP_FLOW)/6_final.gds
 # Stages after placement load the slow and fast corners, each with its own view.
 TILE_FAST_LIB ?= $(TILE_VIEWS)/blend_tile_fast.lib
 TOP_CORNER_STAGE = $(TOP_STAGE) TILE_FAST_LIB=$(TILE_FAST_LIB)
-TOP_ROUTE_SCRIPTS := $(TOP_SCRIPTS) flow/sajama_fsc/clock_report.tcl flow/common/vt_mix.tcl flow/common/scan_reorder.tcl \
+TOP_ROUTE_SCRIPTS := $(TOP_SCRIPTS) flow/sajama_fsc/clock_report.tcl flow/common/vt_mix.tcl flow/common/vt_return.tcl flow/common/scan_reorder.tcl \
 	flow/common/hold_endpoints.tcl $(TOP_SDC)
 
 # Clock trees and timing repair

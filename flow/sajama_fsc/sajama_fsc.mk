@@ -58,7 +58,7 @@ $(TOP_FLOW)/2_4_pdn.odb: $(TOP_FLOW)/2_3_pins.odb flow/sajama_fsc/pdn.tcl
 	@test -s $@
 
 # Placement, scan chains
-$(TOP_FLOW)/3_place.def: $(TOP_FLOW)/2_4_pdn.odb flow/sajama_fsc/place.tcl flow/common/scan_stitch.tcl \
+$(TOP_FLOW)/3_place.def: $(TOP_FLOW)/2_4_pdn.odb flow/sajama_fsc/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
 		flow/common/vt_mix.tcl $(TILE_LIB)
 	$(TOP_STAGE) $(PNR) -log $(TOP_FLOW)/3_place.log flow/sajama_fsc/place.tcl
 	@test -s $(TOP_FLOW)/3_place.odb

@@ -121,6 +121,38 @@ set v8_cut_pitch 0.114
 # tightly those clusters pack; at 0.55 global routing overflows nowhere.
 set place_density 0.55
 
+# Spare cells
+# Clusters for metal-only changes (physical plan, Spare cells). The ring, feeder and queue regions
+# are cut into boxes of at most spare_pitch um a side with a cluster at the centre of each, the
+# pixel-output registers get a cluster at their centroid, and registers still farther than
+# spare_aim um from a cluster get one of their own. A cluster's flops take the clock of most
+# registers within reach, and a second clock gets the second flop where its registers are in reach
+# too. The check allows spare_reach.
+set spare_mix {
+    inv INVx1_ASAP7_75t_L 4
+    buf BUFx2_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L 3
+    nor2 NOR2x1_ASAP7_75t_L 3
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 4
+    flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_ties {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+set spare_high_functions {nand2 aoi21}
+set spare_pitch 40
+set spare_aim 40
+set spare_reach 45
+set spare_groups {pixel_output {u_recon_filter.output_data* u_recon_filter.pix_out_valid*}}
+set spare_clocks {clk ring_clk}
+
+# SLVT share
+# Cells with slack go back to LVT after the tree stage's setup repair until the share is under
+# this, and later repairs keep each cell's Vt. Release 1.3 ended at 7.39% (2,755 of 37,301 cells)
+# with no bound; the first layout with spares ended at 7.7%, and one trial at 10.6%. At 8% of the
+# tree stage's cells, about 7% remain once hold buffers and spares are counted.
+set slvt_return_share 0.08
+
 # Scan
 # Three chains on clk and one on ring_clk, after the tiles' 32. No chain ends on the first
 # stage of a synchronizer or reset synchronizer.
