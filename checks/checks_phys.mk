@@ -31,14 +31,16 @@ phys_clocks_tile = CHECK_DATABASE=$(PHYS_TILE_DB) CHECK_LEVEL=blend_tile CHECK_S
 phys_clocks_top = CHECK_DATABASE=$(PHYS_TOP_DB) CHECK_LEVEL=sajama_fsc CHECK_SDC=$(TOP_SDC) CHECK_CORNER=slow \
 	CHECK_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/blend_tile_slow.lib" CHECK_FIGURES=$(1) CHECK_TILE_MASTER=blend_tile \
 	CHECK_TILE_FIGURES=$(2) $(PHYS_PNR) checks/physical/clock_tree.tcl
+phys_spares = CHECK_DATABASE=$(1) CHECK_LEVEL=$(2) CHECK_SETTINGS=flow/$(2)/settings.tcl $(PHYS_PNR) \
+	checks/physical/spare_reach.tcl
 phys_ir = python3 checks/physical/ir_split.py --tile-report $(1) --top-report $(PHYS_TOP_RUN)/report.json \
 	--top-config $(PHYS_TOP_CONFIG) --bumps $(2)
 
 .PHONY: check-phys check-flat check-flat-slow check-flat-fast check-slvt check-slvt-tile check-slvt-top \
 	check-utilization check-channels check-clocks check-clocks-tile check-clocks-top check-ir check-phys-faults \
-	phys-threads
+	check-spares check-spares-tile check-spares-top phys-threads
 
-check-phys: check-flat check-slvt check-utilization check-channels check-clocks check-ir
+check-phys: check-flat check-flat-shift check-slvt check-utilization check-channels check-clocks check-ir check-spares
 
 # Check the thread count and make the output folders
 phys-threads:
@@ -50,6 +52,17 @@ check-flat: check-flat-slow check-flat-fast
 
 check-flat-slow check-flat-fast: check-flat-%: phys-threads
 	$(call phys_flat,$*,$(PHYS_FLAT_SDC),$(PHYS_BUILD)/flat) 2>&1 | tee $(PHYS_BUILD)/flat_$*.log | grep -v '^read '
+
+# Flat timing in scan shift
+# The port budgets count from the reference pins of the top run's own shift constraints.
+.PHONY: check-flat-shift check-flat-shift-slow check-flat-shift-fast
+check-flat-shift: check-flat-shift-slow check-flat-shift-fast
+
+check-flat-shift-slow check-flat-shift-fast: check-flat-shift-%: phys-threads
+	@mkdir -p $(PHYS_BUILD)/flat_scan_shift
+	CHECK_TOP_CONSTRAINTS=$(PHYS_TOP_RUN)/timing/scan_shift/$(if $(filter slow,$*),SS,FF)/effective.sdc \
+		$(call phys_flat,$*,constraints/sajama_fsc.scan_shift.sdc,$(PHYS_BUILD)/flat_scan_shift) 2>&1 \
+		| tee $(PHYS_BUILD)/flat_shift_$*.log | grep -v '^read '
 
 # SLVT share of each level
 check-slvt: check-slvt-tile check-slvt-top
@@ -83,6 +96,15 @@ check-clocks-top: check-clocks-tile
 # Static drop split and the top's power sources
 check-ir: phys-threads
 	$(call phys_ir,$(PHYS_TILE_RUN)/report.json,$(PHYS_BUMPS)) 2>&1 | tee $(PHYS_BUILD)/ir_split.log
+
+# Spare clusters' reach from each level's registers
+check-spares: check-spares-tile check-spares-top
+
+check-spares-tile: phys-threads
+	$(call phys_spares,$(PHYS_TILE_DB),blend_tile) 2>&1 | tee $(PHYS_BUILD)/spares_blend_tile.log | grep -v '^read '
+
+check-spares-top: phys-threads
+	$(call phys_spares,$(PHYS_TOP_DB),sajama_fsc) 2>&1 | tee $(PHYS_BUILD)/spares_sajama_fsc.log | grep -v '^read '
 
 # Fault cases
 # Each check must exit 1 with a FAIL line on its damaged input. Any other exit, or a check that
@@ -155,3 +177,36 @@ check-power-sources-fault: phys-threads
 				&& [ ! -e $(POWER_FAULTS)/moved/2_4_pdn.odb ]; then \
 			echo "PASS  fault/power_sources: the grid stage stopped with exit $$status"; \
 		else echo "FAIL  fault/power_sources: the grid stage gave exit $$status"; exit 1; fi
+
+# Spare reach fault case
+# The tile loses the one cluster whose absence leaves a register farthest out of reach; the case
+# stops without a database where no such cluster exists.
+.PHONY: check-spares-fault
+check-spares-fault: phys-threads
+	@mkdir -p $(PHYS_FAULTS) && rm -f $(PHYS_FAULTS)/spares.odb
+	@echo "fault spares: the tile's most needed spare cluster taken out"
+	@CHECK_DATABASE=$(PHYS_TILE_DB) CHECK_SETTINGS=flow/blend_tile/settings.tcl FAULT_DATABASE=$(PHYS_FAULTS)/spares.odb \
+		$(PHYS_PNR) tests/cases/spare_reach_fault.tcl > $(PHYS_FAULTS)/spares_write.log 2>&1 \
+		|| { tail -n 3 $(PHYS_FAULTS)/spares_write.log; exit 1; }
+	@grep -E '^(fault|removed) ' $(PHYS_FAULTS)/spares_write.log | sed 's/^/    /'
+	@test -s $(PHYS_FAULTS)/spares.odb
+	@$(call phys_expect_fail,$(call phys_spares,$(PHYS_FAULTS)/spares.odb,blend_tile),spares)
+
+# Spare spread fault case
+# One spare cell of the tile moves 40 um along its row; the check must fail on the cluster's
+# spread, whatever else it finds.
+.PHONY: check-spares-spread-fault
+check-spares-spread-fault: phys-threads
+	@mkdir -p $(PHYS_FAULTS) && rm -f $(PHYS_FAULTS)/spares_spread.odb
+	@echo "fault spares_spread: one spare cell of the tile moved 40 um"
+	@CHECK_DATABASE=$(PHYS_TILE_DB) FAULT_DATABASE=$(PHYS_FAULTS)/spares_spread.odb \
+		$(PHYS_PNR) tests/cases/spare_spread_fault.tcl > $(PHYS_FAULTS)/spares_spread_write.log 2>&1 \
+		|| { tail -n 3 $(PHYS_FAULTS)/spares_spread_write.log; exit 1; }
+	@grep -E '^moved ' $(PHYS_FAULTS)/spares_spread_write.log | sed 's/^/    /'
+	@test -s $(PHYS_FAULTS)/spares_spread.odb
+	@status=0; $(call phys_spares,$(PHYS_FAULTS)/spares_spread.odb,blend_tile) > $(PHYS_FAULTS)/spares_spread.log 2>&1 \
+		|| status=$$?; \
+	grep '^FAIL ' $(PHYS_FAULTS)/spares_spread.log | sed 's/^/    /'; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  spare_spread/' $(PHYS_FAULTS)/spares_spread.log; then \
+		echo "PASS  fault/spares_spread: the check failed on the spread"; \
+	else echo "FAIL  fault/spares_spread: the check gave exit $$status"; exit 1; fi

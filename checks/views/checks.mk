@@ -16,9 +16,20 @@ views_tile_liberty = PNR="$(VIEWS_PNR)" python3 checks/views/check_liberty.py bl
 	$(VIEWS)/blend_tile.v $(VIEWS)/blend_tile_slow.spef $(3) --pad-point $(VIEW_PAD_POINT)
 
 .PHONY: check-views check-views-lef check-views-liberty check-views-liberty-slow check-views-liberty-fast \
-	check-views-tile-liberty $(TILE_CORNERS:%=check-views-tile-liberty-%) check-views-faults
+	check-views-tile-liberty $(TILE_CORNERS:%=check-views-tile-liberty-%) check-views-faults check-views-lef-sum
 
-check-views: check-views-lef check-views-liberty check-views-tile-liberty
+check-views: check-views-lef check-views-lef-sum check-views-liberty check-views-tile-liberty
+
+# Hold the top's LEF to release 1.3's
+# Outline, pins and obstructions stay, so the abstract must be the same byte for byte.
+check-views-lef-sum: $(VIEWS)/sajama_fsc.lef
+	sha256sum --strict -c checks/views/sajama_fsc_lef_1_3.sha256
+
+.PHONY: check-views-lef-sum-fault
+check-views-lef-sum-fault: $(VIEWS)/sajama_fsc.lef
+	@if sha256sum --strict -c tests/cases/views_lef_sum_fault.sha256; then \
+		echo "FAIL  views lef sum fault: a wrong sum passed"; exit 1; \
+	else echo "PASS  views lef sum fault: the wrong sum failed"; fi
 
 # Compare the top's LEF with its routed database
 check-views-lef: $(VIEWS)/sajama_fsc.lef
@@ -51,7 +62,7 @@ define views_fault
 endef
 
 .PHONY: check-views-tile-fault
-check-views-faults: check-views-tile-fault $(VIEWS)/sajama_fsc.lef $(VIEWS)/sajama_fsc_slow.lib $(VIEWS)/sajama_fsc.v \
+check-views-faults: check-views-tile-fault check-views-lef-sum-fault $(VIEWS)/sajama_fsc.lef $(VIEWS)/sajama_fsc_slow.lib $(VIEWS)/sajama_fsc.v \
 		$(VIEWS)/sajama_fsc_slow.spef
 	$(call views_fault,views_lef_fault,$(VIEWS)/sajama_fsc.lef,$(call views_lef,$(VIEWS_CHECK_FAULTS)/sajama_fsc.lef,$(VIEWS_CHECK_FAULTS)/lef),^fault: pin shape)
 	$(call views_fault,views_liberty_fault,$(VIEWS)/sajama_fsc_slow.lib,$(call views_liberty,slow,$(VIEWS_CHECK_FAULTS)/sajama_fsc_slow.lib,$(VIEWS_CHECK_FAULTS)/liberty),^FAIL: [0-9]* of [0-9]* arcs)
