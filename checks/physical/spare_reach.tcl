@@ -401,8 +401,9 @@ if {[catch {
                     set tie_pin [$inst getName]/[[$term getMTerm] getName]
                 }
             }
-            if {$tie_net eq "NULL" || [$tie_net getName] ne [$inst getName]} {
-                lappend tie_faults "[$inst getName] drives no net of its own name"
+            set tie_net_name spare_${cluster}_[dict get {tiehi high tielo low} $function]
+            if {$tie_net eq "NULL" || [$tie_net getName] ne $tie_net_name} {
+                lappend tie_faults "[$inst getName] does not drive $tie_net_name"
                 continue
             }
             dict set ties [$tie_net getName] [list $tie_net $tie_pin]

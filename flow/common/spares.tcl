@@ -193,7 +193,7 @@ proc spare_cluster {block id x y clock_nets} {
             error "no master $master_name"
         }
         set inst [odb::dbInst_create $block $master spare_${id}_$function]
-        set net [odb::dbNet_create $block spare_${id}_$function]
+        set net [odb::dbNet_create $block spare_${id}_[dict get {tiehi high tielo low} $function]]
         foreach term [$inst getITerms] {
             if {[$term isOutputSignal]} {
                 $term connect $net

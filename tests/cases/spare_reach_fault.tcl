@@ -121,7 +121,16 @@ puts [format "fault cluster %s: %s then lies %.2f um from the nearest cluster le
 # first.
 set tie_nets {}
 foreach tie [dict keys $spare_ties] {
-    set net [$block findNet spare_${chosen}_$tie]
+    set tie_cell [$block findInst spare_${chosen}_$tie]
+    if {$tie_cell eq "NULL"} {
+        continue
+    }
+    set net NULL
+    foreach term [$tie_cell getITerms] {
+        if {[$term isOutputSignal]} {
+            set net [$term getNet]
+        }
+    }
     if {$net ne "NULL"} {
         $net setDoNotTouch 0
         lappend tie_nets $net
