@@ -147,6 +147,21 @@ pictures: $(TILE_FLOW)/3_place.def $(TOP_FLOW)/3_place.def
 		openroad -no_init -exit flow/common/picture.tcl
 	convert runs/sajama_fsc_placed.png -resize 720x runs/sajama_fsc_small.png
 
+# Spare pictures
+# Each level's final layout with its spare cells in red and every cluster boxed and named.
+SPARE_PICTURE_LEFS = --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+.PHONY: spare-pictures
+spare-pictures: runs/blend_tile_spares.png runs/sajama_fsc_spares.png
+
+runs/blend_tile_spares.png: $(TILE_FLOW)/6_final.def flow/spare_picture.py
+	python3 flow/spare_picture.py --def $< $(SPARE_PICTURE_LEFS) --scale 6 --title "blend_tile, spare clusters in red" --png $@
+	rm -f $(@:.png=.svg)
+
+runs/sajama_fsc_spares.png: $(TOP_FLOW)/6_final.def flow/spare_picture.py
+	python3 flow/spare_picture.py --def $< $(SPARE_PICTURE_LEFS) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		--lef $(TILE_LEF) --scale 2 --title "sajama_fsc, spare clusters in red" --png $@
+	rm -f $(@:.png=.svg)
+
 # Equivalence
 include tools/equiv.mk
 

@@ -82,6 +82,12 @@ detailed_route -output_drc $results/5_2_route_drc.rpt -bottom_routing_layer M2 -
 # A tool that can repair, route and extract in rounds does it here; otherwise the ECO stage
 # repairs them.
 extract_for_timing $results/5_2_route_before.spef
+
+# Take the port budgets' reference again on the extracted wires
+# The SDC counts them from the register at the mean clock arrival, picked when it is read.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 write_hold_endpoints $results/5_2_route.hold_before.tsv
 stage_hook routed_repair $routed_hold_margin M2 M6
 report_stage

@@ -107,6 +107,7 @@ set spare_high_functions {nand2 aoi21}
 set spare_pitch 30
 set spare_aim 30
 set spare_reach 35
+set spare_spread 10
 set spare_groups {}
 set spare_clocks {clk}
 

@@ -14,9 +14,14 @@ file delete $results/5_4_eco_drc.rpt
 
 # Extract and read the parasitics of each corner
 # The same extraction as the final stage's, whose figures are the nearest to sign-off's. A
-# SPEF read for each corner apart read hold at FF 6 ps better on the top.
+# SPEF read for each corner apart read hold at FF 6 ps better on the top. The SDC is read again
+# once the wires are in, because its port budgets count from the register at the mean clock
+# arrival, which the timer picks when the SDC is read: picked on the placement estimate, the
+# top's reference stood 14 ps early, and pix_out_ready read +0.7 ps where sign-off read -13.3 ps.
 proc read_corner_parasitics {spef} {
     extract_for_timing $spef
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 }
 
 # Gather slack and limit figures

@@ -16,7 +16,7 @@ proc return_to_lvt {share thresholds} {
         set candidates {}
         foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
             set lvt [get_lib_cells -quiet [regsub {_SL$} [get_property $cell ref_name] _L]]
-            if {$lvt eq ""} {
+            if {$lvt eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
                 continue
             }
             set slack 1e9

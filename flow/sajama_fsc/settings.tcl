@@ -143,6 +143,7 @@ set spare_high_functions {nand2 aoi21}
 set spare_pitch 40
 set spare_aim 40
 set spare_reach 45
+set spare_spread 10
 set spare_groups {pixel_output {u_recon_filter.output_data* u_recon_filter.pix_out_valid*}}
 set spare_clocks {clk ring_clk}
 
