@@ -17,12 +17,14 @@ hold_stage = --stage $(2) $(1)/$(3).hold_before.tsv $(1)/$(3).hold_after.tsv "$(
 setting = $(shell sed -n 's/^set $(2) //p' flow/$(1)/settings.tcl)
 TILE_ROUTED_HOLD_MARGIN := $(call setting,blend_tile,routed_hold_margin)
 TOP_ROUTED_HOLD_MARGIN := $(call setting,sajama_fsc,routed_hold_margin)
+TILE_ECO_HOLD_MARGIN := $(call setting,blend_tile,eco_hold_margin)
+TOP_ECO_HOLD_MARGIN := $(call setting,sajama_fsc,eco_hold_margin)
 TILE_HOLD_STAGES = $(call hold_stage,$(TILE_FLOW),tree,4_cts,) $(call hold_stage,$(TILE_FLOW),global_route,5_1_grt,) \
 	$(call hold_stage,$(TILE_FLOW),routed,5_2_route,$(TILE_ROUTED_HOLD_MARGIN)) \
-	$(call hold_stage,$(TILE_FLOW),eco,5_4_eco,$(TILE_ROUTED_HOLD_MARGIN))
+	$(call hold_stage,$(TILE_FLOW),eco,5_4_eco,$(TILE_ECO_HOLD_MARGIN))
 TOP_HOLD_STAGES = $(call hold_stage,$(TOP_FLOW),tree,4_cts,) $(call hold_stage,$(TOP_FLOW),global_route,5_1_grt,) \
 	$(call hold_stage,$(TOP_FLOW),routed,5_2_route,$(TOP_ROUTED_HOLD_MARGIN)) \
-	$(call hold_stage,$(TOP_FLOW),eco,5_4_eco,$(TOP_ROUTED_HOLD_MARGIN))
+	$(call hold_stage,$(TOP_FLOW),eco,5_4_eco,$(TOP_ECO_HOLD_MARGIN))
 
 # Time the tile's endpoints alone and in the flat top, in each mode
 flat-hold-endpoints:

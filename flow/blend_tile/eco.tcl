@@ -18,6 +18,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock $clock_layers
 set top_routing_layer M6
 
-# Repair hold to the margin kept on extracted wires
-set eco_hold_margin $routed_hold_margin
+# Repair hold on sign-off's extraction
+# The settings give the margin.
 source flow/common/eco.tcl

@@ -18,9 +18,9 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 
 # Report both corners on extracted wires
-# Extraction feeds timing only when asked to. The SDC is read again so that the port budgets
+# The extraction is sign-off's. The SDC is read again so that the port budgets
 # count from the mean clock arrival on the extracted wires, as sign-off's do.
-extract_for_timing $results/6_final.spef
+extract_like_signoff $results/6_final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {

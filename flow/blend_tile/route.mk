@@ -26,13 +26,13 @@ $(TILE_FLOW)/5_3_fill.odb: $(TILE_FLOW)/4_cts.odb flow/blend_tile/route.tcl flow
 # ECO_HOLD_MARGIN, in ps, replaces the level's own hold margin.
 ECO_HOLD_MARGIN ?=
 
-$(TILE_FLOW)/5_4_eco.odb: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl \
+$(TILE_FLOW)/5_4_eco.odb: $(TILE_FLOW)/5_3_fill.odb flow/blend_tile/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/eco_check.tcl \
 		flow/common/hold_endpoints.tcl $(TILE_SETTINGS) constraints/blend_tile.func.sdc
 	$(TILE_STAGE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(TILE_FLOW)/5_4_eco.log flow/blend_tile/eco.tcl
 	@test -s $@
 
 # Final database, DEF, netlist and GDS
-$(TILE_FLOW)/6_final.gds: $(TILE_FLOW)/5_4_eco.odb flow/blend_tile/final.tcl $(TILE_SETTINGS)
+$(TILE_FLOW)/6_final.gds: $(TILE_FLOW)/5_4_eco.odb flow/blend_tile/final.tcl flow/common/extract.tcl $(TILE_SETTINGS)
 	$(TILE_STAGE) $(PNR) -log $(TILE_FLOW)/6_final.log flow/blend_tile/final.tcl
 	@test -s $(TILE_FLOW)/6_final.def
 	@test -s $@

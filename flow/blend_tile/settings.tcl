@@ -76,8 +76,15 @@ set clock_gate_large ICGx8DC_ASAP7_75t_L
 # repair hold to 8.2 + 3.3 = 11.5 ps. Measured again on the first layouts of release 1.2, the
 # error on extracted wires was +2.7 ps at most, and the flat top took 0.0 ps from every endpoint
 # under 25 ps (5.0 ps from one path with 67.3 ps of slack), so nothing raised the margin.
+# Measured again on the first layouts of release 1.4, the routed stage's error was +2.4 ps at most
+# and the flat top took 0.0 ps, so the routed stage repairs to 5 + 2.4 ps, rounded up.
 set estimated_hold_margin {}
-set routed_hold_margin 11.5
+set routed_hold_margin 7.5
+
+# The ECO stage times hold on sign-off's extraction, where the same timer read sign-off's slack
+# to within 0.1 ps, so it mends every endpoint under the 5 ps that sign-off is to show and half a
+# picosecond more.
+set eco_hold_margin 5.5
 
 # SLVT share
 # Cells with slack go back to LVT after the tree stage's setup repair until the share is under

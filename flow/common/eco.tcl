@@ -13,13 +13,12 @@ set block [ord::get_db_block]
 file delete $results/5_4_eco_drc.rpt
 
 # Extract and read the parasitics of each corner
-# The same extraction as the final stage's, whose figures are the nearest to sign-off's. A
-# SPEF read for each corner apart read hold at FF 6 ps better on the top. The SDC is read again
+# The same extraction as the final stage's and sign-off's. The SDC is read again
 # once the wires are in, because its port budgets count from the register at the mean clock
 # arrival, which the timer picks when the SDC is read: picked on the placement estimate, the
 # top's reference stood 14 ps early, and pix_out_ready read +0.7 ps where sign-off read -13.3 ps.
 proc read_corner_parasitics {spef} {
-    extract_for_timing $spef
+    extract_like_signoff $spef
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 }
@@ -87,9 +86,9 @@ proc hold_misses {margin} {
 
 # Mend a few endpoints one by one
 # Once any endpoint misses, repair_timing -hold pads every endpoint near the margin: one top
-# endpoint at 10.4 ps of a 14 ps margin drew 1,833 buffers. A few misses get a buffer at the pin
+# endpoint at 10.4 ps of a 14 ps margin drew 1,833 buffers. Up to 100 misses get a buffer at the pin
 # instead, and another while the pin still misses and setup allows.
-set eco_hold_mend_limit 20
+set eco_hold_mend_limit 100
 set eco_hold_mend_cell BUFx2_ASAP7_75t_L
 proc pin_slack {pin kind} {
     set worst 1e9

@@ -55,6 +55,34 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
 
+# Extract routed wires as sign-off does
+# The stages that close timing on extracted wires time them on parasitics from the same open
+# extractor and settings as sign-off, run on a DEF of the database. The layout tool's own
+# extraction read the top's clock nets about 12% lighter, so that its hold from the tiles' outputs
+# was up to 18.6 ps better than sign-off's and the top missed hold by 0.9 ps at FF; with
+# sign-off's SPEF read in, the same timer read sign-off's slack to 0.1 ps. The macros' LEFs come
+# from extraction_macro_lefs.
+proc extract_like_signoff {spef} {
+    set platform $::env(PLATFORM_DIR)
+    set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    if {[info exists ::extraction_macro_lefs]} {
+        lappend lefs {*}$::extraction_macro_lefs
+    }
+    set def [file rootname $spef]_extract.def
+    write_def $def
+    set log [file rootname $spef]_extract.log
+    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            openroad -no_splash -no_init -threads 4 -exit flow/common/extract.tcl > $log 2>@1} message]} {
+        error "extraction failed, see $log: $message"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "extraction wrote no $spef, see $log"
+    }
+    file delete $def
+    read_spef $spef
+}
+
 # Extract routed wires for timing
 # A tool whose extraction feeds the timer at once does it in its hook. Otherwise the parasitics
 # go through a SPEF file beside the stage's results.

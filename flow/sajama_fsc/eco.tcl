@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set top_routing_layer M7
 
-# Repair hold to the margin kept on extracted wires
-set eco_hold_margin $routed_hold_margin
+# Repair hold on sign-off's extraction
+# The settings give the margin.
+set extraction_macro_lefs [list $sram_lef $::env(TILE_LEF)]
 source flow/common/eco.tcl

@@ -28,7 +28,7 @@ $(TOP_FLOW)/5_3_fill.odb: $(TOP_FLOW)/4_cts.odb flow/sajama_fsc/route.tcl $(TOP_
 	@test -s $@
 
 # ECO on extracted wires
-$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_fill.odb flow/sajama_fsc/eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl $(TOP_ROUTE_SCRIPTS)
+$(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_fill.odb flow/sajama_fsc/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/eco_check.tcl $(TOP_ROUTE_SCRIPTS)
 	$(TOP_CORNER_STAGE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(TOP_FLOW)/5_4_eco.log flow/sajama_fsc/eco.tcl
 	@test -s $@
 
@@ -36,7 +36,7 @@ $(TOP_FLOW)/5_4_eco.odb: $(TOP_FLOW)/5_3_fill.odb flow/sajama_fsc/eco.tcl flow/c
 # The GDS takes in the tile's own GDS, which its flow writes beside its views.
 TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
 
-$(TOP_FLOW)/6_final.gds: $(TOP_FLOW)/5_4_eco.odb flow/sajama_fsc/final.tcl $(TOP_ROUTE_SCRIPTS) $(TILE_GDS)
+$(TOP_FLOW)/6_final.gds: $(TOP_FLOW)/5_4_eco.odb flow/sajama_fsc/final.tcl flow/common/extract.tcl $(TOP_ROUTE_SCRIPTS) $(TILE_GDS)
 	$(TOP_CORNER_STAGE) TILE_GDS=$(TILE_GDS) $(PNR) -log $(TOP_FLOW)/6_final.log flow/sajama_fsc/final.tcl
 	@test -s $(TOP_FLOW)/6_final.def
 	@test -s $@

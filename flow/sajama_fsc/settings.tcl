@@ -204,6 +204,15 @@ set sram_clock_advance 20
 # 5 - 25.4 or 5 - 17.6 ps, repairs nothing, and those stages repair setup alone (an empty
 # margin). On extracted wires the error ran from -16.4 to +7.2 ps, which gave 12.5 ps; measured
 # again on the first layout of release 1.2 it reached +8.8 ps, on input paths from pix_out_ready,
-# so the routed stage and the ECO repair hold to 5 + 8.8 ps, rounded up to 14 ps.
+# so the routed stage and the ECO repair hold to 5 + 8.8 ps, rounded up to 14 ps. Measured again
+# on the first layouts of release 1.4, the routed stage's error reached +18.6 ps on paths from the
+# tiles' outputs and +14.7 ps from splat_in_valid, both from the layout tool's own extraction
+# (99% of endpoints within +8.9 ps). The ECO stage, on sign-off's extraction, mends those, so the
+# routed stage keeps 14 ps rather than pad every endpoint to 23.6 ps.
 set estimated_hold_margin {}
 set routed_hold_margin 14.0
+
+# The ECO stage times hold on sign-off's extraction, where the same timer read sign-off's slack
+# to within 0.1 ps, so it mends every endpoint under the 5 ps that sign-off is to show and half a
+# picosecond more.
+set eco_hold_margin 5.5
