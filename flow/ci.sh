@@ -100,18 +100,12 @@ floorplan_check() {
 placed_mark=$log_dir/placed
 rm -f "$placed_mark"
 
-# Patch a copy of the design for the ECO's bench
-# It is made before the sign-off lane starts, since both lanes read it.
-rm -rf build/eco
-run_make eco_source eco-source
-signoff_steps="bench_blend_tile bench_sajama_fsc bench_sajama_fsc_eco early_blend_tile early_sajama_fsc"
+signoff_steps="bench_blend_tile bench_sajama_fsc early_blend_tile early_sajama_fsc"
 signoff_lane() {
     run_signoff bench_blend_tile signoff/blend_tile.toml --only lock,design,bench,coverage,mutants \
         --out "$log_dir/bench_blend_tile"
     run_signoff bench_sajama_fsc signoff/sajama_fsc.toml --only lock,design,bench,coverage,mutants \
         --out "$log_dir/bench_sajama_fsc"
-    run_signoff bench_sajama_fsc_eco signoff/sajama_fsc_eco.toml --only lock,design,bench \
-        --out "$log_dir/bench_sajama_fsc_eco"
     while [ ! -e "$placed_mark" ]; do
         sleep 10
     done
@@ -134,10 +128,15 @@ run_make top_place top-place
 touch "$placed_mark"
 run_make top_final top-final
 
-# Apply the ECO to the routed top
-# Its start must be release 1.2's final layouts.
+# Check the start of a later change
+# The final DEFs must be release 1.4's, byte for byte.
 run_make eco_start eco-start-check
-run_make eco_final eco-final
+run_make eco_start_fault eco-start-fault
+
+# Check the spares' reach on both routed levels, and that a missing cluster fails it
+run_make spares check-spares
+run_make spares_fault check-spares-fault
+run_make spares_spread_fault check-spares-spread-fault
 
 # Check the floorplan rules
 for level in blend_tile sajama_fsc; do
@@ -176,11 +175,6 @@ run_make equivalence equiv
 # Shift through every scan chain and check the outputs after reset
 run_make scan_shift sim-scan
 run_make four_state sim-four-state
-
-# Hold the ECO'd top to the same routed checks, proof and shift
-run_make eco_routed eco-routed
-run_make eco_equivalence eco-equiv
-run_make eco_scan_shift eco-sim-scan
 
 # Read the stages' hold files, and stop on a damaged one
 run_make hold_margins_fault hold-margins-fault

@@ -49,36 +49,34 @@ run_signoff() {
     esac
 }
 
-# Rebuild both levels from clean to GDS, and apply the ECO to the top
-# The ECO must start from release 1.2's final layouts, which this checkout rebuilds. The views are
-# those of the tile and of the ECO'd top.
+# Rebuild both levels from clean to GDS
+# The final DEFs must have the sums of release 1.4's build, from which a later change starts.
 $MAKE --no-print-directory clean-tile clean-top clean-eco > /dev/null
 run_make tile tile-final tile-views
 run_make top top-final
-run_make eco_start eco-start-check eco-start-fault
-run_make eco eco-final
-run_make views views check-views
+run_make start eco-start-check eco-start-fault
+run_make views views check-views check-views-lef-sum-fault
 
-# Sign off the tile, then the ECO'd top, which needs the tile's run
-# Release 1.2's top is not signed off again: its rebuilt DEF is checked equal to release 1.2's,
-# whose run signed it off. The own checks that read no sign-off run go beside the top's run, and
-# their results are printed once it ends.
+# Sign off the tile, then the top, which needs the tile's run
+# The own checks that read no sign-off run go beside the top's run, and their results are
+# printed once it ends.
 run_signoff blend_tile
-run_signoff sajama_fsc_eco > "$log_dir/top.out" 2>&1 &
+run_signoff sajama_fsc > "$log_dir/top.out" 2>&1 &
 top_job=$!
-run_make routed check-routed-tile
-run_make equivalence equiv-tile equiv-fault eco-equiv equiv-top-fault
-run_make scan_and_reset sim-scan-tile sim-four-state-tile-rtl sim-four-state-tile-netlist sim-faults
+run_make routed check-routed
+run_make equivalence equiv
+run_make scan_and_reset sim-checks
+run_make spares check-spares check-spares-fault check-spares-spread-fault
 wait $top_job
 cat "$log_dir/top.out"
-if grep -q '^PASS signoff_sajama_fsc_eco$' "$log_dir/top.out"; then
+if grep -q '^PASS signoff_sajama_fsc$' "$log_dir/top.out"; then
     passed=$((passed + 1))
 else
     failed=$((failed + 1))
 fi
 
-# Run the checks that read the sign-off runs, the tile's and the ECO'd top's
-run_make physical -k check-slvt-tile check-clocks-tile eco-checks
+# Run the checks that read both sign-off runs
+run_make physical -k check-phys
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
