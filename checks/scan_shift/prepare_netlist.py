@@ -35,6 +35,7 @@ def main():
     ports = {}
     dropped = 0
     renamed = 0
+    spares = 0
     lines_out = []
 
     # Drop fill and tap cells, map cells onto the kit's models
@@ -63,13 +64,18 @@ def main():
                 match = INSTANCE.match(line)
                 if match and match.group(1) not in ("module", "input", "output", "wire", "inout"):
                     master = match.group(1)
-                    modules[current][master] = modules[current].get(master, 0) + 1
+                    # Spare flops are on no chain until a change uses them
+                    if match.group(2).lstrip("\\").startswith("spare_"):
+                        spares += 1
+                    else:
+                        modules[current][master] = modules[current].get(master, 0) + 1
                 match = PORT_WIDTH.match(line)
                 if match:
                     width = 1 if match.group(2) is None else abs(int(match.group(2)) - int(match.group(3))) + 1
                     ports[current][match.group(4)] = width
             lines_out.append(line)
-    print(f"dropped {dropped} fill and tap cells, mapped {renamed} cells onto the kit's models", flush=True)
+    print(f"dropped {dropped} fill and tap cells, mapped {renamed} cells onto the kit's models, "
+          f"left {spares} spare cells out of the count", flush=True)
 
     if args.top not in modules:
         sys.exit(f"FAIL no module {args.top} in the netlists")
