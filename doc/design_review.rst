@@ -13,7 +13,10 @@ own where the kit gives no figure. The plan of release 1.2 for the scan chains, 
 margins and the tile's outline was reviewed the same way; its findings are
 H1 to H8. The plan of release 1.3's functional ECO (bit 63 of the pixel beat)
 was reviewed the same way, given only the statement of work, the change and
-the plan; its findings are E1 to E6.
+the plan; its findings are E1 to E6. The spare-cell plan of release 1.4 was
+reviewed the same way, given only the statement of work, the job and the
+plan, with the placed layouts of its first runs to work the cases on; its
+findings are P1 to P7.
 
 .. list-table::
    :header-rows: 1
@@ -491,3 +494,69 @@ project's checks and the mutant runs. Each is fixed as the table says.
      - minor
      - The specification says the last (256th) beat of every block.
      - this plan
+   * - P1
+     - Between placement and the routed tile, 274 of 300 spare cells moved more
+       than 5 um (up to 36.5 um), and each cluster split into its tie-high and
+       tie-low groups (c06: 44.7 um apart). 246 registers then had some spare
+       function beyond 35 um, while the reach was measured at the creation
+       sites.
+     - serious
+     - The spares are held in place (FIRM) once legalized. The check measures
+       the routed database and holds every cell of a cluster within 10 um of
+       its centre.
+     - ``make check-spares`` (spread at most 4.6 um in the tile and 6.7 um at
+       the top), ``make check-spares-spread-fault``
+   * - P2
+     - The top's ``u_core_reset.stage1`` is moved to ``rst_n`` after the spares
+       were made, 235 um from the nearest cluster.
+     - moderate
+     - The spares are made after the reset synchronizers' first stages have
+       moved, so a cluster stands at ``rst_n``.
+     - ``make check-spares`` on the routed top
+   * - P3
+     - Turning a 16-bit less-than of the ring map into a less-or-equal takes
+       16 XOR gates and a reduction tree, and the clusters within two reaches
+       of the feeder held 12 XOR gates. The ring map's comparisons are 25 bits
+       wide.
+     - serious
+     - Top clusters carry four XOR gates, 24 within two reaches of the
+       feeder. The plan states that the 25-bit comparisons need the
+       comparator's least significant stage changed instead.
+     - this plan (Limits); the cluster count near the feeder in
+       ``runs/18_spare_cells.rst``
+   * - P4
+     - A changed entry of a lane's exp table: the table is merged into the
+       lane's multiply cone, so its outputs are no nets, and a change with
+       gates up to 70 um away adds 80 to 120 ps to the E4 to E5 paths.
+     - moderate
+     - The plan states the limit: such a change fits only where those paths
+       have the slack, otherwise it needs a new base. No trial change was run.
+     - this plan (Limits)
+   * - P5
+     - 95% of the tile's registers and 93% of the top's ``clk`` registers are
+       behind clock gates, and spare flops are not. A spare flop standing in
+       for a gated register needs a hold mux, which leaves a top cluster too
+       few gates for a pixel-output flag of two flops and ten gates.
+     - moderate
+     - The plan counts the hold mux (NAND2 and OAI21 from QN) and the enable's
+       wire; the flag term takes the pixel-output cluster and its neighbour.
+     - this plan (Using a spare flop), the integration notes
+   * - P6
+     - In the tile, ``clknet_leaf_29_clk`` clocks four spare flops and no
+       other register, so a spare flop that must be scanned has no neighbour
+       on its own leaf, and a chain edit in the tile changes a chain of every
+       tile at the top.
+     - moderate
+     - A scanned spare flop is stitched between flops of a nearby leaf, and
+       the plan states the change to the top's chains. The spares stay off
+       the chains, so that every spare input is tied.
+     - this plan (Using a spare flop)
+   * - P7
+     - At the top, only 4 spare flops were on ``ring_clk``; 70 of its 424
+       registers (``u_config_sync.snapshot``) lay up to 102 um from one, and
+       21 ``clk`` registers up to 58 um from a ``clk`` spare flop.
+     - serious
+     - A cluster's second flop takes the other clock where its registers lie
+       within reach too. The check holds every register within reach of a
+       spare flop on its own clock.
+     - ``make check-spares`` (``spare_flop_reach``)

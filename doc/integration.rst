@@ -8,30 +8,66 @@ the outline and pins, the clocks and port budgets, the reset sequence, the
 power connection and the test ports. Port functions and protocols are in the
 interface specification.
 
-Unless a row says otherwise, the figures come from the views and checks that
-the release run of release 1.2 built
-(``runs/15_release_1_2.rst``).
+Unless a section says otherwise, the figures come from the views and checks
+that the release run of release 1.2 built (``runs/15_release_1_2.rst``).
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 gives bit 63 of ``pix_out_data`` a meaning: it is high on the last
-beat of every block (the specification, Pixel stream). Your
-display-link controller can close a block's 16 lines on that beat. The change
-is a functional ECO on release 1.2's routed top, so the block's outline, pins,
-pin order, ports and abstract are those of release 1.2, and the tile is the
-same. What changes for you:
+Release 1.4 is a new base of both levels. Its RTL holds the block-last
+change that release 1.3 made by ECO, so ``pix_out_data[63]`` is high on the
+last beat of every block (the specification, Pixel stream), and both levels
+carry spare cells for later changes in metal alone (below). The top's
+outline, pins, pin order, ports and LEF are those of release 1.3, byte for
+byte, and so are the tile's outline and pins. What changes for you:
 
-* ``pix_out_data[63]`` is driven by a register clocked like bits 62:0, under
-  the same 330 ps output budget, and the Liberty views of the top gain its
-  clock-to-output arc;
-* the GDS, the netlists and the SPEF are those of the ECO'd top, with 49 cells
-  more and one tie cell less;
-* scan chain 34 is 10 flops longer (3,336 flops), which adds 10 shift cycles
-  to a test of that chain.
+* the GDS, netlists, SPEF and Liberty views of both levels are new layouts,
+  with the spare cells in them;
+* the scan chains are restitched on the new layouts, so their lengths are
+  those of the Test section below;
+* the timing of every port arc moves by the new layouts, within the same
+  budgets.
 
-``make views`` builds the views of the ECO'd top. Release 1.2's views can be
-built from release 1.2's commit.
+A metal-only change on release 1.4 keeps every base layer, so your floorplan
+and the cells under your own routing stay as they are. Releases 1.3 and 1.2
+can be built from their own commits.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a small change of function
+can be made in the metal and via layers alone, on masks of the routed layers
+only. Every cluster is a row of cells named ``spare_<cluster>_<function>_<n>``
+(``spare_c07_nand2_1``, say) with two tie cells, ``spare_<cluster>_tiehi``
+and ``spare_<cluster>_tielo``, which drive the nets ``spare_<cluster>_high``
+and ``spare_<cluster>_low``. The physical
+plan (Spare cells) gives the mix, the grid and the reach; every register of a
+level lies within the reach of a whole cluster (35 um in the tile, 45 um at
+the top), which ``make check-spares`` holds on the routed databases.
+
+A change uses the spares in this order:
+
+#. Synthesize the changed RTL and find the changed cones, as the ECO stages
+   in ``flow/sajama_fsc_eco/`` do (``cones.tcl``). Map each new gate onto a
+   spare function within reach of the registers it joins, an AND or OR as a
+   NAND or NOR with an inverter, an XNOR as an XOR with an inverter.
+#. Cut each used spare input loose from its tie net and connect it to its new
+   driver; connect the used outputs. A tie net runs only within its cluster,
+   so the cut is a via or a short wire beside the cell. A spare flop's D
+   follows the same rule. Its clock pin is already on an ungated leaf of its
+   cluster's clock (``clk`` in the tile; ``clk`` or ``ring_clk`` at the top),
+   and its SI and SE stay tied unless the register has to be scanned, in
+   which case it is stitched between two flops of its own leaf.
+#. Route only the changed nets incrementally, with the cells, their places
+   and the fill held (sign-off's ``frozen`` check with ``base_layers`` kept,
+   and ``placement``), and repair timing on extracted wires by rewiring or by
+   using spare buffers, never by new or resized cells.
+#. Sign the changed level off as a whole. A change inside the tile changes
+   its views, so the top is timed again on them; the top's own spares cannot
+   fix the tile.
+
+Unused spares stay tied. Their flops toggle only their clock pins, and their
+outputs drive nothing.
 
 Views
 -----
@@ -512,16 +548,15 @@ There is no separate test-mode or bypass pin.
    * - 32 to 34, the top's core chains
      - ``scan_in[34:32]``, ``scan_out[34:32]``
      - ``clk``
-     - 3,325, 3,326, 3,326
+     - 3,329, 3,329, 3,329
    * - 35, the top's ring chain
      - ``scan_in[35]``, ``scan_out[35]``
      - ``ring_clk``
      - 424
 
-The chains hold 70,057 flops in all, and the longest takes 3,326 shift
-cycles. The tiles' chain lengths and the total come from the scan shift check
-(project overview, The project's own checks), and the top's own from the
-placement stage of the routed top (``build/flow/sajama_fsc/3_place.log``).
+The chains hold 70,067 flops in all, and the longest takes 3,329 shift
+cycles. Spare flops are on no chain. The lengths come from the scan shift
+check of release 1.4's layouts (project overview, The project's own checks).
 No chain mixes the clocks, and ``SDFHx1`` has only an inverted output, so a
 chain inverts at every flop.
 

@@ -264,6 +264,21 @@ The measurements, the margins they give and the hold buffers that each
 margin costs (the endpoints between zero and the margin before a stage's
 repair) are in ``runs/14_hold_recovery.rst``.
 
+From release 1.4 the ECO stage and the final reports time the wires on
+sign-off's own extraction (the open extractor with sign-off's settings, on a
+DEF of the database), since the layout tool's extraction read the top's
+clock nets about 12% lighter and its FF hold from the tiles' outputs up to
+18.6 ps better than sign-off's. On that extraction the stage's timer reads
+sign-off's slack to 0.1 ps, so its margin is the target and 0.5 ps, 5.5 ps at
+both levels, and it mends each endpoint under it with a buffer at the pin as
+long as there are at most 100 of them. The routed stage keeps the layout
+tool's extraction, and its margin was measured again on the first 1.4
+layouts: 2.4 ps of error at most in the tile, with nothing taken by the flat
+top, which gives 7.5 ps; at the top the error reached 18.6 ps on the tiles'
+outputs and 14.7 ps from ``splat_in_valid``, both the extraction's, with 99%
+of endpoints within 8.9 ps, so the top keeps 14 ps and the ECO stage mends
+the rest (``runs/18_spare_cells.rst``).
+
 Tile outline
 ~~~~~~~~~~~~
 
@@ -308,12 +323,218 @@ Synthesis maps to LVT and SLVT. Placement keeps synthesis's choice of Vt for
 each cell, so that SLVT stays under its cap of 32% of each level's cells until
 the last timing repair.
 
+Spare cells
+-----------
+
+Release 1.4 is a new base of both levels. It takes the block-last change into
+the RTL and adds clusters of spare cells, so that a later change of function
+can be made in the metal and via layers alone, with the base layers (the
+cells and their places, fill included) unchanged.
+
+Mix
+~~~
+
+A cluster is a row of cells that stands together, with two tie cells of its
+own. The mix covers the gates that small changes are made of, and the flop
+is the level's scan-flop type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Tile
+     - Top
+   * - Inverter
+     - INVx1
+     - 2
+     - 4
+   * - Buffer
+     - BUFx2
+     - 2
+     - 2
+   * - Two-input NAND
+     - NAND2x1
+     - 3
+     - 3
+   * - Two-input NOR
+     - NOR2x1
+     - 3
+     - 3
+   * - AOI21
+     - AOI21x1
+     - 1
+     - 1
+   * - OAI21
+     - OAI21x1
+     - 1
+     - 1
+   * - XOR
+     - XOR2x2
+     - 3
+     - 4
+   * - Scan flop
+     - SDFHx1
+     - 1
+     - 2
+   * - Tie high and tie low
+     - TIEHIx1, TIELOx1
+     - 2
+     - 2
+   * - Cells, width
+     -
+     - 18, 7.128 um
+     - 22, 9.396 um
+   * - Area
+     -
+     - 1.925 um2
+     - 2.537 um2
+
+Every cell is LVT, like the level's flops and clock cells. The x1 sizes are
+the smallest that the levels' repair may use, and XOR2x2 is narrower than
+XOR2x1. XOR gates come three or four to a cluster, since the two common small
+changes are built from them: a changed table entry flips each differing
+output bit by an XOR with the entry's decode, and an equality term that turns
+a less-than into a less-or-equal takes one XOR a bit.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The placement stage creates the clusters after global placement, once the
+scan chains are stitched and the reset synchronizers' first stages have moved
+to their pins, and detailed placement legalizes them with the rest
+(``flow/common/spares.tcl``). Each unit region is cut into boxes of at most
+the pitch on a side, and a cluster stands at each box's centre. At the top,
+the pixel-output registers get a cluster at their centroid. Registers still
+farther than the aim from every cluster then get one of their own, at the
+register nearest the centre of each grid box's uncovered registers, on a grid
+of the pitch and then of finer ones. Once legalized, the spares are held in
+place (FIRM), since later legalizations moved loosely connected cells up to
+36 um and split clusters in two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Tile
+     - Top
+   * - Pitch, and aim at creation (Manhattan)
+     - 30 um
+     - 40 um
+   * - Reach that the check allows
+     - 35 um
+     - 45 um
+   * - Spread of a cluster's cells from its centre
+     - 10 um
+     - 10 um
+   * - Regions
+     - accumulator file (2 x 2 boxes), four lane strips (1 x 3 each),
+       feed and drain band (4 x 1)
+     - ring (3 x 1), feeder (2 x 1), queues (1 x 1)
+
+A box of at most 30 um a side puts every point of it within 30 um of its
+centre, and a register that placement leaves outside its region's box
+(between a region's edge and the core's) is at most 3 um farther. The reach
+keeps a change's new wires short against the clock. At SS a 45 um wire on
+M2 to M4 behind a BUFx2 adds about 25 ps to a path (7.8 fF at 2.6 ps/fF, and
+the wire's own 6 ps), a thirtieth of the period. A change of usual size, 20
+to 50 gates, takes the clusters within two reaches of its registers: 4 to 6
+clusters in the tile, 60 to 90 gates, and at the top 6 to 10 clusters in the
+register-dense spine and filter band.
+
+Connections
+~~~~~~~~~~~
+
+* Every input of a spare gate is on a tie net of its own cluster: NAND and
+  AOI inputs on the high tie, the rest on the low one, so every output is at
+  a steady level. A tie net runs only within its cluster, so an input can be
+  cut loose from it by removing one via or wire beside the cell.
+* Every spare output is left open.
+* The spare gates, the tie cells and the tie nets are don't touch, so that
+  timing repair, resizing and buffer removal leave them alone. The scan
+  reorder's sweep of idle buffers skips don't-touch cells.
+* Spare flops are not don't touch, since the tree builder stops on a
+  don't-touch sink. Their clock pins are put on the root nets of the clocks
+  whose registers lie within reach of the cluster, the clock with most
+  registers first and the second flop on the other clock where it has
+  registers within reach too, ahead of every clock gate. The tree builder
+  then hangs each one on an ungated leaf near it. Every register has a spare
+  flop on its own clock within reach.
+* Spare flops are on no scan chain: the chains are stitched before the
+  spares exist, and the reorder follows the chains from their ports. D, SI
+  and SE are on the low tie, and a spare flop has no reset.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+Nearly every register of both levels is behind a clock gate (95% in the
+tile), and a spare flop is not. A spare flop that takes the place of a gated
+register holds its value with a mux on D, ``D = enable ? next : Q``, built
+from QN with a NAND2 and an OAI21 (or an AOI21 and two inverters), and the
+gate's enable is wired to it. A flop that must be reset takes the level's
+synchronized reset into that term. A flop that must be scanned is stitched
+between two flops of a leaf near it, which lengthens that chain by one; in the
+tile that changes one chain of every tile at the top, so the top's shift
+test and the chain lengths in the integration notes change with it.
+
+Limits
+~~~~~~
+
+The spares serve changes on paths that have the slack for them. The tile's
+exp tables are merged by synthesis into the lanes' multiply cones, so their
+outputs are no nets of the layout. A changed entry is made on the paths from
+the E4 to the E5 registers, with its decode and XOR gates in clusters up to
+70 um away, which adds 80 to 120 ps at SS; only paths with that much slack
+can take it, and a change that does not fit needs a new base. A less-than
+comparison turns into a less-or-equal with one XOR a bit and a reduction tree
+(about 32 gates for 16 bits), which the clusters within two reaches of the
+feeder hold (six clusters, 24 XOR gates); the 25-bit comparisons of the ring
+map need the comparator's least significant stage changed instead.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Clusters
+     - 20
+     - 27
+   * - Cells
+     - 360
+     - 594
+   * - Area
+     - 38.5 um2, 0.42% of the tile's cells
+     - 68.5 um2, 1.00% of the top's own cells
+   * - Spare flops on the clock tree
+     - 20 (160 in the eight tiles)
+     - 54 (48 on ``clk``, 6 on ``ring_clk``)
+
+The tile's routed utilization was 62.6% in release 1.3, and the spares add
+0.26 points of its 14,666 um2 core, so the tile keeps its outline as long as
+its repairs do not grow.
+
+Power
+~~~~~
+
+The spares' cost is their flops' clock load and the leakage of all of them;
+their data inputs never switch. At TT, which sign-off's power figure uses,
+an SDFHx1 takes 1.71 uW of internal power at 1.35 GHz, and about 2 uW more
+for its clock pin and 3 fF of leaf wire. A cluster leaks about 10 nW. The
+estimate for the spares of both levels, with the eight tiles, is
+214 flops at 4 uW and 2 uW of leakage, 0.86 mW, and the aim is that total
+power with tiles and SRAMs rises by no more than that.
+
 Functional ECO of release 1.3
 -----------------------------
 
-Release 1.3 sets bit 63 of the pixel beat on the last beat of every block
-(the specification, Pixel stream). The change is made as a hardened block
-takes one: on release 1.2's routed top, with the tile untouched. The RTL,
+Release 1.3 set bit 63 of the pixel beat on the last beat of every block
+(the specification, Pixel stream). Release 1.4 has the change in its RTL, and
+this section describes how release 1.3 made it, which its own commit still
+builds. The change was made as a hardened block takes one: on release 1.2's routed top, with the tile untouched. The RTL,
 benches, model, constraints and layout scripts of release 1.2 stay as they
 are, so that make still builds release 1.2's databases from the same
 checkout, and the ECO starts from the top's final database that they give.

@@ -644,7 +644,8 @@ carries bits 62 and 63. The flags follow the core reset as the pixels do: no
 beat of an open frame leaves after ``rst_n``, and the first beat after it
 carries bits 60 and 61. Release 1.2 ties bit 63 low. Release 1.3 sets it,
 by a functional ECO of the routed top (physical plan, Functional ECO of
-release 1.3); nothing else at the ports or in the timing changes.
+release 1.3), and from release 1.4 the RTL sets it; nothing else at the ports
+or in the timing changes.
 
 While ``pix_out_ready`` is high and the bins of the block are resolved, a
 beat leaves every cycle. While it is low, the beat on the port, its flags

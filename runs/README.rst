@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record here. The placed pictures are made by
 ``make pictures``, the routed ones by ``make tile-picture`` and ``make top-picture``, and
-those of the ECO'd top by ``make eco-pictures``. ``signoff.csv`` holds the figures of the
+those of release 1.3's ECO'd top by ``make eco-pictures`` on that release's commit, and
+those with the spare cells marked by ``make spare-pictures``. ``signoff.csv`` holds the figures of the
 last recorded sign-off run of each configuration, which the sign-off command's record check
 compares against.
 
@@ -172,3 +173,21 @@ compares against.
      - none
      - 0
      - 49 cells added, 1 removed, 0 moved, 96 nets rerouted; 37,329 cells
+   * - ``18_spare_cells``
+     - tile
+     - new base with spare cells, routed; whole sign-off with ``--record``
+     - +3.8
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 63,676 cells, 62.19%, 360 spare cells
+   * - ``18_spare_cells``
+     - top
+     - new base with spare cells and the block-last RTL, routed; whole sign-off with ``--record``
+     - +9.3, flat +3.5
+     - 0
+     - +6.0, flat +5.6
+     - none
+     - 0
+     - 37,985 cells, 594 spare cells

@@ -11,122 +11,86 @@ twelve 256 x 64 SRAMs.
 
 ![Routed top](runs/sajama_fsc_small.png)
 
-Release 1.3 gives bit 63 of the pixel beat a meaning: it marks the last beat
-of every block. The change is a functional ECO on release 1.2's routed top
-(`runs/16_block_last_eco.rst`), and the hand-off top is the ECO'd one.
+Release 1.4 is a new base of both levels. Its RTL holds the block-last change
+(bit 63 of the pixel beat marks the last beat of every block), which release
+1.3 made as an ECO, and both levels carry clusters of spare cells, so that a
+later change of function can be made in metal alone
+(`runs/18_spare_cells.rst`).
 
 ## Targets and results
 
-The figures come from the release run of commit `9e66eae`, release 1.3
-(`runs/17_release_1_3.rst`), unless a row names another run. The tile's are
-release 1.2's, since the tile did not change.
+The figures come from the whole sign-off runs of commit `DEV_COMMIT` with
+`--record` (`runs/18_spare_cells.rst`, `runs/signoff.csv`), unless a row names
+another run. STATUS_SENTENCE
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +7.1 ps, top +36.9 ps | sign-off `slack` |
-| Hold at every corner | 8 ps uncertainty | tile +12.8 ps (FF), top +9.5 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | met at SS and FF | setup +6.3 / +192.5 ps, hold +28.2 / +9.2 ps (SS / FF) | `make eco-checks` |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +3.8 ps, top +9.3 ps | sign-off `slack` |
+| Hold at every corner | 8 ps uncertainty | tile +9.4 ps (FF), top +6.0 ps (FF) | sign-off `slack` |
+| Flat timing across both levels, both modes | met at SS and FF | func: setup +3.5 / +166.8 ps, hold +19.3 / +5.6 ps (SS / FF); scan shift: setup +161.5 / +382.4 ps, hold +19.3 / +5.6 ps | `make check-flat check-flat-shift` |
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
-| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 64,459 placed with the clock tree, repair and 2,206 hold buffers | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,976 synthesized from the patched RTL; 37,329 placed with the clock trees, repair and 1,869 hold buffers | sign-off `size` |
+| Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 63,676 placed with the clock tree, repair, 1,548 hold buffers and 360 spare cells | sign-off `size`, `placement` |
+| Top's own cells | 60,000 (30,000 estimated) | TOP_SYNTH synthesized; 37,985 placed with the clock trees, repair, 2,050 hold buffers and 594 spare cells | sign-off `size` |
 | Tile outline | at most 15,630 um2 | 114.156 x 133.110 um, 15,195 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
-| Tile utilization | 62% routed | 62.60% | `make check-utilization` |
-| Channels between tiles | at most 12 um | 6.372 um | `make eco-checks` |
-| SLVT share | at most 32% of each level's cells | tile 19.0%, top 7.4% | `make check-slvt-tile eco-checks` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.39%, top 2.33%, 2.72% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make eco-checks` |
+| Tile utilization | 62% routed | 62.19%, spares counted | sign-off `placement`, `make check-utilization` |
+| Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
+| SLVT share | at most 32% of each level's cells | tile 18.0%, top 6.1% | `make check-slvt` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, IR_ROW (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
 
-### The block-last ECO, release 1.3
+### Spare cells and the new base, release 1.4
 
-The ECO's own targets are goals on sign-off's frozen figures, set from the
-plan's count of the change (the physical plan, Functional ECO of release
-1.3). Figures from the release run of `9e66eae` (`runs/17_release_1_3.rst`).
+The aims of the new base against release 1.3 (the physical plan, Spare
+cells). Hold buffers come from the census of each layout.
 
-| Figure | Release 1.2, `754f40f` | Release 1.3, `9e66eae` | Aim |
+| Figure | Release 1.3, `9e66eae` | Release 1.4 | Aim |
 |---|---|---|---|
-| Cells added, removed, resized, moved | | 49, 1, 0, 0 | at most 69, 1, 20, 0: met |
-| Nets rerouted | | 96 | at most 195: met |
-| Top, setup at SS / hold at FF (sign-off) | +36.9 / +9.5 ps | +36.9 / +9.5 ps | positive / at least +5 ps: met |
-| Flat, setup at SS / hold at FF | +6.3 / +9.2 ps | +6.3 / +9.2 ps | positive / at least +5 ps: met |
-| `pix_out_data[63]` setup at SS, 330 ps budget | tied low | +213.9 ps | positive: met |
-| Top, hold buffers | 1,869 | 1,869 | only the ECO's own: met |
-| Top, SLVT share | 7.39% of 37,281 | 7.39% of 37,329 | only the ECO's own: met |
-| Top, total power with tiles and SRAMs | 288.037 mW | 288.047 mW | only the ECO's own: met |
-| Scan chain 34 | 3,326 flops | 3,336 flops | |
+| Spare clusters, cells, area | none | tile 20, 360, 38.5 um2 (0.42% of its cells); top 27, 594, 68.5 um2 (1.00%) | within reach of every register: met (`make check-spares`) |
+| Farthest register from a whole cluster | | tile 29.4 um of 35; top 37.4 um of 45 | met |
+| Tile, routed utilization | 62.60% | 62.19% | 61% to 63%: met |
+| Tile, hold buffers | 2,206 | 1,548 | at most 2,427: met |
+| Top, hold buffers | 1,869 | 2,050 | at most 2,056: met |
+| Tile, SLVT share | 19.0% | 18.0% | not above 1.3's: met |
+| Top, SLVT share | 7.39% | 6.1% | not above 1.3's: met |
+| Tile, setup SS / hold FF | +7.1 / +12.8 ps | +3.8 / +9.4 ps | positive / at least +5 ps: met |
+| Top, setup SS / hold FF | +36.9 / +9.5 ps | +9.3 / +6.0 ps | positive / at least +5 ps: met |
+| Tile, power | 24.909 mW | 24.522 mW | |
+| Top, total power with tiles and SRAMs | 288.047 mW | TOP_POWER | POWER_AIM |
+| Top, LEF | `97db4a35...` | the same, byte for byte | equal: met (`make check-views-lef-sum`) |
 
-### Hold and power, release 1.1 and 1.2
+## Status and release 1.4
 
-Release 1.2 stitches the tile's scan chains by clock leaf, sets every hold
-margin from a measurement of what it has to cover, and derives the tile's
-outline again at 62% (the physical plan, Scan chains and hold margins).
-Hold buffers come from the census of each release's layouts, the rest from
-sign-off (`runs/14_hold_recovery.rst` has the whole table, the measurements
-and the attempts).
-
-| Figure | Release 1.1, `636b34b` | Release 1.2, `754f40f` | Aim of 1.2 |
-|---|---|---|---|
-| Tile, hold buffers on scan shift | 4,357 | 425 | at most 800: met |
-| Tile, hold buffers in all | 6,108 | 2,206 | at most 2,500: met |
-| Top, hold buffers | 2,606 | 1,869 | at most 1,500: **missed** |
-| Tile, hold at FF (sign-off) | +12.4 ps | +12.8 ps | at least +5 ps: met |
-| Top, hold at FF (sign-off) | +7.7 ps | +9.5 ps | at least +5 ps: met |
-| Flat, hold at FF | +7.7 ps | +9.2 ps | at least +5 ps: met |
-| Tile, clock and total power | 4.294 and 24.937 mW | 4.480 and 24.909 mW | total down: met |
-| Top, clock power (own trees) | 3.526 mW | 3.431 mW | |
-| Top, total power with tiles and SRAMs | 288.362 mW | 288.037 mW | down: met |
-| Cells placed, tile / top | 67,045 / 37,776 | 64,459 / 37,281 | down: met |
-| SLVT share, tile / top | 22.0% / 8.7% | 19.0% / 7.4% | not up: met |
-| Tile outline | 114.156 x 136.890 um | 114.156 x 133.110 um | 61% to 63% routed: 62.60% |
-| Top, `clk` register insertion at SS | 464.1 ps | 423.0 ps | |
-
-## Status and release 1.3
-
-Both levels are **signed off**, and release 1.3 is commit `9e66eae`. `make
-release` (the whole of `make signoff` under the release bars, where nothing
-may be open) was run on a clean checkout of that commit, with the locked
-copies beside it, and passed all eleven steps in 109 minutes
-(`runs/17_release_1_3.rst`). It rebuilt both levels, checked that the top's
-and the tile's final DEFs are release 1.2's byte for byte, applied the ECO,
-and signed off the tile and the ECO'd top:
-
-| Level | Verdict under `--release` |
-|---|---|
-| `blend_tile` | **SIGNOFF PASS** (28 checks passed, `lock` and `record` included) |
-| `sajama_fsc_eco`, the ECO'd top | **SIGNOFF PASS** (32 checks passed, `lock`, `frozen`, `equiv`, `faults` and `record` included) |
-
-Release 1.2's top is not signed off again in that run: its rebuilt DEF is
-checked equal to the one that release 1.2's run signed off. Every own check
-of the run passed, on the tile and on the ECO'd top, as did the build and the
-checks of the hand-off views.
-
-The previous releases stay buildable from their own commits: 1.2 is
-`754f40f` (`runs/15_release_1_2.rst`), 1.1 is `636b34b`
-(`runs/13_release_1_1.rst`) and 1.0 is `d6a44ad` (`runs/11_release.rst`).
-This checkout still builds release 1.2's databases: its RTL, benches, model,
-constraints and layout scripts are release 1.2's, and the change lives in
-`eco/` as patches that make applies to a copy under `build/eco/`, in the ECO
-stages of `flow/sajama_fsc_eco/`, and in its own sign-off configuration,
-`signoff/sajama_fsc_eco.toml`, which includes the top's locked limits.
-
-The RTL was frozen at commit `658514d`. Since then it changed twice, each
-for a finding of `doc/design_review.rst`: the state assertions wait for their
-reset (simulation only, the netlists are byte for byte the same, C3), and the
-FIFO reads no slot past its end (C2).
-
-A release contains the RTL, the testbenches and the reference model, the
-constraints of both modes, the layout flow of both levels with its ECO stage,
-the block-last ECO with its patches, and the hand-off views that `make views`
-builds into `build/views/` (the tile's and the ECO'd top's): GDS,
-LEF, netlists with and without supply pins, SPEF, SDC, and Liberty of the
-tile at SS, TT and FF and of the top at SS and FF, with a manifest. The
-integration notes (`doc/integration.rst`) tell a chip integrator how to use
-them. Its known limits are the open items below.
+RELEASE_STATUS
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- The block-last change is in the RTL (`rtl/recon_filter.sv`), the top bench
+  runs `+test=block_last` as its twelfth run and plants a mutant of the
+  block-last term as a sign-off fault; the locked bench failed on release
+  1.3's RTL at every run before the change. The ECO's patches and sign-off
+  configuration are retired; the ECO stages stay for a later change.
+- Both levels carry spare cells: clusters on a grid cut from the level's
+  regions, with a cluster beside the pixel-output registers at the top, each
+  with its own tie cells, don't touch but for the flops, which hang on an
+  ungated leaf of their clock. `make check-spares` holds every register within
+  reach of a whole cluster and of a spare flop on its own clock, every input
+  on its cluster's tie and every output open; its fault cases take a cluster
+  out and move a cell away, and both are in CI.
+- The ECO and final stages extract as sign-off does and read the SDC again on
+  the extracted wires; the ECO stage mends up to 100 hold misses one by one.
+  The top's SLVT share is bounded as the tile's. The hold margins were
+  measured again (tile 7.5 ps on the routed stage, 5.5 ps on the ECO stage at
+  both levels).
+- The spare plan was reviewed given only the statement of work, the job and
+  the plan; its findings P1 to P7 are in `doc/design_review.rst`.
+- Release 1.4's final DEF sums are in `eco/release_1_4.sha256`, and
+  `make eco-start-check` (with its fault case) holds a later change to them.
 
 Closed in release 1.3:
 
@@ -204,29 +168,37 @@ Closed in release 1.0 and kept:
 
 Open items:
 
-- Release 1.2's top sits at exactly 14.0 ps of hold at FF by the flow's
-  extraction, the ECO's repair margin, so a drift below it would start a
-  repair of the whole top (a margin of 16 ps added 7,843 buffers on a copy,
-  `runs/16_block_last_eco.rst`). The frozen goals would fail such a run.
+- The ECO stage's error against sign-off measured 0.9 ps at FF (1.1 ps at
+  SS) on the final layouts, over the 0.5 ps that its 5.5 ps margin allows;
+  the margin was not raised in this release (top hold +6.0 ps, tile +9.4 ps).
+- The top's routed stage keeps 14 ps although its error reached 18.6 ps on
+  the tiles' outputs, which the layout tool's own extraction causes; the ECO
+  stage mends what it leaves.
+- No change was tried through the spares. A changed exp-table entry cannot be
+  made in metal unless its paths have 80 to 120 ps of slack, which the plan
+  lists as a limit; the 25-bit ring-map comparisons need their least
+  significant stage changed.
+- The top's setup at SS fell from +36.9 to +9.3 ps and the tile's from +7.1
+  to +3.8 ps with the SLVT bounds and the new layouts.
 - No mutant of sign-off's draw falls in the block-last logic; the planted one
   stands in. The top bench has 12 runs, sign-off's most.
-
 - Aims that release 1.2 missed (`runs/14_hold_recovery.rst`):
-  - the top has 1,869 hold buffers against at most 1,500 (from 2,606). The
+  - release 1.2's top had 1,869 hold buffers against at most 1,500 (from 2,606). The
     14 ps margin that covers the flow's largest measured error sends 1,427
     endpoints that met hold to repair. The count moves by a factor of two
     with the tree that the builder gives, which changes with every change of
     the tile's views; three attempts and two other trees gave 1,556 to 4,214.
   - the re-measure on the 1.2 top found an error of 9.5 ps on extracted
     wires, 0.5 ps over what its margin covers; the plan raises a margin once,
-    and the top's sign-off hold is +9.5 ps.
-- Aims of release 1.1 that stay missed (`runs/12_clock_recovery.rst`): the
-  top's mean register insertion at SS is 423.0 ps against at most 380, and
-  the tile's clock power is 4.480 mW, above release 1.0's 4.208 mW. Single
+    and that top's sign-off hold was +9.5 ps.
+- Aims of release 1.1 that stayed missed (`runs/12_clock_recovery.rst`):
+  release 1.2's top had a mean register insertion at SS of 423.0 ps against
+  at most 380, and its tile's clock power was 4.480 mW, above release 1.0's
+  4.208 mW. Single
   tiles' registers lie up to 24.4 ps after the top's mean at SS (the mean is
   +8.1 ps), against the plan's 15 ps; the 30 ps sign-off limit holds.
-- The tile's setup at SS fell from +19.0 to +7.1 ps and the flat setup from
-  +20.2 to +6.3 ps, since the tree stage no longer pads hold and SLVT cells
+- In release 1.2 the tile's setup at SS fell from +19.0 to +7.1 ps and the
+  flat setup from +20.2 to +6.3 ps, since the tree stage no longer pads hold and SLVT cells
   go back to LVT down to 21%.
 - Tile mutant 97 (`tile_control`'s packer) survives and is not proved
   equivalent: `make mutant-proofs` ends on it with no answer (exit 2), a
@@ -253,14 +225,15 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, the block-last ECO's bench and its stage on the routed top with the ECO'd top's routed check, proof and scan shift, early sign-off on both placed levels, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, and the scan shift and four-state reset simulations, and the hold measurement's fault case |
-| `make signoff` | rebuilds both levels from clean to GDS, checks the ECO's start, applies the ECO, builds and checks the hand-off views, runs the whole sign-off of the tile and then of the ECO'd top, and the project's own checks |
+| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, early sign-off on both placed levels, the start check of a later change and its fault case, the spare reach check and its two fault cases, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, the scan shift and four-state reset simulations, and the hold measurement's fault case |
+| `make signoff` | rebuilds both levels from clean to GDS, checks their final DEFs against release 1.4's sums, builds and checks the hand-off views, runs the whole sign-off of the tile and then of the top, and the project's own checks |
 | `make release` | `make signoff` under the release bars |
 | `make tile-final tile-views` | the tile to GDS, and its abstract and Liberty views at SS, TT and FF |
 | `make top-final` | the top to GDS on the tile's views |
-| `make views` | every hand-off view of the tile and the ECO'd top into `build/views/`, with `manifest.txt` |
-| `make eco-source`, `make eco-final` | the patched copy of the design under `build/eco/`; the ECO on release 1.2's routed top, to GDS in `build/flow/sajama_fsc_eco/` |
-| `make eco-start-check`, `make eco-equiv`, `make eco-checks`, `make eco-pictures` | the ECO's start against release 1.2's DEF sums; the ECO'd netlist proved equal to the patched RTL; every own check on the ECO'd top; its pictures in `runs/` |
+| `make views` | every hand-off view of the tile and the top into `build/views/`, with `manifest.txt` |
+| `make check-spares`, `make check-spares-fault`, `make check-spares-spread-fault`, `make spare-pictures` | the spare reach check on both routed levels and its fault cases; the pictures with the spares in red |
+| `make eco-start-check`, `make eco-start-fault` | the final DEFs against release 1.4's sums (`eco/release_1_4.sha256`), which a later change runs before it starts, and a wrong sum |
+| `make eco-source`, `make eco-final`, `make eco-equiv`, `make eco-checks` | for a later change: the patched copy of the design from the patches in `eco/`, the ECO on the routed top, its proof and its own checks (`flow/sajama_fsc_eco/`) |
 | `make check-routed`, `make equiv`, `make sim-checks`, `make check-phys`, `make check-views` | the project's own checks (below) |
 | `make check-routed-faults`, `make check-eco-faults`, `make sim-faults`, `make check-phys-faults`, `make check-views-faults`, `make check-power-sources-fault`, `make mutant-proofs-fault`, `make clock-census-fault` | each own check failing on its fault case in `tests/cases/` |
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
@@ -284,11 +257,10 @@ proof and scan shift of the ECO'd top. It passed all 18 steps it then had in
 |---|---|---|
 | Routed-layout gate (`checks/routed.tcl`) | constraints that match nothing, unconstrained endpoints, legal cells and macros, connected supplies, routed nets, router DRC, and slack at SS and FF unless `signoff/pending` lists it | pass at both levels and modes |
 | Equivalence (`tools/equiv.mk`) | the last netlist of each level equals its RTL, `scan_en` at 0, x strict at both levels | pass at both levels, and both fault cases found |
-| Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end | pass: tile chains of 1,864 and 1,865 flops; the ECO'd top's 36 chains, 70,067 flops, chain 34 at 3,336 |
+| Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end; spare flops are on no chain | pass: tile chains of 1,864 and 1,865 flops; the top's 36 chains, 70,067 flops, chains 32 to 34 at 3,329 |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
-| Physical (`checks/physical/`) | flat timing, SLVT share, tile utilization, channels, clock insertion and balance, IR split | all pass on the tile and the ECO'd top (`runs/17_release_1_3.rst`) |
-| ECO checks (`flow/sajama_fsc_eco/checks.mk`) | every check above on the ECO'd top, the chains' lengths, `pix_out_data[63]`'s arc in the Liberty views, the ECO'd LEF equal to release 1.2's, and their fault cases | 20 of 20 steps pass |
-| Views (`checks/views/`) | the top's LEF against its routed database, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins; the ECO'd top's 2,288 arcs at SS and at FF (release 1.2's top: 2,280, the new ones those of `pix_out_data[63]`); tile 1,392 arcs at SS, TT and FF |
+| Physical (`checks/physical/`) | flat timing in both modes, SLVT share, tile utilization, channels, clock insertion and balance, IR split, spare reach | all pass on both levels (`runs/18_spare_cells.rst`) |
+| Views (`checks/views/`) | the top's LEF against its routed database and against release 1.3's sum, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins, the LEF equal to release 1.3's; the top's 2,288 arcs at SS and at FF; tile 1,392 arcs at SS, TT and FF |
 
 ## Layout of the repository
 
