@@ -297,9 +297,19 @@ proc next_scan_input {net} {
 }
 
 # Check scan chains
-set scan_flops [lmap inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else { continue }
-}]
+# Spare flops stay off the chains until a change uses them.
+set scan_flops {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend scan_flops $inst
+    }
+}
 set on_chain [dict create]
 foreach {index clock} $scan_chains {
     set term [$block findBTerm "scan_in\[$index\]"]
@@ -350,9 +360,15 @@ foreach {index clock} $scan_chains {
     verdict [expr {$length > 0 && $ends_ok && $clocks eq [list $clock] && !$first_stage_end}] chain/$index \
         "$length flops on clock $clocks, reaches $out_name: $ends_ok, ends on $last"
 }
-set loose [expr {[llength $scan_flops] - [dict size $on_chain]}]
-verdict [expr {[llength $scan_flops] > 0 && $loose == 0}] chains/cover \
-    "[llength $scan_flops] scan flops, $loose on no chain"
+set spares_on_chain 0
+foreach name [dict keys $on_chain] {
+    if {[string match spare_* $name]} {
+        incr spares_on_chain
+    }
+}
+set loose [expr {[llength $scan_flops] - ([dict size $on_chain] - $spares_on_chain)}]
+verdict [expr {[llength $scan_flops] > 0 && $loose == 0 && $spares_on_chain == 0}] chains/cover \
+    "[llength $scan_flops] scan flops, $loose on no chain; $spare_flops spare flops, $spares_on_chain on a chain"
 set plain 0
 foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} {

@@ -4,8 +4,8 @@ Spare cells and the block-last RTL
 Release 1.4 is a new base of both levels: the block-last change of release
 1.3 is in the RTL, both levels carry spare cells for changes in metal alone,
 and both are laid out again (the physical plan, Spare cells). The figures of
-this record come from the development build of commit ``COMMIT_DEV`` and its
-whole sign-off runs (``signoff run --record``); the release run is
+this record come from the development build of commit ``dd0a207`` (layout
+scripts as of ``d44516f``) and its whole sign-off runs (``signoff run --record``); the release run is
 ``runs/19_release_1_4.rst``.
 
 RTL
@@ -154,13 +154,13 @@ and the SLVT share (the final stage's count).
      - 24.909 mW
      - 24.522 mW
      - 288.047 mW
-     - TOP_POWER
-     - TOP_POWER_AIM
+     - 286.388 mW
+     - up by at most 0.86 mW: met
    * - Static IR drop
      - 0.39%
      - 0.43%
      - 2.33%
-     - TOP_IR
+     - 2.33%
      - 0.5% and 2.5%: met
    * - Flat timing, setup SS / hold FF
      -
@@ -220,10 +220,23 @@ layouts were built at 8 threads.
    ``splat_in_valid``, both its extraction's; it keeps 14 ps, and the ECO
    stage mended one endpoint. The top's hold buffers came to 2,050.
 
+#. Two own checks counted the spare flops as scan flops on no chain: the scan
+   shift check (7,477 flops against 7,457 on the chains) and the floorplan
+   rules' ``chains/cover``, seen in a CI run of ``dd0a207``. Both leave the
+   spare flops out now; ``chains/cover`` fails a spare flop that is on a
+   chain.
+
 Measured on the final layouts, the ECO stage's error against sign-off was
 0.9 ps at most at FF (1.1 ps at SS), over the 0.5 ps that its 5.5 ps margin
 allows. The margin was not raised in this release: the top's sign-off hold is
 +6.0 ps and the tile's +9.4 ps. A later base sets it to 6.5 ps.
+
+The first whole sign-off of the top ran beside the tile's and failed only
+``levels`` ("no run of its own has judged this GDS"), since the tile's run had
+not ended when the top's began, and without it the top's power left out the
+tiles (90.2 mW). ``--only levels`` passed once the tile's run had ended, and
+the top's whole run was repeated after it: SIGNOFF PASS with 30 checks, power
+286.388 mW.
 
 Not done
 --------

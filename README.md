@@ -19,9 +19,9 @@ later change of function can be made in metal alone
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of commit `DEV_COMMIT` with
-`--record` (`runs/18_spare_cells.rst`, `runs/signoff.csv`), unless a row names
-another run. STATUS_SENTENCE
+The figures come from the whole sign-off runs of the development build of
+commit `dd0a207` with `--record` (`runs/18_spare_cells.rst`,
+`runs/signoff.csv`), unless a row names another run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -31,13 +31,13 @@ another run. STATUS_SENTENCE
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
 | Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 63,676 placed with the clock tree, repair, 1,548 hold buffers and 360 spare cells | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | TOP_SYNTH synthesized; 37,985 placed with the clock trees, repair, 2,050 hold buffers and 594 spare cells | sign-off `size` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,952 synthesized; 37,985 placed with the clock trees, repair, 2,050 hold buffers and 594 spare cells | sign-off `size` |
 | Tile outline | at most 15,630 um2 | 114.156 x 133.110 um, 15,195 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
 | Tile utilization | 62% routed | 62.19%, spares counted | sign-off `placement`, `make check-utilization` |
 | Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
 | SLVT share | at most 32% of each level's cells | tile 18.0%, top 6.1% | `make check-slvt` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, IR_ROW (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, top 2.33%, 2.76% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
@@ -59,12 +59,31 @@ cells). Hold buffers come from the census of each layout.
 | Tile, setup SS / hold FF | +7.1 / +12.8 ps | +3.8 / +9.4 ps | positive / at least +5 ps: met |
 | Top, setup SS / hold FF | +36.9 / +9.5 ps | +9.3 / +6.0 ps | positive / at least +5 ps: met |
 | Tile, power | 24.909 mW | 24.522 mW | |
-| Top, total power with tiles and SRAMs | 288.047 mW | TOP_POWER | POWER_AIM |
+| Flat timing, setup SS / hold FF | +6.3 / +9.2 ps | +3.5 / +5.6 ps (scan shift +161.5 / +5.6 ps) | positive / at least +5 ps: met |
+| Top, total power with tiles and SRAMs | 288.047 mW | 286.388 mW | up by at most the spares' 0.86 mW: met (down 1.66 mW) |
 | Top, LEF | `97db4a35...` | the same, byte for byte | equal: met (`make check-views-lef-sum`) |
 
 ## Status and release 1.4
 
-RELEASE_STATUS
+Both levels are signed off on the development build: SIGNOFF PASS of
+`blend_tile` (27 checks) and of `sajama_fsc` (30 checks, `levels` included),
+each a whole run with `--record`. The release run of the release commit is
+recorded in `runs/19_release_1_4.rst` once it has run.
+
+A release contains the RTL, the testbenches and the reference model, the
+constraints of both modes, the layout flow of both levels with its spare and
+ECO stages, and the hand-off views that `make views` builds into
+`build/views/`: GDS, LEF, netlists with and without supply pins, SPEF, SDC,
+and Liberty of the tile at SS, TT and FF and of the top at SS and FF, with a
+manifest. The integration notes (`doc/integration.rst`) tell a chip
+integrator how to use them and how a metal-only change uses the spares.
+
+The previous releases stay buildable from their own commits: 1.3 is
+`9e66eae` (`runs/17_release_1_3.rst`), 1.2 is `754f40f`
+(`runs/15_release_1_2.rst`), 1.1 is `636b34b` (`runs/13_release_1_1.rst`)
+and 1.0 is `d6a44ad` (`runs/11_release.rst`). Release 1.3's block-last change
+lives in this RTL, so its patches and its ECO sign-off configuration are
+gone from this checkout; build release 1.3 from its own commit.
 
 ## Closed and open
 
