@@ -503,8 +503,8 @@ at five points along its strap. In FN the pads mirror about x = 360.072 um, so
 the VSS pads stand a quarter pitch west of the VDD pads.
 
 The static IR drop of 3% is split between 0.5% inside each tile and 2.5% in
-the top's grid. The figures come from the release run of release 1.2
-(``runs/15_release_1_2.rst``):
+the top's grid. The figures come from the sign-off of release 1.4
+(``runs/18_spare_cells.rst``, ``make check-ir``):
 
 .. list-table::
    :header-rows: 1
@@ -514,13 +514,13 @@ the top's grid. The figures come from the release run of release 1.2
      - Measured
    * - tile
      - 0.5%
-     - 0.39% on VDD, 0.39% on VSS
+     - 0.43% on VDD, 0.41% on VSS
    * - top's grid
      - 2.5%
-     - 2.33% on VDD, 1.31% on VSS
+     - 2.33% on VDD, 1.29% on VSS
    * - both
      - 3%
-     - 2.72% on VDD, 1.69% on VSS
+     - 2.76% on VDD, 1.69% on VSS
 
 The drop of the top and of both together is an estimate, because each SRAM
 is taken to draw 3 mW (36 mW for the twelve). That figure is assumed in the

@@ -191,3 +191,12 @@ compares against.
      - none
      - 0
      - 37,985 cells, 594 spare cells
+   * - ``19_release_1_4``
+     - both
+     - ``make release`` on a clean clone of ``a27a697``: SIGNOFF PASS of both levels under ``--release``
+     - tile +3.8, top +9.3
+     - 0
+     - tile +9.4, top +6.0
+     - none
+     - 0
+     - start sums matched; 11 of 11 steps

@@ -19,9 +19,10 @@ later change of function can be made in metal alone
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of the development build of
-commit `dd0a207` with `--record` (`runs/18_spare_cells.rst`,
-`runs/signoff.csv`), unless a row names another run.
+The figures come from the release run of commit `a27a697`, release 1.4
+(`runs/19_release_1_4.rst`), whose every recorded figure equals the
+development runs' in `runs/18_spare_cells.rst`, unless a row names another
+run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -65,10 +66,20 @@ cells). Hold buffers come from the census of each layout.
 
 ## Status and release 1.4
 
-Both levels are signed off on the development build: SIGNOFF PASS of
-`blend_tile` (27 checks) and of `sajama_fsc` (30 checks, `levels` included),
-each a whole run with `--record`. The release run of the release commit is
-recorded in `runs/19_release_1_4.rst` once it has run.
+Both levels are **signed off**, and release 1.4 is commit `a27a697`. `make
+release` was run on a clean checkout of that commit, with the locked copies
+beside it, and passed all eleven steps in 83 minutes
+(`runs/19_release_1_4.rst`): it rebuilt both levels, checked their final
+DEFs against `eco/release_1_4.sha256` byte for byte, built and checked the
+views, and signed off both levels:
+
+| Level | Verdict under `--release` |
+|---|---|
+| `blend_tile` | **SIGNOFF PASS** (28 checks passed, `lock` and `record` included) |
+| `sajama_fsc` | **SIGNOFF PASS** (31 checks passed, `lock`, `levels`, `faults` and `record` included) |
+
+Every own check of the run passed on both levels, as did CI on the same
+commit.
 
 A release contains the RTL, the testbenches and the reference model, the
 constraints of both modes, the layout flow of both levels with its spare and
@@ -260,15 +271,14 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make tile-hold-margins`, `make top-hold-margins`, `make flat-hold-endpoints` | each repair stage's timing of hold against sign-off's on the final layout, and the tile's endpoints alone and in the flat top (`runs/14_hold_recovery.rst`); `make hold-margins-fault` shows the measurement stopping on a damaged file |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
-`make ci`, called by `.ci/run` with an empty `HOME`, passed all 25 steps in
-26.2 minutes on a clean clone of the release 1.3 commit `9e66eae`, run with no
+`make ci`, called by `.ci/run` with an empty `HOME`, passed all 23 steps in
+18.5 minutes on a clean clone of the release 1.4 commit `a27a697`, run with no
 environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`, while the release run
 shared the machine; the layout and the sign-off runs go side by side at 8 and
-7 threads. The steps added for the ECO are the patched copy, the ECO's bench
-(`signoff run signoff/sajama_fsc_eco.toml --only lock,design,bench`), the
-ECO's start check, the ECO stage on the routed top, and the routed check,
-proof and scan shift of the ECO'd top. It passed all 18 steps it then had in
-19.9 minutes on the release 1.2 commit `754f40f`.
+7 threads. The steps of release 1.3's ECO are gone; the start check of a later
+change and its fault case, and the spare reach check and its two fault cases,
+are new. On release 1.3's commit `9e66eae` it passed all 25 steps it then had
+in 26.2 minutes.
 
 ## The project's own checks
 
