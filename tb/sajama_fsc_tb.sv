@@ -97,6 +97,8 @@ module sajama_fsc_tb;
   bit ring_low = 1'b0;
   longint ring_fall_edge = -1;
   longint ring_rise_edge = -1;
+  bit ring_manual = 1'b0;
+  int ring_out_run = 0;
 
   // Helpers
   function automatic void fail(input string message);
@@ -407,52 +409,68 @@ module sajama_fsc_tb;
     ring_expect_t entry;
     edge_index = ring_cycle + 1;
 
-    // Check the words leaving the node
-    if (ring_expected.size() > 0 && ring_expected[0].due == edge_index) begin
-      entry = ring_expected.pop_front();
-      if (ring_out_valid !== 1'b1) begin
-        fail($sformatf("ring word %h due at ring edge %0d is missing", entry.word, edge_index));
+    // Words driven by hand go unchecked here
+    if (!ring_manual) begin
+      // Check the words leaving the node
+      if (ring_expected.size() > 0 && ring_expected[0].due == edge_index) begin
+        entry = ring_expected.pop_front();
+        if (ring_out_valid !== 1'b1) begin
+          fail($sformatf("ring word %h due at ring edge %0d is missing", entry.word, edge_index));
+        end
+        if ((ring_out_data & entry.mask) !== (entry.word & entry.mask)) begin
+          fail($sformatf("ring word %h, expected %h (mask %h) at ring edge %0d", ring_out_data, entry.word, entry.mask, edge_index));
+        end
+        if (entry.id >= 0) begin
+          ring_replies[entry.id] = ring_out_data;
+        end
+      end else if (ring_checks && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is %b with no packet due at ring edge %0d", ring_out_valid, edge_index));
       end
-      if ((ring_out_data & entry.mask) !== (entry.word & entry.mask)) begin
-        fail($sformatf("ring word %h, expected %h (mask %h) at ring edge %0d", ring_out_data, entry.word, entry.mask, edge_index));
+      if (ring_low_age >= 4 && ring_checks && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid high during the ring reset");
       end
-      if (entry.id >= 0) begin
-        ring_replies[entry.id] = ring_out_data;
-      end
-    end else if (ring_checks && ring_out_valid !== 1'b0) begin
-      fail($sformatf("ring_out_valid is %b with no packet due at ring edge %0d", ring_out_valid, edge_index));
-    end
-    if (ring_low_age >= 4 && ring_checks && ring_out_valid !== 1'b0) begin
-      fail("ring_out_valid high during the ring reset");
-    end
 
-    // Drive the next word
-    if (ring_sending) begin
-      ring_in_valid = 1'b1;
-      ring_in_data = ring_current.data;
-      ring_sending = 1'b0;
-      if (ring_word_state(edge_index) == 2) begin
-        fail("bench sent a ring word while the ring reset takes effect");
-      end
-      if (ring_current_dropped || ring_word_state(edge_index) != 0) begin
-        ring_replies[ring_current.id] = 16'hxxxx;
+      // Drive the next word
+      if (ring_sending) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_current.data;
+        ring_sending = 1'b0;
+        if (ring_word_state(edge_index) == 2) begin
+          fail("bench sent a ring word while the ring reset takes effect");
+        end
+        if (ring_current_dropped || ring_word_state(edge_index) != 0) begin
+          ring_replies[ring_current.id] = 16'hxxxx;
+        end else begin
+          ring_packet(ring_current, ring_header_edge);
+        end
+      end else if (ring_requests.size() > 0 && !chance(ring_gap_percent)
+                   && (ring_word_state(edge_index) == 0 || ring_send_in_reset)) begin
+        ring_current = ring_requests.pop_front();
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_current.header;
+        ring_sending = 1'b1;
+        ring_header_edge = edge_index;
+        if (ring_word_state(edge_index) == 2) begin
+          fail("bench sent a ring word while the ring reset takes effect");
+        end
+        ring_current_dropped = ring_word_state(edge_index) != 0;
       end else begin
-        ring_packet(ring_current, ring_header_edge);
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'(random_word());
       end
-    end else if (ring_requests.size() > 0 && !chance(ring_gap_percent)
-                 && (ring_word_state(edge_index) == 0 || ring_send_in_reset)) begin
-      ring_current = ring_requests.pop_front();
-      ring_in_valid = 1'b1;
-      ring_in_data = ring_current.header;
-      ring_sending = 1'b1;
-      ring_header_edge = edge_index;
-      if (ring_word_state(edge_index) == 2) begin
-        fail("bench sent a ring word while the ring reset takes effect");
-      end
-      ring_current_dropped = ring_word_state(edge_index) != 0;
+    end
+  end
+
+  // Check that every run of ring_out_valid holds whole packets
+  always @(posedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      ring_out_run <= ring_out_run + 1;
     end else begin
-      ring_in_valid = 1'b0;
-      ring_in_data = 16'(random_word());
+      if (ring_checks && ring_out_run % 2 != 0) begin
+        fail($sformatf("ring_out_valid was high for %0d cycles before ring edge %0d: a packet left without its data word",
+                       ring_out_run, ring_cycle + 1));
+      end
+      ring_out_run <= 0;
     end
   end
 
@@ -1642,6 +1660,73 @@ module sajama_fsc_tb;
   endtask
 
   // Resets of each domain alone and together, around traffic and transfers
+  // Drive one ring word by hand, taken at the next rising edge
+  task automatic ring_drive(input bit valid, input logic [15:0] word);
+    ring_in_valid = valid;
+    ring_in_data = valid ? word : 16'(random_word());
+    @(negedge ring_clk);
+  endtask
+
+  // Ring reset alone amid back-to-back packets
+  // The pin falls right before the edge that takes a header or a data word, and rises so that
+  // a header falls in cycle 0 and its data word in cycle 1. Every packet must leave whole or not
+  // at all, and the straddling packet, whose data word looks like a write header, writes nothing.
+  task automatic check_ring_reset_framing();
+    logic [15:0] passing;
+    logic [15:0] value;
+    logic [15:0] threshold;
+    logic [15:0] red;
+    passing = make_header(1'b0, 1'b0, 5, REG_STATUS);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_ring_idle();
+      repeat (4) @(negedge ring_clk);
+      ring_manual = 1'b1;
+
+      // Packets for other nodes; the pin falls before a header or a data word
+      for (int word_index = 0; word_index < 8 + phase % 2; word_index++) begin
+        ring_drive(1'b1, (word_index % 2 == 0) ? passing : 16'(random_word()));
+      end
+      ring_rst_n = 1'b0;
+      ring_low = 1'b1;
+      ring_fall_edge = ring_cycle + 1;
+      tracker_ring_reset();
+      for (int word_index = phase % 2; word_index < 6; word_index++) begin
+        ring_drive(1'b1, (word_index % 2 == 0) ? passing : 16'(random_word()));
+      end
+      ring_drive(1'b0, '0);
+      repeat (8 + phase) @(negedge ring_clk);
+
+      // Release; the first header falls in cycle 0
+      ring_rst_n = 1'b1;
+      ring_low = 1'b0;
+      ring_rise_edge = ring_cycle + 1;
+      threshold = 16'(random_range(0, 4095));
+      red = 16'(random_range(0, 1023));
+      ring_drive(1'b0, '0);
+      ring_drive(1'b1, make_header(1'b0, 1'b1, 0, REG_R_HALF));
+      ring_drive(1'b1, make_header(1'b0, 1'b1, 0, REG_GAZE_X));
+      ring_drive(1'b1, make_header(1'b0, 1'b1, 0, REG_EDGE_THRESHOLD));
+      ring_drive(1'b1, threshold);
+      ring_drive(1'b1, make_header(1'b0, 1'b1, 0, REG_BG_RED));
+      ring_drive(1'b1, red);
+      ring_drive(1'b0, '0);
+      repeat (6) @(negedge ring_clk);
+      ring_manual = 1'b0;
+      write_register(staging, REG_EDGE_THRESHOLD, threshold);
+      write_register(staging, REG_BG_RED, red);
+
+      // Read back what the packets after the straddling one wrote, and what it must not have
+      for (int address = REG_BLOCKS_X; address <= REG_EDGE_THRESHOLD; address++) begin
+        ring_read(address, value);
+        if (value !== read_register(staging, address)) begin
+          fail($sformatf("register %0d reads %h after a ring reset amid packets, expected %h",
+                         address, value, read_register(staging, address)));
+        end
+      end
+      $display("[cycle %0d] ring reset amid packets, phase %0d: packets whole, registers as written", cycle, phase);
+    end
+  endtask
+
   task automatic test_resets();
     frame_config_t base;
     logic [15:0] value;
@@ -1777,6 +1862,9 @@ module sajama_fsc_tb;
     end
     wait_output_done();
     check_status();
+
+    // Ring reset alone amid back-to-back packets, at both of its ends
+    check_ring_reset_framing();
   endtask
 
   // Words out of sequence and a frame start naming an unknown configuration
