@@ -454,7 +454,8 @@ crossings):
        a configuration again
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - clears the ring node and the staging registers; the core's held
+     - clears the ring node, the staging registers and both bits of
+       ``commit``, and lets no packet leave cut in half; the core's held
        configurations stay
 
 At power-on:

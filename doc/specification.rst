@@ -683,10 +683,17 @@ the first transfer is accepted in cycle 1 at the earliest.
        again. The rest of an open frame is dropped up to the next frame start.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
-     - empties the ring node, resets the staging registers and clears the
-       committed-valid bit. ``ring_out_valid`` is low and ``ring_in_*`` are
-       ignored during the reset. No packet is forwarded, and the core's held
-       configurations do not change. The committed copy has no reset, so a
+     - empties the ring node, resets the staging registers and clears both bits
+       of ``commit``, so a commit that the core has not taken is lost. The node
+       acts from the first ``ring_clk`` edge at which the synchronizer's output
+       is low, two edges after the pin is first sampled low, up to cycle 0. It
+       ignores ``ring_in_*`` at those edges and forwards no packet, but for one
+       word: a data word whose header has already left leaves after the first
+       of them, so that its packet leaves whole. A header whose data word the
+       reset ignores is dropped, and makes no access. The node goes on telling
+       headers from data words while it ignores them, so a data word in cycle 1
+       whose header fell in the reset is dropped with its packet. The core's
+       held configurations do not change. The committed copy has no reset, so a
        commit cut by a ring reset is taken whole or not at all.
    * - both
      - both of the above

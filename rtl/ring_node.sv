@@ -24,13 +24,11 @@ module ring_node (
   logic access_pending;
 
   // Tell headers from data words
-  // Runs of valid words alternate header and data, so a gap restarts on a header.
+  // Runs of valid words alternate header and data, so a gap restarts on a header. The count goes
+  // on through the reset, while the input is ignored, so that a header is taken only where a
+  // packet starts. A data word is taken only after its header was.
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      header_next <= 1'b1;
-    end else begin
-      header_next <= !(ring_in_valid && header_next);
-    end
+    header_next <= !(ring_in_valid && header_next);
   end
 
   // Input stage
@@ -39,7 +37,7 @@ module ring_node (
       word_valid <= 1'b0;
       word_header <= 1'b0;
     end else begin
-      word_valid <= ring_in_valid;
+      word_valid <= ring_in_valid && (header_next || word_header);
       word_header <= ring_in_valid && header_next;
     end
   end
@@ -83,9 +81,11 @@ module ring_node (
   assign reg_write_data = word;
 
   // Output stage
+  // At the reset's first edge, a data word whose header has left still leaves, and a header
+  // whose data word the reset ignores does not.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
+      ring_out_valid <= word_valid && !word_header;
     end else begin
       ring_out_valid <= word_valid;
     end
