@@ -224,19 +224,23 @@ alternate header and data.
      - done
 
 The node passes every packet on, two cycles after it arrives, with its words
-in order and on consecutive cycles. A packet with done set passes unchanged.
-A packet whose hop count is not zero passes with the hop count one less. A
-packet with hop count zero and done clear is addressed to this node: the node
-performs the access and sets done; a read replaces the data word with the
-register's value, a write passes its data unchanged. A write to a read-only
-or unmapped address changes nothing, and a read of an unmapped address
+in order and on consecutive cycles. A word taken at ``ring_clk`` edge n leaves
+on ``ring_out_*`` after edge n + 1, so the next node takes it at edge n + 2. A
+ring reset cuts no packet in half: each packet leaves whole or not at all
+(specification, Clocks, resets and crossings). A packet with done set passes
+unchanged. A packet whose hop count is not zero passes with the hop count one
+less. A packet with hop count zero and done clear is addressed to this node:
+the node performs the access and sets done; a read replaces the data word with
+the register's value, a write passes its data unchanged. A write to a
+read-only or unmapped address changes nothing, and a read of an unmapped address
 returns 0.
 
 Registers
 ~~~~~~~~~
 
 Addresses 0x00 to 0x0A are staging registers, read and written over the
-ring, and reset by ``ring_rst_n``. Bits above the stated width read 0.
+ring, and reset by ``ring_rst_n``. Every bit that the table does not define
+reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +311,8 @@ ring, and reset by ``ring_rst_n``. Bits above the stated width read 0.
      - 0
      - a write (any data) copies registers 0x00 to 0x0A into the committed
        copy. Reads: bit 0 the committed copy is valid, bit 1 it holds a
-       commit that the core has not taken
+       commit that the core has not taken. A ring reset clears both bits,
+       so a commit that the core has not taken is lost
    * - 0x0C
      - ``status``
      - [15:0]
@@ -317,8 +322,9 @@ ring, and reset by ``ring_rst_n``. Bits above the stated width read 0.
        newest configuration that the core took
 
 A write of 0 to ``blocks_x`` or ``blocks_y`` stores 1, and a value above the
-maximum stores the maximum. Status is copied from the core by a handshake, so
-it lags the core by up to about 10 ``ring_clk`` cycles. The error bits are
+maximum stores the maximum. The whole 16-bit data word is compared, so 0x100
+written to ``blocks_y`` stores 128. Status is copied from the core by a
+handshake, so it lags the core by up to about 10 ``ring_clk`` cycles. The error bits are
 sticky and are cleared only by ``rst_n``.
 
 Requests that meet
