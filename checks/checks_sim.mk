@@ -95,16 +95,16 @@ endef
 .PHONY: sim-checks sim-scan sim-scan-tile sim-scan-top sim-four-state sim-four-state-tile-rtl \
 	sim-four-state-top-rtl sim-four-state-tile-netlist sim-four-state-top-netlist sim-faults \
 	sim-scan-tile-fault sim-scan-top-fault sim-four-state-tile-rtl-fault sim-four-state-tile-netlist-fault \
-	sim-four-state-top-netlist-fault sim-queue-check-fault
+	sim-four-state-top-netlist-fault sim-queue-check-fault sim-ring-node sim-ring-node-fault
 
-sim-checks: sim-scan sim-four-state sim-faults
+sim-checks: sim-scan sim-four-state sim-ring-node sim-faults
 
 sim-scan: sim-scan-tile sim-scan-top
 
 sim-four-state: sim-four-state-tile-rtl sim-four-state-top-rtl sim-four-state-tile-netlist sim-four-state-top-netlist
 
 sim-faults: sim-scan-tile-fault sim-scan-top-fault sim-four-state-tile-rtl-fault sim-four-state-tile-netlist-fault \
-	sim-four-state-top-netlist-fault sim-queue-check-fault
+	sim-four-state-top-netlist-fault sim-queue-check-fault sim-ring-node-fault
 
 # Write the top's netlist from its layout
 $(SIM_CHECKS)/sajama_fsc/layout.v: $(TOP_NETLIST_DATABASE) checks/scan_shift/write_netlist.tcl
@@ -198,3 +198,22 @@ QUEUE_CHECK_MARKER := queue check: bad queue after reset
 sim-queue-check-fault: $(TILE_SIM_RTL) $(QUEUE_CHECK_TB)
 	$(call sim_assertion_fault,$(SIM_CHECKS)/faults/queue_check_tile.log,$(SIM_RTL) $(SIM_TOP) queue_check_tile_tb \
 		$(SIM_MODELS) $(TILE_SIM_RTL) $(QUEUE_CHECK_TB),$(QUEUE_CHECK_MESSAGE),$(QUEUE_CHECK_MARKER),QUEUE CHECK DONE)
+
+# Ring node
+# The bench runs random packets and resets against a model of the node. The fault case patches a
+# copy of the RTL with a node whose header count restarts at the reset.
+RING_NODE_TB := checks/ring_node/ring_node_tb.sv
+RING_NODE_FAULT := tests/cases/ring_node_framing_fault.patch
+RING_NODE_FAULT_COPY := $(SIM_CHECKS)/faults/ring_node_framing
+
+sim-ring-node: rtl/ring_node.sv $(RING_NODE_TB)
+	$(call sim_check,$(SIM_CHECKS)/ring_node.log,RING_NODE,$(SIM_RTL) $(SIM_TOP) ring_node_tb rtl/ring_node.sv \
+		$(RING_NODE_TB))
+
+sim-ring-node-fault: rtl/ring_node.sv $(RING_NODE_TB) $(RING_NODE_FAULT)
+	@rm -rf $(RING_NODE_FAULT_COPY) && mkdir -p $(RING_NODE_FAULT_COPY) && cp -r rtl $(RING_NODE_FAULT_COPY)/rtl
+	patch -p1 -d $(RING_NODE_FAULT_COPY) < $(RING_NODE_FAULT)
+	@if diff -rq rtl $(RING_NODE_FAULT_COPY)/rtl > /dev/null; then echo "ring node fault: the patch changed nothing"; exit 1; fi
+	$(call sim_fault,$(SIM_CHECKS)/faults/ring_node_framing.log,RING_NODE,$(SIM_RTL) $(SIM_TOP) ring_node_tb \
+		$(RING_NODE_FAULT_COPY)/rtl/ring_node.sv $(RING_NODE_TB),'odd runs of ring_out_valid: [1-9]' \
+		'data words forwarded as headers: [1-9]' 'accesses for packets that did not leave whole: [1-9]')

@@ -176,6 +176,10 @@ run_make equivalence equiv
 run_make scan_shift sim-scan
 run_make four_state sim-four-state
 
+# Run the ring node's packets and resets, and its fault case
+run_make ring_node sim-ring-node
+run_make ring_node_fault sim-ring-node-fault
+
 # Read the stages' hold files, and stop on a damaged one
 run_make hold_margins_fault hold-margins-fault
 
