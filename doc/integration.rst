@@ -462,7 +462,8 @@ At power-on:
 
 1. Start ``clk`` and ``ring_clk``.
 2. Hold ``rst_n`` low for 16 ``clk`` cycles and ``ring_rst_n`` for 8
-   ``ring_clk`` cycles.
+   ``ring_clk`` cycles, with ``ring_in_valid`` low in at least one of them,
+   so that the ring node starts to tell headers from data words.
 3. Release both. The first transfer can be accepted in cycle 1 after each
    synchronizer deasserts.
 4. Write the configuration over the ring and write ``commit``.

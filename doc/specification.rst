@@ -689,10 +689,12 @@ the first transfer is accepted in cycle 1 at the earliest.
        is low, two edges after the pin is first sampled low, up to cycle 0. It
        ignores ``ring_in_*`` at those edges and forwards no packet, but for one
        word: a data word whose header has already left leaves after the first
-       of them, so that its packet leaves whole. A header whose data word the
-       reset ignores is dropped, and makes no access. The node goes on telling
-       headers from data words while it ignores them, so a data word in cycle 1
-       whose header fell in the reset is dropped with its packet. The core's
+       of them, so that its packet leaves whole, and a write that it makes
+       there is undone by the reset. A header whose data word the reset ignores
+       is dropped, and makes no access. The node goes on telling headers from
+       data words while it ignores them, so a data word in cycle 1 whose header
+       fell in the reset is dropped with its packet. At power-on the count
+       starts at the first cycle in which ``ring_in_valid`` is low. The core's
        held configurations do not change. The committed copy has no reset, so a
        commit cut by a ring reset is taken whole or not at all.
    * - both
