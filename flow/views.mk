@@ -120,7 +120,8 @@ $(TILE_CORNERS:%=$(TILE_VIEW_ARCS)/model_%.arcs): $(TILE_VIEW_ARCS)/model_%.arcs
 
 # Pad the tile's setup arcs
 # The view writer can give the tile's setup arcs early too, so each setup arc of the written view
-# is raised to the netlist's figure where that is later. Hold and output arcs are left as written.
+# is raised to the netlist's figure where that is later. The tile's hold arcs agree with the
+# netlist's to within the arcs' rounding, and they and the output arcs are left as written.
 # Early views from the placed tile have no routed netlist to be held to, and are taken as written.
 ifeq ($(TILE_VIEW_STAGE),6_final)
 $(TILE_CORNERS:%=$(TILE_FLOW)/blend_tile_%.lib): $(TILE_FLOW)/blend_tile_%.lib: $(TILE_VIEW_ARCS)/blend_tile_%.raw.lib \
@@ -172,15 +173,16 @@ $(TOP_VIEW_CORNERS:%=$(VIEW_ARCS)/model_%.arcs): $(VIEW_ARCS)/model_%.arcs: $(VI
 		$(VIEWS_PNR) -log $(VIEW_ARCS)/model_$*.log flow/common/port_arcs.tcl
 	@test -s $@
 
-# Pad the view's setup arcs
+# Pad the view's setup and hold arcs
 # The view writer gives setup up to 2 ps early on most input ports, and 3.2 ps early at SS on
-# one path through a full adder's carry-to-sum arc, which it leaves out. Each setup arc of the
-# view is raised to the netlist's figure where that is later. Hold and output arcs are left as
+# one path through a full adder's carry-to-sum arc, which it leaves out. It can also give a hold
+# arc early: pix_out_ready's rising hold by 4.2 ps at SS and 3.9 ps at FF. Each setup and hold arc
+# of the view is raised to the netlist's figure where that is later. Output arcs are left as
 # written.
 $(TOP_VIEW_CORNERS:%=$(VIEWS)/sajama_fsc_%.lib): $(VIEWS)/sajama_fsc_%.lib: $(VIEW_ARCS)/sajama_fsc_%.raw.lib \
 		$(VIEW_ARCS)/netlist_%.arcs $(VIEW_ARCS)/model_%.arcs flow/view_pad.py | $(VIEWS)/.folder
 	python3 flow/view_pad.py $< $(VIEW_ARCS)/netlist_$*.arcs $(VIEW_ARCS)/model_$*.arcs $@ $(VIEW_PAD_POINT) \
-		| tee $(VIEW_ARCS)/pad_$*.txt
+		setup,hold | tee $(VIEW_ARCS)/pad_$*.txt
 	@test -s $@
 	@$(call view_stamp,$@)
 
