@@ -32,13 +32,13 @@ ci:
 # checks. It runs outside continuous integration.
 .PHONY: signoff release
 signoff:
-	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" THREADS=$(THREADS) bash flow/signoff.sh
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash flow/signoff.sh
 
 # Release
 # The same run under the release bars, where nothing may be open. Each level's figures are
 # compared with runs/signoff.csv, which a run of its own has to write (signoff run --record).
 release:
-	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="--release" THREADS=$(THREADS) bash flow/signoff.sh
+	@MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="--release" THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash flow/signoff.sh
 
 # Blend tile
 

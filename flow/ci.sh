@@ -129,7 +129,7 @@ touch "$placed_mark"
 run_make top_final top-final
 
 # Check the start of a later change
-# The final DEFs must be release 1.4's, byte for byte.
+# The final DEFs must be release 1.5's, byte for byte.
 run_make eco_start eco-start-check
 run_make eco_start_fault eco-start-fault
 

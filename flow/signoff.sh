@@ -3,6 +3,9 @@
 
 set -u -o pipefail
 : "${MAKE:?}" "${SIGNOFF:?}" "${THREADS:?}"
+# Sign-off jobs
+# The layouts repeat only at their own thread count, while the sign-off runs may take more jobs.
+jobs=${SIGNOFF_JOBS:-$THREADS}
 flags=${SIGNOFF_FLAGS:-}
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
@@ -39,7 +42,7 @@ run_signoff() {
     local level=$1
     local log=$log_dir/signoff_$level.log
     echo "step signoff_$level: signoff run signoff/$level.toml $flags"
-    $SIGNOFF run "signoff/$level.toml" -j "$THREADS" $flags > "$log" 2>&1
+    $SIGNOFF run "signoff/$level.toml" -j "$jobs" $flags > "$log" 2>&1
     local verdict
     verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
     echo "    ${verdict:-no verdict line}"
@@ -50,7 +53,7 @@ run_signoff() {
 }
 
 # Rebuild both levels from clean to GDS
-# The final DEFs must have the sums of release 1.4's build, from which a later change starts.
+# The final DEFs must have the sums of release 1.5's build, from which a later change starts.
 $MAKE --no-print-directory clean-tile clean-top clean-eco > /dev/null
 run_make tile tile-final tile-views
 run_make top top-final

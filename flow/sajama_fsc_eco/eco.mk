@@ -93,9 +93,9 @@ eco-equiv: $(ECO_FLOW)/6_final.gds $(ECO_JSON)
 		EQUIV_TOP_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_ROOT=$(shell realpath -m build)/equiv_eco
 
 # Check the ECO's start
-# A change is planned on release 1.4's final layouts. Their DEFs, rebuilt from this checkout, must
-# have the sums that release 1.4's own build gave. The fault case holds one wrong sum.
-ECO_START_SUMS := eco/release_1_4.sha256
+# A change is planned on release 1.5's final layouts. Their DEFs, rebuilt from this checkout, must
+# have the sums that release 1.5's own build gave. The fault case holds one wrong sum.
+ECO_START_SUMS := eco/release_1_5.sha256
 
 .PHONY: eco-start-check eco-start-fault
 eco-start-check: $(TOP_FLOW)/6_final.gds $(TILE_FLOW)/6_final.gds
