@@ -11,26 +11,26 @@ interface specification.
 Unless a section says otherwise, the figures come from the views and checks
 that the release run of release 1.2 built (``runs/15_release_1_2.rst``).
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a new base of both levels. Its RTL holds the block-last
-change that release 1.3 made by ECO, so ``pix_out_data[63]`` is high on the
-last beat of every block (the specification, Pixel stream), and both levels
-carry spare cells for later changes in metal alone (below). The top's
-outline, pins, pin order, ports and LEF are those of release 1.3, byte for
-byte, and so are the tile's outline and pins. What changes for you:
+Release 1.5 changes how the ring node behaves at a ring reset amid traffic:
+a packet now leaves whole or not at all at both ends of the reset, and a data
+word whose header fell in the reset is dropped with its packet (the
+specification, Clocks, resets and crossings). Nothing else at the ports
+changes. The top is laid out again from its RTL, with its spare cells placed
+anew; the tile is release 1.4's, layout and views byte for byte. What changes
+for you:
 
-* the GDS, netlists, SPEF and Liberty views of both levels are new layouts,
-  with the spare cells in them;
-* the scan chains are restitched on the new layouts, so their lengths are
-  those of the Test section below;
-* the timing of every port arc moves by the new layouts, within the same
+* the top's GDS, netlists, SPEF and Liberty views are a new layout;
+* the top's Liberty raises its hold arcs, as well as its setup arcs, to the
+  routed netlist's timing where that is later;
+* the timing of every top port arc moves by the new layout, within the same
   budgets.
 
-A metal-only change on release 1.4 keeps every base layer, so your floorplan
-and the cells under your own routing stay as they are. Releases 1.3 and 1.2
-can be built from their own commits.
+The top's outline, pins, pin order and LEF are release 1.3's, byte for byte,
+and so are the tile's outline and pins. Releases 1.4, 1.3 and 1.2 can be
+built from their own commits.
 
 Spare cells
 -----------
@@ -505,8 +505,8 @@ at five points along its strap. In FN the pads mirror about x = 360.072 um, so
 the VSS pads stand a quarter pitch west of the VDD pads.
 
 The static IR drop of 3% is split between 0.5% inside each tile and 2.5% in
-the top's grid. The figures come from the sign-off of release 1.4
-(``runs/18_spare_cells.rst``, ``make check-ir``):
+the top's grid. The figures come from the sign-off of release 1.5
+(``runs/20_ring_reset.rst``, ``make check-ir``):
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +558,7 @@ There is no separate test-mode or bypass pin.
 
 The chains hold 70,067 flops in all, and the longest takes 3,329 shift
 cycles. Spare flops are on no chain. The lengths come from the scan shift
-check of release 1.4's layouts (project overview, The project's own checks).
+check of release 1.5's layouts (project overview, The project's own checks).
 No chain mixes the clocks, and ``SDFHx1`` has only an inverted output, so a
 chain inverts at every flop.
 

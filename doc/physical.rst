@@ -502,16 +502,20 @@ Count and cost
      - Top
    * - Clusters
      - 20
-     - 27
+     - 26
    * - Cells
      - 360
-     - 594
+     - 572
    * - Area
      - 38.5 um2, 0.42% of the tile's cells
-     - 68.5 um2, 1.00% of the top's own cells
+     - 66.0 um2, 0.97% of the top's own cells
    * - Spare flops on the clock tree
      - 20 (160 in the eight tiles)
-     - 54 (48 on ``clk``, 6 on ``ring_clk``)
+     - 52 (45 on ``clk``, 7 on ``ring_clk``)
+
+The tile's figures are those of its layout since release 1.4, and the top's
+those of release 1.5's layout, on which the cover pass needed 19 clusters,
+one fewer than on release 1.4's (27 clusters, 594 cells).
 
 The tile's routed utilization was 62.6% in release 1.3, and the spares add
 0.26 points of its 14,666 um2 core, so the tile keeps its outline as long as

@@ -200,3 +200,12 @@ compares against.
      - none
      - 0
      - start sums matched; 11 of 11 steps
+   * - ``20_ring_reset``
+     - top
+     - ring node mended, top laid out again on release 1.4's tile; whole sign-off with ``--record``
+     - +30.6, flat +3.5
+     - 0
+     - +5.7, flat +5.5
+     - none
+     - 0
+     - 37,634 cells, 572 spare cells

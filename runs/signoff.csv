@@ -16,16 +16,16 @@ blend_tile,timed_endpoints,30088
 blend_tile,wire_length_um,396420
 sajama_fsc,bench_full_bin_splat_cycles,8
 sajama_fsc,bench_pixels_per_cycle,2
-sajama_fsc,cell_area_um2,6637.55
+sajama_fsc,cell_area_um2,6592.84
 sajama_fsc,core_area_um2,219558
 sajama_fsc,die_area_um2,223994
 sajama_fsc,excepted_endpoints,1156
 sajama_fsc,exceptions,16
-sajama_fsc,hold_slack_ns,0.006006
+sajama_fsc,hold_slack_ns,0.005684
 sajama_fsc,max_delays_ns,0.7407
 sajama_fsc,period_ns,0.7407
-sajama_fsc,power_mw,286.388
-sajama_fsc,setup_slack_ns,0.009346
-sajama_fsc,synth_cells,27952
+sajama_fsc,power_mw,285.327
+sajama_fsc,setup_slack_ns,0.030647
+sajama_fsc,synth_cells,27978
 sajama_fsc,timed_endpoints,46154
-sajama_fsc,wire_length_um,543189
+sajama_fsc,wire_length_um,552030

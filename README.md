@@ -11,75 +11,73 @@ twelve 256 x 64 SRAMs.
 
 ![Routed top](runs/sajama_fsc_small.png)
 
-Release 1.4 is a new base of both levels. Its RTL holds the block-last change
-(bit 63 of the pixel beat marks the last beat of every block), which release
-1.3 made as an ECO, and both levels carry clusters of spare cells, so that a
-later change of function can be made in metal alone
+Release 1.5 keeps the register ring's packets whole across a ring reset: at
+both ends of the reset a packet leaves the ring node whole or not at all, and
+a data word whose header fell in the reset is dropped with its packet
+(`runs/20_ring_reset.rst`). The top is laid out again from its RTL. The tile
+is release 1.4's, the new base of both levels with clusters of spare cells,
+so that a later change of function can be made in metal alone
 (`runs/18_spare_cells.rst`).
 
 ## Targets and results
 
-The figures come from the release run of commit `a27a697`, release 1.4
-(`runs/19_release_1_4.rst`), whose every recorded figure equals the
-development runs' in `runs/18_spare_cells.rst`, unless a row names another
-run.
+The figures come from the development build of commit `30ae418` and its
+whole sign-off runs (`runs/20_ring_reset.rst`), unless a row names another
+run. The tile's are release 1.4's, which its rebuilt layout equals byte for
+byte.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +3.8 ps, top +9.3 ps | sign-off `slack` |
-| Hold at every corner | 8 ps uncertainty | tile +9.4 ps (FF), top +6.0 ps (FF) | sign-off `slack` |
-| Flat timing across both levels, both modes | met at SS and FF | func: setup +3.5 / +166.8 ps, hold +19.3 / +5.6 ps (SS / FF); scan shift: setup +161.5 / +382.4 ps, hold +19.3 / +5.6 ps | `make check-flat check-flat-shift` |
+| Core clock at SS, 5% OCV, 25 ps uncertainty | 740.7 ps | tile setup +3.8 ps, top +30.6 ps | sign-off `slack` |
+| Hold at every corner | 8 ps uncertainty | tile +9.4 ps (FF), top +5.7 ps (FF) | sign-off `slack` |
+| Flat timing across both levels, both modes | met at SS and FF | func: setup +3.5 / +180.1 ps, hold +18.1 / +5.5 ps (SS / FF); scan shift: setup +135.1 / +354.5 ps, hold +18.1 / +5.5 ps | `make check-flat check-flat-shift` |
 | Throughput per tile | at most 8 cycles per full-bin splat | 8.00 (tile and top benches) | bench `+test=workload` |
 | Output rate | at least 2 pixels a cycle | 2.00 (top bench) | bench `+test=workload` |
 | Tile cells | 68,000 (34,000 estimated) | 57,492 synthesized at 4 lanes; 63,676 placed with the clock tree, repair, 1,548 hold buffers and 360 spare cells | sign-off `size`, `placement` |
-| Top's own cells | 60,000 (30,000 estimated) | 27,952 synthesized; 37,985 placed with the clock trees, repair, 2,050 hold buffers and 594 spare cells | sign-off `size` |
+| Top's own cells | 60,000 (30,000 estimated) | 27,978 synthesized; 37,634 placed with the clock trees, repair, 2,322 hold buffers and 572 spare cells | sign-off `size` |
 | Tile outline | at most 15,630 um2 | 114.156 x 133.110 um, 15,195 um2 | sign-off `goals` |
 | Top outline | at most 224,000 um2 (box) | L shape in a 720.144 x 311.040 um box, 223,994 um2 (die 186,656 um2) | sign-off `goals` |
 | Tile utilization | 62% routed | 62.19%, spares counted | sign-off `placement`, `make check-utilization` |
 | Channels between tiles | at most 12 um | 6.372 um | `make check-channels` |
-| SLVT share | at most 32% of each level's cells | tile 18.0%, top 6.1% | `make check-slvt` |
+| SLVT share | at most 32% of each level's cells | tile 18.0%, top 6.4% | `make check-slvt` |
 | Static IR drop | 0.5% tile, 2.5% top, 3% in all | tile 0.43%, top 2.33%, 2.76% in all (estimates: 3 mW assumed per SRAM) | sign-off `ir`, `make check-ir` |
 | Coverage | 90% of lines and branches | tile 100% / 99.3%, top 99.6% / 98.5% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30, 19/20; top 29/30, 19/20 | sign-off `mutants` |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | held by sign-off `routing` | sign-off |
 
-### Spare cells and the new base, release 1.4
+### Release 1.5 against release 1.4
 
-The aims of the new base against release 1.3 (the physical plan, Spare
-cells). Hold buffers come from the census of each layout.
+The top is a new layout of the changed RTL, with its spare cells placed anew;
+the tile is unchanged. Hold buffers come from the census of each layout
+(`make top-hold-census`).
 
-| Figure | Release 1.3, `9e66eae` | Release 1.4 | Aim |
-|---|---|---|---|
-| Spare clusters, cells, area | none | tile 20, 360, 38.5 um2 (0.42% of its cells); top 27, 594, 68.5 um2 (1.00%) | within reach of every register: met (`make check-spares`) |
-| Farthest register from a whole cluster | | tile 29.4 um of 35; top 37.4 um of 45 | met |
-| Tile, routed utilization | 62.60% | 62.19% | 61% to 63%: met |
-| Tile, hold buffers | 2,206 | 1,548 | at most 2,427: met |
-| Top, hold buffers | 1,869 | 2,050 | at most 2,056: met |
-| Tile, SLVT share | 19.0% | 18.0% | not above 1.3's: met |
-| Top, SLVT share | 7.39% | 6.1% | not above 1.3's: met |
-| Tile, setup SS / hold FF | +7.1 / +12.8 ps | +3.8 / +9.4 ps | positive / at least +5 ps: met |
-| Top, setup SS / hold FF | +36.9 / +9.5 ps | +9.3 / +6.0 ps | positive / at least +5 ps: met |
-| Tile, power | 24.909 mW | 24.522 mW | |
-| Flat timing, setup SS / hold FF | +6.3 / +9.2 ps | +3.5 / +5.6 ps (scan shift +161.5 / +5.6 ps) | positive / at least +5 ps: met |
-| Top, total power with tiles and SRAMs | 288.047 mW | 286.388 mW | up by at most the spares' 0.86 mW: met (down 1.66 mW) |
-| Top, LEF | `97db4a35...` | the same, byte for byte | equal: met (`make check-views-lef-sum`) |
+| Figure | Release 1.4, `a27a697` | Release 1.5 |
+|---|---|---|
+| Top bench on the locked bench | 11 of 12 runs (`resets` fails) | 12 of 12 |
+| Top coverage, mutants | 99.6% / 98.5%, 29 of 30, 19 of 20 | the same, survivors 18 and 91 as before |
+| Top, setup SS / hold FF | +9.3 / +6.0 ps | +30.6 / +5.7 ps |
+| Flat timing, setup SS / hold FF | +3.5 / +5.6 ps (scan shift +161.5 / +5.6 ps) | +3.5 / +5.5 ps (scan shift +135.1 / +5.5 ps) |
+| Top, hold buffers | 2,050 | 2,322 (891 core logic, 656 scan shift, 373 SRAM inputs, 224 spine, 131 tile outputs, 46 ring, 1 port) |
+| Top, SLVT share | 6.1% | 6.4% |
+| Top, spare clusters, cells, area | 27, 594, 68.5 um2 (1.00%) | 26, 572, 66.0 um2 (0.97%) |
+| Farthest register from a whole cluster | top 37.4 um of 45 | top 43.9 um of 45 |
+| Top, total power with tiles and SRAMs | 286.388 mW | 285.330 mW |
+| Static IR drop, top / in all | 2.33% / 2.76% | 2.33% / 2.76% |
+| Top, LEF | release 1.3's | release 1.3's, byte for byte (`make check-views-lef-sum`) |
+| Tile, final DEF | `78fc6930...` | the same, byte for byte |
 
-## Status and release 1.4
+## Status and release 1.5
 
-Both levels are **signed off**, and release 1.4 is commit `a27a697`. `make
-release` was run on a clean checkout of that commit, with the locked copies
-beside it, and passed all eleven steps in 83 minutes
-(`runs/19_release_1_4.rst`): it rebuilt both levels, checked their final
-DEFs against `eco/release_1_4.sha256` byte for byte, built and checked the
-views, and signed off both levels:
+Both levels are **signed off** on the development build (`runs/20_ring_reset.rst`),
+in whole runs with `--record`, and this commit is release 1.5:
 
-| Level | Verdict under `--release` |
+| Level | Verdict |
 |---|---|
-| `blend_tile` | **SIGNOFF PASS** (28 checks passed, `lock` and `record` included) |
-| `sajama_fsc` | **SIGNOFF PASS** (31 checks passed, `lock`, `levels`, `faults` and `record` included) |
+| `blend_tile` | **SIGNOFF PASS** (27 checks passed) |
+| `sajama_fsc` | **SIGNOFF PASS** (30 checks passed, `lock`, `levels` and `faults` included) |
 
-Every own check of the run passed on both levels, as did CI on the same
-commit.
+Every own check passed on that build. `make release` on a clean checkout of
+this commit is recorded in `runs/21_release_1_5.rst` once it has run.
 
 A release contains the RTL, the testbenches and the reference model, the
 constraints of both modes, the layout flow of both levels with its spare and
@@ -89,14 +87,39 @@ and Liberty of the tile at SS, TT and FF and of the top at SS and FF, with a
 manifest. The integration notes (`doc/integration.rst`) tell a chip
 integrator how to use them and how a metal-only change uses the spares.
 
-The previous releases stay buildable from their own commits: 1.3 is
+The previous releases stay buildable from their own commits: 1.4 is
+`a27a697` (`runs/19_release_1_4.rst`), 1.3 is
 `9e66eae` (`runs/17_release_1_3.rst`), 1.2 is `754f40f`
 (`runs/15_release_1_2.rst`), 1.1 is `636b34b` (`runs/13_release_1_1.rst`)
 and 1.0 is `d6a44ad` (`runs/11_release.rst`). Release 1.3's block-last change
-lives in this RTL, so its patches and its ECO sign-off configuration are
-gone from this checkout; build release 1.3 from its own commit.
+lives in this RTL, so its patches, start sums and ECO sign-off configuration
+stand in `eco/release_1_3/`, outside the build and CI; they run at release
+1.3's commit `9e66eae`.
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- A ring reset alone amid packets no longer cuts a packet in half
+  (`rtl/ring_node.sv`): at the reset's first edge a data word whose header
+  has left still leaves and a header whose data word the reset ignores is
+  dropped with no access, and the header/data count runs on through the
+  reset, so that after it a header is taken only where a packet starts. The
+  locked top bench's `resets` run failed on release 1.4's RTL (`ring_out_valid
+  was high for 9 cycles ...: a packet left without its data word`) and passes
+  now; signoff/pending is empty again.
+- The ring node has a bench of its own with random packets and resets at
+  every phase, `make sim-ring-node`, which fails on the node before the mend
+  (`make sim-ring-node-fault`); both are in CI and the release.
+- The specification's reset table and the interface say when the ring reset
+  acts, the one data word that may leave in its first cycle, and that it
+  clears both bits of `commit`; the interface also settles the block-count
+  clamp's compare, the bits that no field defines and the node's latency.
+- The top's Liberty views raise their hold arcs, as well as their setup arcs,
+  to the routed netlist's timing where that is later, since the view writer
+  gave `pix_out_ready`'s rising hold 4.2 ps early on the new layout.
+- Release 1.5's final DEF sums are in `eco/release_1_5.sha256`, and
+  `make eco-start-check` (with its fault case) holds a later change to them.
 
 Closed in release 1.4:
 
@@ -198,18 +221,34 @@ Closed in release 1.0 and kept:
 
 Open items:
 
+- The ring node's header/data count follows `ring_in_valid` during its reset,
+  so it relies on the ring's packet rule holding there too, and at power-on
+  it starts at the first cycle with `ring_in_valid` low (the integration
+  notes' power-on steps ask for one). A lone header from upstream, which the
+  rule forbids, still passes alone. At power-on the first reset edge can let
+  one word of the input stage's random state leave before the reset has
+  acted; the 8-cycle minimum length covers it. A write whose data word leaves
+  at the reset's first edge is undone by the reset. `runs/20_ring_reset.rst`
+  lists them.
+- The top's hold buffers rose from 2,050 to 2,322 with its new layout, above
+  release 1.4's aim of 2,056; no aim was set for release 1.5, and nothing was
+  done about it.
 - The ECO stage's error against sign-off measured 0.9 ps at FF (1.1 ps at
-  SS) on the final layouts, over the 0.5 ps that its 5.5 ps margin allows;
-  the margin was not raised in this release (top hold +6.0 ps, tile +9.4 ps).
+  SS) on release 1.4's final layouts, and 0.8 ps at FF on release 1.5's top
+  (`make top-hold-margins`; none on the optimistic side at SS), over the
+  0.5 ps that its 5.5 ps margin allows; the margin was not raised.
 - The top's routed stage keeps 14 ps although its error reached 18.6 ps on
-  the tiles' outputs, which the layout tool's own extraction causes; the ECO
+  release 1.4's layouts and 22.9 ps on release 1.5's top (register to
+  register, at FF), which the layout tool's own extraction causes; the ECO
   stage mends what it leaves.
-- No change was tried through the spares. A changed exp-table entry cannot be
-  made in metal unless its paths have 80 to 120 ps of slack, which the plan
-  lists as a limit; the 25-bit ring-map comparisons need their least
-  significant stage changed.
-- The top's setup at SS fell from +36.9 to +9.3 ps and the tile's from +7.1
-  to +3.8 ps with the SLVT bounds and the new layouts.
+- No change was tried through the spares: the ring-node change was made by a
+  new layout of the top. A changed exp-table entry cannot be made in metal
+  unless its paths have 80 to 120 ps of slack, which the plan lists as a
+  limit; the 25-bit ring-map comparisons need their least significant stage
+  changed.
+- The top's setup at SS fell from +36.9 to +9.3 ps in release 1.4 (+30.6 ps
+  in release 1.5) and the tile's from +7.1 to +3.8 ps with the SLVT bounds
+  and the new layouts.
 - No mutant of sign-off's draw falls in the block-last logic; the planted one
   stands in. The top bench has 12 runs, sign-off's most.
 - Aims that release 1.2 missed (`runs/14_hold_recovery.rst`):
@@ -255,16 +294,16 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, early sign-off on both placed levels, the start check of a later change and its fault case, the spare reach check and its two fault cases, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, the scan shift and four-state reset simulations, and the hold measurement's fault case |
-| `make signoff` | rebuilds both levels from clean to GDS, checks their final DEFs against release 1.4's sums, builds and checks the hand-off views, runs the whole sign-off of the tile and then of the top, and the project's own checks |
+| `make ci` | the test command: both benches with coverage and mutants, both levels from clean through detailed routing, the ECO stage and GDS, early sign-off on both placed levels, the start check of a later change and its fault case, the spare reach check and its two fault cases, the floorplan and scan rule checks with their fault case, the routed-layout gate at both levels, equivalence of both last netlists to the RTL, the scan shift and four-state reset simulations, the ring node's own bench and its fault case, and the hold measurement's fault case |
+| `make signoff` | rebuilds both levels from clean to GDS, checks their final DEFs against release 1.5's sums, builds and checks the hand-off views, runs the whole sign-off of the tile and then of the top, and the project's own checks |
 | `make release` | `make signoff` under the release bars |
 | `make tile-final tile-views` | the tile to GDS, and its abstract and Liberty views at SS, TT and FF |
 | `make top-final` | the top to GDS on the tile's views |
 | `make views` | every hand-off view of the tile and the top into `build/views/`, with `manifest.txt` |
 | `make check-spares`, `make check-spares-fault`, `make check-spares-spread-fault`, `make spare-pictures` | the spare reach check on both routed levels and its fault cases; the pictures with the spares in red |
-| `make eco-start-check`, `make eco-start-fault` | the final DEFs against release 1.4's sums (`eco/release_1_4.sha256`), which a later change runs before it starts, and a wrong sum |
+| `make eco-start-check`, `make eco-start-fault` | the final DEFs against release 1.5's sums (`eco/release_1_5.sha256`), which a later change runs before it starts, and a wrong sum |
 | `make eco-source`, `make eco-final`, `make eco-equiv`, `make eco-checks` | for a later change: the patched copy of the design from the patches in `eco/`, the ECO on the routed top, its proof and its own checks (`flow/sajama_fsc_eco/`) |
-| `make check-routed`, `make equiv`, `make sim-checks`, `make check-phys`, `make check-views` | the project's own checks (below) |
+| `make check-routed`, `make equiv`, `make sim-checks`, `make sim-ring-node`, `make check-phys`, `make check-views` | the project's own checks (below) |
 | `make check-routed-faults`, `make check-eco-faults`, `make sim-faults`, `make check-phys-faults`, `make check-views-faults`, `make check-power-sources-fault`, `make mutant-proofs-fault`, `make clock-census-fault` | each own check failing on its fault case in `tests/cases/` |
 | `make top-hold-census`, `make top-power-sources` | the top's hold buffers by interface; the generated power sources |
 | `make tile-clock-census`, `make top-clock-census`, `make tile-hold-census` | each level's clock insertion, tree, hold buffers and sign-off power from its final layout and sign-off (`runs/12_clock_recovery.rst`); the tile's hold buffers alone |
@@ -288,8 +327,9 @@ in 26.2 minutes.
 | Equivalence (`tools/equiv.mk`) | the last netlist of each level equals its RTL, `scan_en` at 0, x strict at both levels | pass at both levels, and both fault cases found |
 | Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end; spare flops are on no chain | pass: tile chains of 1,864 and 1,865 flops; the top's 36 chains, 70,067 flops, chains 32 to 34 at 3,329 |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
+| Ring node (`checks/ring_node/`) | random packets and ring resets at every phase against a model of the node: every packet leaves whole or not at all, no data word as a header, no access for a cut packet | pass: 42,902 packets, 6,049 resets; the node before the mend fails |
 | Physical (`checks/physical/`) | flat timing in both modes, SLVT share, tile utilization, channels, clock insertion and balance, IR split, spare reach | all pass on both levels (`runs/18_spare_cells.rst`) |
-| Views (`checks/views/`) | the top's LEF against its routed database and against release 1.3's sum, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins, the LEF equal to release 1.3's; the top's 2,288 arcs at SS and at FF; tile 1,392 arcs at SS, TT and FF |
+| Views (`checks/views/`) | the top's LEF against its routed database and against release 1.3's sum, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins, the LEF equal to release 1.3's; the top's 2,288 arcs at SS and at FF, its setup and hold arcs raised to the netlist's; tile 1,392 arcs at SS, TT and FF |
 
 ## Layout of the repository
 
