@@ -209,3 +209,12 @@ compares against.
      - none
      - 0
      - 37,634 cells, 572 spare cells
+   * - ``21_release_1_5``
+     - both
+     - ``make release`` on a clean clone of ``963c6c6``: SIGNOFF PASS of both levels under ``--release``
+     - tile +3.8, top +30.6
+     - 0
+     - tile +9.4, top +5.7
+     - none
+     - 0
+     - start sums matched; 11 of 11 steps

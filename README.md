@@ -21,8 +21,9 @@ so that a later change of function can be made in metal alone
 
 ## Targets and results
 
-The figures come from the development build of commit `30ae418` and its
-whole sign-off runs (`runs/20_ring_reset.rst`), unless a row names another
+The figures come from the release run of commit `963c6c6`, release 1.5
+(`runs/21_release_1_5.rst`), whose every recorded figure equals the
+development runs' in `runs/20_ring_reset.rst`, unless a row names another
 run. The tile's are release 1.4's, which its rebuilt layout equals byte for
 byte.
 
@@ -68,16 +69,21 @@ the tile is unchanged. Hold buffers come from the census of each layout
 
 ## Status and release 1.5
 
-Both levels are **signed off** on the development build (`runs/20_ring_reset.rst`),
-in whole runs with `--record`, and this commit is release 1.5:
+Both levels are **signed off**, and release 1.5 is commit `963c6c6`. `make
+release THREADS=8 SIGNOFF_JOBS=14` was run on a clean checkout of that
+commit, with the locked copies beside it, and passed all eleven steps in 150
+minutes (`runs/21_release_1_5.rst`): it rebuilt both levels, checked their
+final DEFs against `eco/release_1_5.sha256` byte for byte, built and checked
+the views, and signed off both levels:
 
-| Level | Verdict |
+| Level | Verdict under `--release` |
 |---|---|
-| `blend_tile` | **SIGNOFF PASS** (27 checks passed) |
-| `sajama_fsc` | **SIGNOFF PASS** (30 checks passed, `lock`, `levels` and `faults` included) |
+| `blend_tile` | **SIGNOFF PASS** (28 checks passed, `lock` and `record` included) |
+| `sajama_fsc` | **SIGNOFF PASS** (31 checks passed, `lock`, `levels`, `faults` and `record` included) |
 
-Every own check passed on that build. `make release` on a clean checkout of
-this commit is recorded in `runs/21_release_1_5.rst` once it has run.
+Every own check of the run passed on both levels, as did CI on the same
+commit. The top's power in the release run was 285.327 mW, within the record
+check's tolerance of the development run's 285.330 mW.
 
 A release contains the RTL, the testbenches and the reference model, the
 constraints of both modes, the layout flow of both levels with its spare and
@@ -142,8 +148,8 @@ Closed in release 1.4:
   both levels).
 - The spare plan was reviewed given only the statement of work, the job and
   the plan; its findings P1 to P7 are in `doc/design_review.rst`.
-- Release 1.4's final DEF sums are in `eco/release_1_4.sha256`, and
-  `make eco-start-check` (with its fault case) holds a later change to them.
+- Release 1.4's final DEF sums were held by `make eco-start-check` (with
+  its fault case); release 1.5's sums replace them.
 
 Closed in release 1.3:
 
@@ -310,14 +316,13 @@ platform in `$FLOW_HOME`. Results go to `build/`.
 | `make tile-hold-margins`, `make top-hold-margins`, `make flat-hold-endpoints` | each repair stage's timing of hold against sign-off's on the final layout, and the tile's endpoints alone and in the flat top (`runs/14_hold_recovery.rst`); `make hold-margins-fault` shows the measurement stopping on a damaged file |
 | `make pictures`, `make tile-picture`, `make top-picture` | the layout pictures in `runs/` |
 
-`make ci`, called by `.ci/run` with an empty `HOME`, passed all 23 steps in
-18.5 minutes on a clean clone of the release 1.4 commit `a27a697`, run with no
-environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`, while the release run
-shared the machine; the layout and the sign-off runs go side by side at 8 and
-7 threads. The steps of release 1.3's ECO are gone; the start check of a later
-change and its fault case, and the spare reach check and its two fault cases,
-are new. On release 1.3's commit `9e66eae` it passed all 25 steps it then had
-in 26.2 minutes.
+`make ci`, called by `.ci/run` with an empty `HOME`, passed all 25 steps in
+48.7 minutes on a clean clone of the release 1.5 commit `963c6c6`, run with
+no environment but `PATH`, `FLOW_HOME` and `PYTHON_EXE`, at the lowest
+priority while the release run shared the machine; the layout and the
+sign-off runs go side by side at 8 and 7 threads. The ring node's bench and
+its fault case are new. On release 1.4's commit `a27a697` it passed all 23
+steps it then had in 18.5 minutes, beside that release run.
 
 ## The project's own checks
 
@@ -328,7 +333,7 @@ in 26.2 minutes.
 | Scan shift (`checks/scan_shift/`) | a pattern through all 4 tile chains and all 36 top chains, checked at the far end; spare flops are on no chain | pass: tile chains of 1,864 and 1,865 flops; the top's 36 chains, 70,067 flops, chains 32 to 34 at 3,329 |
 | Four-state reset (`checks/four_state/`) | no control output unknown after reset, on RTL and netlists | pass on RTL and netlists at both levels |
 | Ring node (`checks/ring_node/`) | random packets and ring resets at every phase against a model of the node: every packet leaves whole or not at all, no data word as a header, no access for a cut packet | pass: 42,902 packets, 6,049 resets; the node before the mend fails |
-| Physical (`checks/physical/`) | flat timing in both modes, SLVT share, tile utilization, channels, clock insertion and balance, IR split, spare reach | all pass on both levels (`runs/18_spare_cells.rst`) |
+| Physical (`checks/physical/`) | flat timing in both modes, SLVT share, tile utilization, channels, clock insertion and balance, IR split, spare reach | all pass on both levels (`runs/21_release_1_5.rst`) |
 | Views (`checks/views/`) | the top's LEF against its routed database and against release 1.3's sum, and every port arc of the Liberty of both levels against the level's routed netlist and SPEF, at two pairs of slews | pass: 309 pins, the LEF equal to release 1.3's; the top's 2,288 arcs at SS and at FF, its setup and hold arcs raised to the netlist's; tile 1,392 arcs at SS, TT and FF |
 
 ## Layout of the repository
