@@ -30,7 +30,10 @@ for you:
 
 The top's outline, pins, pin order and LEF are release 1.3's, byte for byte,
 and so are the tile's outline and pins. Releases 1.4, 1.3 and 1.2 can be
-built from their own commits.
+built from their own commits. In release 1.2 ``pix_out_data[63]`` is low on
+every beat; from release 1.3 it is high on the last beat of every block, set
+by a functional ECO of the routed top in release 1.3 and by the RTL from
+release 1.4.
 
 Spare cells
 -----------
@@ -438,8 +441,8 @@ Resets
 
 Each reset is active low, asserted at any time and released through a
 two-stage synchronizer in its own domain. Both clocks must run while a reset
-is low. The minimum lengths come from the specification (Clocks, resets and
-crossings):
+is low and while frames are sent. The minimum lengths come from the
+specification (Clocks, resets and crossings):
 
 .. list-table::
    :header-rows: 1

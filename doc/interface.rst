@@ -323,9 +323,24 @@ reads 0.
 
 A write of 0 to ``blocks_x`` or ``blocks_y`` stores 1, and a value above the
 maximum stores the maximum. The whole 16-bit data word is compared, so 0x100
-written to ``blocks_y`` stores 128. Status is copied from the core by a
-handshake, so it lags the core by up to about 10 ``ring_clk`` cycles. The error bits are
-sticky and are cleared only by ``rst_n``.
+written to ``blocks_y`` stores 128. The error bits are sticky and are cleared
+only by ``rst_n``.
+
+Status is copied from the core by a four-phase handshake. It shows a change of
+the core's status at most 9 ``ring_clk`` cycles and 6 ``clk`` cycles after the
+``clk`` edge at which the core's status changes, plus five crossing delays of
+under 740.7 ps each, so within 98.2 ns at the targets. A change that just
+misses a copy waits for that copy's acknowledge and release to pass both ways
+through the two-stage synchronizers, and then for a request and load of its
+own; each pass takes up to three cycles of the receiving clock. The error bits
+change at the third ``clk`` edge after the splat port takes the word that sets
+them, or later if that word waits in the feeder. Bits 2 and [15:8] change at
+the edge at which the core takes a configuration. A core reset clears the
+core's status at the first edge at which it acts, and ``status`` shows that at
+most 64 ``clk`` cycles, 3 ``ring_clk`` cycles and one crossing delay after the
+reset's cycle 0, since the core waits 63 cycles before its first request.
+After a ring reset ``status`` reads 0 until its first copy arrives; counted
+from cycle 0, the same bound holds for any change made before it.
 
 Requests that meet
 ------------------

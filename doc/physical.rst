@@ -514,8 +514,7 @@ Count and cost
      - 52 (45 on ``clk``, 7 on ``ring_clk``)
 
 The tile's figures are those of its layout since release 1.4, and the top's
-those of release 1.5's layout, on which the cover pass needed 19 clusters,
-one fewer than on release 1.4's (27 clusters, 594 cells).
+those of release 1.5's layout.
 
 The tile's routed utilization was 62.6% in release 1.3, and the spares add
 0.26 points of its 14,666 um2 core, so the tile keeps its outline as long as

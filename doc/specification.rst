@@ -215,7 +215,10 @@ two newest that it has taken.
    else the newest held one with the configuration-error flag set. Then, in
    the background, it takes at most one new committed configuration, if the
    ring side has one that the core has not taken yet. The next frame-start
-   word waits until that transfer has finished.
+   word waits until that transfer has finished. The feeder asks at every
+   frame start, even with no commit waiting, so the next frame start also
+   waits while ``ring_rst_n`` is low, and for as long as ``ring_clk`` is
+   stopped.
 
 The sort unit may therefore use, for frame N+1, any configuration that the
 core had taken by the time it processed the frame-start word of frame N; the
@@ -641,11 +644,8 @@ beat.
 It lets the display-link controller close a block's lines on its last beat
 instead of waiting for the next block's first beat. The last beat of a frame
 carries bits 62 and 63. The flags follow the core reset as the pixels do: no
-beat of an open frame leaves after ``rst_n``, and the first beat after it
-carries bits 60 and 61. Release 1.2 ties bit 63 low. Release 1.3 sets it,
-by a functional ECO of the routed top (physical plan, Functional ECO of
-release 1.3), and from release 1.4 the RTL sets it; nothing else at the ports
-or in the timing changes.
+beat of an open frame leaves after the core reset has acted, and the first
+beat after it carries bits 60 and 61.
 
 While ``pix_out_ready`` is high and the bins of the block are resolved, a
 beat leaves every cycle. While it is low, the beat on the port, its flags
@@ -678,9 +678,14 @@ the first transfer is accepted in cycle 1 at the earliest.
      - 16 ``clk`` cycles
      - empties every core pipeline and FIFO, clears the tiles' accumulators,
        the held configurations, the error flags and the acceptance number.
-       ``splat_in_ready`` and ``pix_out_valid`` are low during the reset, and
-       ``splat_in_ready`` stays low until the core has taken a configuration
-       again. The rest of an open frame is dropped up to the next frame start.
+       The core acts from the first ``clk`` edge at which the synchronizer's
+       output is low, two edges after the pin is first sampled low. A splat
+       word taken at that edge or before it is lost with the open frame, and a
+       beat that leaves at that edge or before it belongs to the cut frame.
+       ``splat_in_ready`` and ``pix_out_valid`` are low after that edge up to
+       cycle 0, and ``splat_in_ready`` stays low until the core has taken a
+       configuration again. The rest of an open frame is dropped up to the
+       next frame start.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
      - empties the ring node, resets the staging registers and clears both bits
@@ -710,6 +715,12 @@ when it sees the other side's signal low. After a core reset the core also
 waits 63 ``clk`` cycles before its first request, because the ring side can
 still sample the held data of a request that the reset cut for up to three
 ``ring_clk`` cycles. This wait assumes a ``ring_clk`` period of at most 19 ns.
+
+Timing is signed off at the targets only, so in ``func`` neither clock may
+run faster than its target. The crossings are designed for a ``ring_clk``
+period from 10 ns to 19 ns, with ``clk`` at 740.7 ps or slower, up to four
+``ring_clk`` periods, so that the core takes a snapshot before the first
+reload after a ring reset can change it.
 
 .. list-table::
    :header-rows: 1
